@@ -1,0 +1,82 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  review findings on the plan and their cover
+.. ------------------------------------------------------------------
+
+=============================
+Whipbird-SYNC design review
+=============================
+
+1 Findings of the first review
+==============================
+
+The plan was reviewed against the requirements before design work. Each
+finding below gives the failing case, its severity, the fix now in
+``doc/spec.rst`` and the bench run (``+test=NAME``) or flow run that
+covers it.
+
+======  ========  =============================================  =============================================  ============================
+ID      Severity  Failing case                                   Fix                                            Covered by
+======  ========  =============================================  =============================================  ============================
+DR-1    high      The intercept of symbol m was added at m+2,    Offset for m+2 is the intercept of m plus the  ``phase``, model self-test
+                  so symbol m+1 corrected it again and a         offset in force for m (absolute phase).
+                  constant error oscillated with period six.
+DR-2    high      Bins stalled inside symbol m made the          Updates bind to counted marks, ``wb_kind``     ``stalls``
+                  correction miss the mark of m+2, so output     gives the kind, a mark waits with ``wb_ready``
+                  depended on lane timing.                       low and sets ``WB_WAIT``.
+DR-3    high      The south strip was 81% full while the west    Acquisition and the 256x64 SRAMs move to the   placement run, floorplan
+                  band was 11% full.                             south end of the west band.                    check (density per region)
+DR-4    high      Gated NCO flops saw no edge during a reset     ``ws_clkgate`` is enabled while its domain is  ``rst_core``, four-state
+                  with the lane idle and kept the old phase.     in reset.                                      reset check
+DR-5    high      A wrong start of the pilot polarity sequence   ``bin_pol`` gives each data symbol's           ``polarity``
+                  put the NCO half a turn off.                   polarity with ``bin_first``.
+DR-6    medium    A handshake completed at the edge that         Ready outputs are cleared one edge before the  ``rst_core``, ``reset_axi``
+                  cleared the intake, and the bin was lost.      logic enters reset (see R2-3).
+DR-7    medium    Status reads and clears reached core flops     Core-side accesses wait while the core is in   ``reset_axi``
+                  in reset.                                      reset, and set wins over clear.
+DR-8    medium    A coefficient write changed the smoothing      Core-side shadows hold during a packet, the    ``collisions``, ``rst_cfg``
+                  pass half way through.                         pilot table refuses writes with SLVERR.
+DR-9    medium    H0 = (Y1+Y2)/2 put stream 0 into SRAM (a,1).   H0 = (Y1-Y2)/2 and H1 = (Y1+Y2)/2.             ``streams`` (hand values),
+                                                                                                                model self-test
+DR-10   medium    The kit's SRAM models OR each write into the   Own behavioural models in ``tb/models``,       ``sram``
+                  old word and give X without ``ce_in``.         named as the macros' models in sign-off.
+DR-11   medium    Feeding every M9 strap hides the drop.         Feed points at the modelled bump sites.        sign-off ``ir`` (first full
+                                                                                                                pass)
+DR-12   low       Rounded periods drift 0.01 ps a cycle apart.   The SDC derives ``clk_cfg`` as twice           sign-off ``sdc`` and
+                                                                 ``clk_core``.                                  ``slack`` in ``func``
+DR-13   low       The estimate output path was understated.      Channel flops are the ``eq_est_`` port         placed and routed timing of
+                                                                 registers, orientation shortens the wire.      ``eq_est_`` paths
+DR-14   low       Sixteen balanced chains cannot all sit in one  Chains per domain from the flop counts,        scan shift simulation
+                  domain.                                        balanced within each domain.                   (first full pass)
+======  ========  =============================================  =============================================  ============================
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan found six more cases, all of which held for
+the plan. The table below lists them in the same form.
+
+======  ========  =============================================  =============================================  ============================
+ID      Severity  Failing case                                   Fix                                            Covered by
+======  ========  =============================================  =============================================  ============================
+R2-1    high      Each pilot carries both streams, p(H0+H1).     Each pilot is derotated by the conjugate of    ``streams``, model self-test
+                  With H0 = 1 and H1 = j, derotating by one      H(a,0)+H(a,1), read together from both SRAMs.
+                  estimate reads +45 or -45 degrees instead of
+                  0, and the NCO turns the data.
+R2-2    high      No port ended a packet. A false detection      ``wb_end`` ends a packet, a weak timing peak   ``abort``
+                  held the shadows and refused pilot-table       (``TIMING_MIN``) fails the acquisition, and
+                  writes until a core reset.                     ``CTRL.ABORT`` ends it from software. Each
+                                                                 returns every unit to idle.
+R2-3    medium    Ready outputs were cleared from the            Three-stage reset synchronizers: stage 2       sign-off ``crossings``,
+                  metastable first stage of the reset            clears the ready outputs and stage 3 resets    ``rst_core``
+                  synchronizer.                                  the logic.
+R2-4    medium    A clear launched on ``clk_cfg`` is seen on     The core acts on a ``clk_cfg`` request on      ``collisions`` (event in
+                  two core edges, so it erased an event that     exactly one core edge, chosen from the         each core cycle of a clear)
+                  arrived in the first of them.                  ``clk_cfg`` phase.
+R2-5    high      The frequency word can be half a step off,     A drift term estimates the phase advance per   ``phase``, model self-test
+                  which drifts 2,176 steps a symbol of 4,352     symbol and adds two symbols' advance to the
+                  samples. With a two-symbol lag this leaves     offset for m+2.
+                  4,352 steps (1.5 degrees) for ever.
+R2-6    medium    AXI ready changes only on ``clk_cfg`` edges,   The core logic enters reset only when the AXI  ``reset_axi`` (both
+                  so a core-side write could complete at the     side grants it, after any accepted core-side   ``clk_cfg`` phases)
+                  edge at which the core entered reset.          access has finished.
+======  ========  =============================================  =============================================  ============================

@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+# whipbird_sync.toml  sign-off configuration of the flat block
+# ------------------------------------------------------------------
+
+include  = "signoff/whipbird_sync.limits.toml"
+design   = "design.json"
+patience = 4
+
+# clk_cfg is the chip's divide-by-two of clk_core, rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/flow/results/asap7/whipbird_sync/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/whipbird_sync/base/6_final.odb"
+gds   = "build/flow/results/asap7/whipbird_sync/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan and crossings
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains in the flow, after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous resets enter through three-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset directly"
