@@ -80,8 +80,10 @@ Right shifts of signed values are arithmetic.
    otherwise ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``.
 3. The result is ``z mod 2^20``.
 
-``x`` and ``y`` are held in 27 bits, which never overflow. ``ANGLE(0, 0)``
-is 0 by the same steps.
+``x`` and ``y`` are held in 27 bits, which never overflow. The rounded
+table limits the error to about 6 steps (0.002 degrees), far below the
+rotator's phase resolution of 2^10 steps. A zero vector follows the same
+steps and gives 290,929.
 
 3 Units and data flow
 =====================
@@ -155,8 +157,11 @@ parts) and ``Ps = rnd(P, 12)``, the sample ``n`` meets the detection test
 when ``256 * (Cs_r^2 + Cs_i^2) > THRESHOLD * Ps^2`` and
 ``Ps >= POWER_MIN``. Only the 32nd and later samples of a search are
 tested. A detection is declared at sample ``n_d`` when ``LENGTH``
-consecutive tested samples meet the test. ``acq_detect`` pulses for one
-cycle and the packet begins.
+consecutive tested samples meet the test (a ``LENGTH`` of 0 acts as 1).
+``acq_detect`` pulses for one cycle and the packet begins. With
+``CTRL.DET_EN`` at 0 the count of consecutive samples stays at zero, and
+the sums keep running. ``n`` counts every accepted primary sample in every
+state and restarts only at a core reset.
 
 5.2 Coarse offset
 -----------------
@@ -187,7 +192,8 @@ negative. For ``p = 0 .. 192``,
 ``p1`` is the smallest ``p`` with the largest ``T``. The timing is
 ``p* = p1 - 64`` if ``p1 >= 64`` and ``4*T(p1-64) >= 3*T(p1)``, else
 ``p* = p1``. If ``T(p*) < TIMING_MIN`` the acquisition fails:
-``acq_fail`` pulses, the packet ends and search restarts. Otherwise
+``acq_fail`` pulses, the packet ends and search restarts from zero
+history with the next accepted sample. Otherwise
 ``acq_index = (n_d + 1 + p*) mod 2^16`` and ``acq_timing`` pulses.
 
 The fine offset comes from the two long training symbols:
@@ -196,7 +202,9 @@ The fine offset comes from the two long training symbols:
 ``ff = rnd(sgn(fine), 6)``. The NCO frequency word is
 ``FW = rnd(fc + ff, 4) mod 2^20``, the offset per wideband sample. The
 acquisition then stays locked until the packet ends. In locked, primary
-samples are accepted and stored, and nothing is detected.
+samples are accepted and stored, and nothing is detected. ``ACQ_FREQ``
+takes ``FW`` at lock and ``ACQ_TIMING`` takes ``acq_index`` at
+``acq_timing``. Both hold across packets until a core reset.
 
 6 Rotator
 =========
@@ -211,7 +219,10 @@ Updates bind to counted marks, the samples with ``wb_sym`` high. For the
 NCO a packet starts at its first training mark and ends after the sample
 that carries ``wb_end``, or at an abort or a failed acquisition. Outside a
 packet marks have no effect and ``theta``, ``freq`` and ``offset`` stay
-zero. Data marks are counted from 0 after the training mark.
+zero. Data marks are counted from 0 after the training mark, and later
+training marks of the packet have no effect. The NCO's packet can begin
+before the block's packet, for example when no primary samples were
+given.
 
 * The first mark of a packet with ``wb_kind = 0`` (training) sets
   ``theta = 0`` and ``freq = FW`` before the sample is rotated. If the
@@ -221,8 +232,9 @@ zero. Data marks are counted from 0 after the training mark.
   packet) with ``m >= 2`` sets ``offset = OFS(m)`` of Section 9. If
   ``OFS(m)`` is not computed yet, the mark waits.
 
-A mark that waits holds ``wb_ready`` low until its update is ready, and
-sets event ``WB_WAIT``. Samples are never dropped. Rotated samples leave
+A mark that waits is accepted, holds ``wb_ready`` low until its update
+is ready, and sets event ``WB_WAIT``. If the packet is aborted meanwhile,
+the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
 in order, at most 6 cycles after their acceptance without waits.
 
 7 Channel estimator
@@ -268,9 +280,13 @@ and ends at most 4,500 cycles after the last training bin (event
 After the pass the estimator is in data until the packet ends. A data
 symbol is 64 pilot bins per antenna in pilot-table order, the first with
 ``bin_first``, ``bin_kind = 2`` and the symbol's polarity on ``bin_pol``.
-Bins whose kind does not fit the state are accepted, dropped, and set
-event ``BIN_ORDER``. A training bin with ``bin_first`` and kind 0 starts
-a new training in any state but the pass.
+``bin_first`` is high exactly on word 0 of each symbol and ``bin_pol``
+is read only with it. A data symbol is exactly 64 transfers. A bin that
+does not fit the state and the count (wrong kind, a missing or early
+``bin_first``) is accepted, dropped, and sets event ``BIN_ORDER``. A
+training bin with ``bin_first`` and kind 0 starts a new training in any
+state but the pass, and restarts pilot tracking (``m = 0``, ``D`` and
+``I`` cleared) while the NCO keeps its count of data marks.
 
 8 Read port
 ===========
@@ -311,6 +327,9 @@ A constant phase error is then removed from data symbol 2 on, and a
 frequency error, such as the half step that the frequency word can carry,
 leaves no lasting phase error.
 
+``PHASE`` and ``SLOPE`` take ``i`` and ``b`` at each fit and hold them
+until a core reset.
+
 The resampler word follows the proportional-plus-integral form
 ``K0 + K1/(z-1)``: ``I(0) = 0``,
 ``rsmp_word(m) = sat24(rnd(K0*b(m), 16) + I(m))`` and
@@ -345,7 +364,13 @@ the first after the ``clk_cfg`` edge that launched it.
 
 Core events are held in sticky bits of ``EVENTS`` until a write of 1
 clears them. An event and a clear in the same core cycle leave the bit
-set.
+set. ``END`` is set at every end of a running packet, whether by
+``wb_end``, a failed acquisition or an abort. ``CTRL.ABORT`` with no
+packet running still returns every unit to idle but sets no event, and
+reads as 0.
+
+Writes are masked to the defined fields, and unused bits read 0. Writes
+to read-only registers and outside the map are ignored with OKAY.
 
 10.3 Shadows and pilot table
 ----------------------------

@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gen_cases.py  bench case vectors from the reference model
+# ------------------------------------------------------------------
+
+import argparse
+import copy
+import os
+import shutil
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import whipbird_model as wm  # noqa: E402
+
+PRIMARY_RATE = 20e6
+WIDEBAND_RATE = 320e6
+STEPS = float(wm.TURN)
+
+# ANGLE error on pilot sums of about 2^16 to 2^18, in phase steps
+PILOT_TOLERANCE = 32
+
+CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi"]
+
+# Legacy training fields, subcarriers -26..26
+LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
+              0, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0]
+LEGACY_LTF = [1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1,
+              0, 1, -1, -1, 1, 1, -1, 1, -1, 1, -1, -1, -1, -1, -1, 1, 1, -1, -1, 1, -1, 1, -1, 1, 1, 1, 1]
+
+
+# ------------------------------------------------------------------
+# Signal helpers
+# ------------------------------------------------------------------
+
+def legacy_symbol(values, scale):
+    spectrum = np.zeros(64, complex)
+    for index, value in enumerate(values):
+        spectrum[(index - 26) % 64] = value * scale
+    return np.fft.ifft(spectrum) * 64
+
+
+def legacy_stf_period():
+    return legacy_symbol(LEGACY_STF, (1 + 1j) * np.sqrt(13 / 6))[:16]
+
+
+def legacy_ltf():
+    return legacy_symbol(LEGACY_LTF, 1.0)
+
+
+def unit_rms(x):
+    return x / np.sqrt(np.mean(np.abs(x) ** 2))
+
+
+def noise(rng, count, sigma):
+    return sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
+
+
+def quantize(x, bits):
+    limit = 1 << (bits - 1)
+    re = np.clip(np.floor(x.real + 0.5), -limit, limit - 1).astype(int)
+    im = np.clip(np.floor(x.imag + 0.5), -limit, limit - 1).astype(int)
+    return [(int(a), int(b)) for a, b in zip(re, im)]
+
+
+def steps_per_sample(frequency, rate):
+    return frequency / rate * STEPS
+
+
+def carrier(count, step, start=0):
+    t = np.arange(count) + start
+    return np.exp(2j * np.pi * step * t / STEPS)
+
+
+# ------------------------------------------------------------------
+# Packet pieces
+# ------------------------------------------------------------------
+
+def primary_packet(rng, spec):
+    """Primary samples of both antennas: noise, STF, GI2 and LTF, data, noise."""
+    stf = np.tile(legacy_stf_period(), spec.get("stf_periods", 10))
+    ltf = legacy_ltf()
+    parts = [np.zeros(spec["lead"], complex), stf]
+    if spec.get("long_training", True):
+        parts += [ltf[32:], ltf, ltf]
+        data = rng.standard_normal(spec["data"]) + 1j * rng.standard_normal(spec["data"])
+        parts.append(data / np.sqrt(2))
+    parts.append(np.zeros(spec["tail"], complex))
+    burst = np.concatenate(parts[1:-1])
+    signal = np.concatenate([parts[0], unit_rms(burst) * spec["amplitude"], parts[-1]])
+    step = steps_per_sample(spec["cfo_hz"], PRIMARY_RATE)
+    rotation = carrier(len(signal), step)
+    streams = []
+    for gain in spec["gains"]:
+        x = signal * gain * rotation + noise(rng, len(signal), spec["noise"])
+        streams.append(quantize(x, 12))
+    return list(zip(streams[0], streams[1]))
+
+
+def channel(rng, taps, scale):
+    """Frequency response over the 2048 estimate words, per antenna and stream."""
+    tones = 2 * np.arange(wm.WORDS) - 2048
+    response = np.zeros((2, 2, wm.WORDS), complex)
+    for a in range(2):
+        for s in range(2):
+            delays = np.sort(rng.uniform(0, 60, taps))
+            gains = (rng.standard_normal(taps) + 1j * rng.standard_normal(taps)) * np.exp(-delays / 30)
+            for delay, gain in zip(delays, gains):
+                response[a, s] += gain * np.exp(-2j * np.pi * tones * delay / 4096)
+    peak = np.max(np.abs(response[:, 0]) + np.abs(response[:, 1]))
+    return response / peak * scale
+
+
+def occupied(config):
+    words = np.arange(wm.WORDS)
+    inside = (words >= config.band_lo) & (words <= config.band_hi)
+    gap = (words >= config.dc_lo) & (words <= config.dc_hi)
+    return inside & ~gap
+
+
+def training_bins(rng, response, sigma):
+    """Both training symbols, sign applied, as bin lines."""
+    signs = np.array(wm.TRAINING_SIGNS)
+    h0 = response[:, 0]
+    h1 = response[:, 1]
+    lines = []
+    for symbol, values in enumerate([h0 + h1, h1 - h0]):
+        per_antenna = []
+        for a in range(2):
+            y = signs * values[a] + noise(rng, wm.WORDS, sigma)
+            per_antenna.append(quantize(y, 16))
+        for k in range(wm.WORDS):
+            first = 1 if k == 0 else 0
+            flags = (symbol << 1) | first
+            lines.append((flags, [per_antenna[0][k], per_antenna[1][k]]))
+    return lines
+
+
+def polarity_sequence(count, start):
+    return [1 if value < 0 else 0 for value in wm.scrambler_signs(start + count)[start:]]
+
+
+def pilot_bins(rng, response, config, polarity, phase, slope, sigma):
+    """One data symbol: 64 pilot bins per antenna with a phase error."""
+    words = np.array(config.pilot_words)
+    positions = words - 1024
+    sign = np.where(np.array(config.pilot_signs) ^ polarity, -1.0, 1.0)
+    rotation = np.exp(2j * np.pi * (phase + slope * positions) / STEPS)
+    per_antenna = []
+    for a in range(2):
+        e = response[a, 0, words] + response[a, 1, words]
+        b = sign * e * rotation + noise(rng, wm.PILOTS, sigma)
+        per_antenna.append(quantize(b, 16))
+    # polarity is driven with bin_first only
+    lines = [(0x4 | (polarity << 3) | 0x1, [per_antenna[0][0], per_antenna[1][0]])]
+    for j in range(1, wm.PILOTS):
+        lines.append((0x4, [per_antenna[0][j], per_antenna[1][j]]))
+    return lines
+
+
+def wideband_samples(rng, spec, frequency):
+    """Idle samples, two training symbols and the data symbols, with marks."""
+    length = spec["symbol_length"]
+    total = spec["idle"] + (2 + spec["data_symbols"]) * length
+    if spec["wait_at_mark"] is not None:
+        total = spec["idle"] + (2 + spec["wait_at_mark"]) * length + 1
+    data = noise(rng, total, spec["wb_amplitude"]) * carrier(total, frequency)
+    streams = [quantize(data * gain + noise(rng, total, 6), 12) for gain in spec["wb_gains"]]
+    lines = []
+    for t in range(total):
+        flags = 0
+        offset = t - spec["idle"]
+        if offset >= 0 and offset % length == 0:
+            flags = 0x1 if offset // length < 2 else 0x3
+        lines.append([flags, [streams[0][t], streams[1][t]]])
+    if spec["wait_at_mark"] is None:
+        lines[-1][0] |= 0x4
+    return [(flags, samples) for flags, samples in lines]
+
+
+def linear_channel(coefficients):
+    """Stream responses I0 + dI*k + j*(Q0 + dQ*k), exact integers."""
+    k = np.arange(wm.WORDS)
+    response = np.zeros((2, 2, wm.WORDS), complex)
+    for (a, s), (i0, di, q0, dq) in coefficients.items():
+        response[a, s] = (i0 + di * k) + 1j * (q0 + dq * k)
+    return response
+
+
+# ------------------------------------------------------------------
+# Packet builder
+# ------------------------------------------------------------------
+
+DEFAULT_PACKET = {
+    "primary": None,
+    "symbol_length": 64,
+    "idle": 16,
+    "data_symbols": 8,
+    "wb_amplitude": 450,
+    "wb_gains": [1.0, 0.7j],
+    "channel": None,
+    "channel_taps": 4,
+    "channel_scale": 20000,
+    "mask_guard": True,
+    "training_noise": 12,
+    "pilot_noise": 12,
+    "common_phase": 0.0,
+    "slope": (0.6, 0.25),
+    "residual": None,
+    "wideband_frequency": "carrier",
+    "polarity_start": 1,
+    "reads": 128,
+    "read_words": None,
+    "training": True,
+    "wait_at_mark": None,
+    "during": (),
+    "wideband_none": False,
+}
+
+
+class Packet:
+
+    def __init__(self, **spec):
+        self.spec = dict(DEFAULT_PACKET)
+        self.spec.update(spec)
+        self.inputs = {}
+        self.outputs = {}
+
+
+def build_packet(block, rng, packet):
+    """Make the packet's inputs against a copy of the model, then run the model."""
+    spec = packet.spec
+    probe = copy.deepcopy(block)
+
+    primary = []
+    frequency = 0.0
+    if spec["primary"] is not None:
+        primary = primary_packet(rng, spec["primary"])
+        frequency = steps_per_sample(spec["primary"]["cfo_hz"], WIDEBAND_RATE)
+        for samples in primary:
+            probe.push_primary(samples)
+    locked = probe.acquisition.state == wm.ACQ_LOCKED
+    frequency_word = wm.wrap20(probe.acquisition.frequency_word) if locked else 0
+    residual = spec["residual"]
+    if residual is None:
+        residual = frequency - frequency_word
+    if spec["wideband_frequency"] == "residual":
+        frequency = frequency_word + residual
+
+    # channel and training
+    bins = []
+    if spec["training"]:
+        probe.start_packet()
+        config = probe.packet_config()
+        if spec["channel"] is not None:
+            response = spec["channel"]
+        else:
+            response = channel(rng, spec["channel_taps"], spec["channel_scale"])
+        if spec["mask_guard"]:
+            response = response * occupied(config)
+        bins = training_bins(rng, response, spec["training_noise"])
+        for flags, values in bins:
+            probe.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
+
+        # data symbols, closed over the model's offsets
+        length = spec["symbol_length"]
+        training_middle = length - 0.5
+        polarities = polarity_sequence(spec["data_symbols"], spec["polarity_start"])
+        for m in range(spec["data_symbols"]):
+            offset = probe.pilot.offset(m)
+            middle = 2 * length + m * length + (length - 1) / 2
+            phase = residual * (middle - training_middle) + spec["common_phase"] - offset
+            slope = spec["slope"][0] + spec["slope"][1] * m
+            symbol = pilot_bins(rng, response, config, polarities[m], phase, slope, spec["pilot_noise"])
+            for flags, values in symbol:
+                probe.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
+            bins += symbol
+
+    reads = []
+    if spec["reads"]:
+        if spec["read_words"] is not None:
+            reads = list(spec["read_words"])
+        else:
+            reads = [int(k) for k in rng.integers(0, wm.WORDS, spec["reads"])]
+
+    wideband = [] if spec["wideband_none"] else wideband_samples(rng, spec, frequency)
+
+    # events of this packet alone
+    events_before = block.events
+    block.events = 0
+    result = block.run_packet(primary, wideband, bins, reads, during=spec["during"],
+                              abort=spec["wait_at_mark"] is not None)
+    packet_events = block.events
+    block.events |= events_before
+
+    packet.inputs = {"pri": primary, "wb": wideband, "bin": bins, "rd": reads}
+    packet.outputs = result
+    packet.events = packet_events
+    packet.registers = block.end_registers()
+    packet.frequency = frequency
+    packet.residual = residual
+    return packet
+
+
+# ------------------------------------------------------------------
+# File writing
+# ------------------------------------------------------------------
+
+def hexs(value, bits):
+    digits = (bits + 3) // 4
+    return "%0*x" % (digits, value & ((1 << bits) - 1))
+
+
+def sample_line(samples, bits):
+    return " ".join(hexs(part, bits) for sample in samples for part in sample)
+
+
+class CaseWriter:
+
+    def __init__(self, name, root, taps, title):
+        self.name = name
+        self.folder = os.path.join(root, name)
+        self.taps = taps
+        self.title = title
+        self.header = "# generated by tests/gen_cases.py from model/whipbird_model.py (TAPS %d), do not edit" % taps
+        self.packets = []
+        self.config = []
+        self.keys = []
+
+    def write(self):
+        if os.path.isdir(self.folder):
+            shutil.rmtree(self.folder)
+        os.makedirs(self.folder)
+        files = {name: [] for name in ["pri", "wb", "bin", "rd", "rot", "est", "acq", "rsmp"]}
+        counts = []
+        registers = []
+        for index, packet in enumerate(self.packets):
+            out = packet.outputs
+            lines = {
+                "pri": [sample_line(s, 12) for s in packet.inputs["pri"]],
+                "wb": ["%x %s" % (f, sample_line(s, 12)) for f, s in packet.inputs["wb"]],
+                "bin": ["%x %s" % (f, sample_line(s, 16)) for f, s in packet.inputs["bin"]],
+                "rd": [hexs(k, 11) for k in packet.inputs["rd"]],
+                "rot": ["%x %s" % (m, sample_line(s, 12)) for m, s in out["rot"]],
+                "est": [" ".join(hexs(v, 18) for v in values) for values in out["est"]],
+                "acq": [self.acq_line(kind, value) for kind, value in out["acq"]],
+                "rsmp": [hexs(w, 24) for w in out["rsmp"]],
+            }
+            order = ["pri", "wb", "bin", "rd", "rot", "est", "acq", "rsmp"]
+            counts.append(" ".join(str(len(lines[name])) for name in order))
+            for name in order:
+                files[name] += lines[name]
+            if packet.compare_registers:
+                registers += ["P %d R %03x %08x" % (index, address, value) for address, value in packet.registers]
+
+        self.emit("packets.txt", ["# npri nwb nbin nrd nrot nest nacq nrsmp"] + counts)
+        for name, lines in files.items():
+            self.emit(name + ".hex", lines)
+        self.emit("regs.hex", registers)
+        self.emit("config.txt", self.config)
+        self.emit("case.txt", ["title = " + self.title, "taps = %d" % self.taps,
+                               "packets = %d" % len(self.packets)] + self.keys)
+        return {name: len(lines) for name, lines in files.items()}
+
+    @staticmethod
+    def acq_line(kind, value):
+        code = {"detect": 1, "timing": 2, "fail": 3}[kind]
+        return "%d %04x" % (code, value if kind == "timing" else 0)
+
+    def emit(self, filename, lines):
+        with open(os.path.join(self.folder, filename), "w") as handle:
+            handle.write(self.header + "\n")
+            for line in lines:
+                handle.write(line + "\n")
+
+
+# ------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------
+
+def primary_spec(rng, cfo_hz, gains=None, **extra):
+    if gains is None:
+        gains = [np.exp(2j * np.pi * rng.uniform()), 0.55 * np.exp(2j * np.pi * rng.uniform())]
+    spec = {"lead": 150, "data": 300, "tail": 0, "amplitude": 400, "cfo_hz": cfo_hz,
+            "gains": gains, "noise": 20}
+    spec.update(extra)
+    return spec
+
+
+def event_names(bits):
+    return [name for name, bit in sorted(wm.EVENT_BITS.items(), key=lambda item: item[1]) if bits >> bit & 1]
+
+
+class Case:
+
+    def __init__(self, name, title, taps, seed, root):
+        self.block = wm.Block(taps)
+        self.rng = np.random.default_rng(seed)
+        self.writer = CaseWriter(name, root, taps, title)
+
+    def configure(self, address, data, packet=None):
+        response = self.block.write_register(address, data)
+        assert response == "OKAY"
+        prefix = "" if packet is None else "P %d " % packet
+        self.writer.config.append("%sW %03x %08x" % (prefix, address, data))
+
+    def packet(self, compare_registers=True, certain_wait=False, **spec):
+        packet = build_packet(self.block, self.rng, Packet(**spec))
+        packet.compare_registers = compare_registers
+        index = len(self.writer.packets)
+        self.writer.packets.append(packet)
+
+        # WB_WAIT also depends on when the first training mark is offered
+        names = [name for name in event_names(packet.events) if name != "WB_WAIT"]
+        if certain_wait or packet.outputs["waited_at"] is not None:
+            names.append("WB_WAIT")
+        if compare_registers:
+            self.key("events", "%d %s" % (index, " ".join(names)))
+        return packet
+
+    def key(self, name, value):
+        self.writer.keys.append("%s = %s" % (name, value))
+
+    def summary(self):
+        lines = []
+        for index, packet in enumerate(self.writer.packets):
+            out = packet.outputs
+            trace = out.get("acq_trace") or {}
+            intercepts = [wm.wrap20(h["intercept"]) for h in out["pilot_history"]]
+            slopes = [h["slope"] for h in out["pilot_history"]]
+            lines.append("  packet %d: acq %s fw %s start %s score %s residual %.2f" % (
+                index, out["acq"], trace.get("fw"), trace.get("start"), trace.get("score"), packet.residual))
+            if intercepts:
+                lines.append("    intercepts %s" % intercepts)
+                lines.append("    slopes     %s" % slopes)
+                lines.append("    rsmp       %s" % [wm.signed(w, 24) for w in out["rsmp"]])
+        return lines
+
+
+def case_workload(case):
+    rng = case.rng
+    for index, (cfo, length) in enumerate([(95e3, 64), (-130e3, 80), (40e3, 96)]):
+        case.packet(primary=primary_spec(rng, cfo), symbol_length=length,
+                    wb_gains=[1.0, 0.6 * np.exp(1j * (0.5 + index))], reads=128)
+
+
+def case_rst_core(case):
+    rng = case.rng
+    case.packet(primary=primary_spec(rng, 70e3), compare_registers=False)
+    case.key("reset_core_at_bin", "0 1000")
+    case.key("compare_prefix", "0")
+    case.block.core_reset()
+    case.packet(primary=primary_spec(rng, -60e3))
+
+
+def case_rst_cfg(case):
+    rng = case.rng
+    changed = [(0x014, 0x00001850), (0x018, 24), (0x01C, 160), (0x020, 0x00C001C0), (0x024, 0x00000060),
+               (0x028, 0x07F00010), (0x02C, 0x040403FC), (0x034, 0x00200800), (0x038, 3), (0x010, 0xFF)]
+    for address, data in changed:
+        case.configure(address, data)
+    case.packet(primary=primary_spec(rng, 110e3), during=[("cfg_reset",)])
+    case.key("reset_cfg_at_data_symbol", "0 2")
+    case.packet(primary=primary_spec(rng, -85e3))
+
+
+def case_stalls(case):
+    rng = case.rng
+    case.key("gaps", "random")
+    case.packet(primary=primary_spec(rng, 55e3), certain_wait=True)
+    case.key("hold_bins", "0 1 2000")
+    case.packet(primary=primary_spec(rng, -120e3), symbol_length=48, certain_wait=True)
+    case.key("hold_bins", "1 3 2000")
+
+
+def irregular_pilots():
+    return [(40 + 31 * j + (j % 3)) | ((1 if j % 4 == 3 else 0) << 16) for j in range(wm.PILOTS)]
+
+
+def case_collisions(case):
+    rng = case.rng
+    table = irregular_pilots()
+    for j, entry in enumerate(table):
+        case.configure(wm.PILOT_BASE + 4 * j, entry)
+    case.configure(0x030, wm.pilot_recip(table))
+    writes = [(0x020, 0x01000140), (0x024, 0x00000060), (0x038, 1)]
+    case.packet(primary=primary_spec(rng, 75e3), reads=256,
+                during=[("W", address, data) for address, data in writes] + [("W", 0x404, 0x00010100)])
+    assert case.writer.packets[0].outputs["responses"] == ["OKAY"] * 3 + ["SLVERR"]
+    for address, data in writes:
+        case.key("write_during_packet", "0 %03x %08x" % (address, data))
+    case.key("pilot_write_during_packet", "0 404 00010100")
+    case.key("reads_back_to_back", "0")
+    case.packet(primary=primary_spec(rng, -45e3), reads=256)
+    case.key("reads_back_to_back", "1")
+
+
+def case_axi(case):
+    rng = case.rng
+    case.packet(primary=primary_spec(rng, 100e3), training=False, data_symbols=0, symbol_length=32,
+                idle=8, reads=0)
+
+
+def case_phase(case):
+    rng = case.rng
+    common = 0.1 * STEPS
+    case.packet(primary=primary_spec(rng, 65e3), symbol_length=96, data_symbols=12, residual=0.0,
+                common_phase=common, slope=(0.0, 0.0), pilot_noise=0, training_noise=0)
+    intercepts = [wm.wrap20(h["intercept"]) for h in case.writer.packets[0].outputs["pilot_history"]]
+    assert abs(intercepts[0] - common) <= PILOT_TOLERANCE, intercepts
+    assert all(abs(i) <= PILOT_TOLERANCE for i in intercepts[2:]), intercepts
+    case.key("phase_zero", "0 2 %d" % PILOT_TOLERANCE)
+
+    case.packet(primary=primary_spec(rng, -90e3), symbol_length=96, data_symbols=12, residual=0.5,
+                wideband_frequency="residual", slope=(0.0, 0.0), pilot_noise=0, training_noise=0)
+    intercepts = [abs(wm.wrap20(h["intercept"])) for h in case.writer.packets[1].outputs["pilot_history"]]
+    assert max(intercepts[2:]) <= 2 * 48 + PILOT_TOLERANCE, intercepts
+    assert max(intercepts[8:]) <= PILOT_TOLERANCE, intercepts
+    case.key("phase_bound", "1 2 %d" % (2 * 48 + PILOT_TOLERANCE))
+    case.key("phase_zero", "1 8 %d" % PILOT_TOLERANCE)
+
+
+def case_streams(case):
+    # unity gain for every TAPS, so a linear channel passes unchanged
+    case.configure(0x020, 0x010101FE)
+    case.configure(0x024, 0x00000000)
+    one_stream = {(0, 0): (-6000, 6, 4000, -4), (0, 1): (0, 0, 0, 0),
+                  (1, 0): (3000, -2, 5000, -3), (1, 1): (0, 0, 0, 0)}
+    case.packet(channel=linear_channel(one_stream), mask_guard=False, training_noise=0,
+                pilot_noise=4, reads=128)
+    for (a, s), (i0, di, q0, dq) in sorted(one_stream.items()):
+        case.key("hand_estimate", "0 %d %d %d %d %d %d" % (a, s, i0, di, q0, dq))
+    check_hand(case.writer.packets[0], one_stream)
+
+    base = {0: (5000, -2, 1000, 3), 1: (-2500, 1, 4000, -1)}
+    two_streams = {}
+    for a, (i0, di, q0, dq) in base.items():
+        two_streams[(a, 0)] = (i0, di, q0, dq)
+        two_streams[(a, 1)] = (-q0, -dq, i0, di)
+    case.packet(primary=primary_spec(case.rng, 80e3), channel=linear_channel(two_streams), mask_guard=False,
+                training_noise=0, pilot_noise=0, residual=0.0, slope=(0.0, 0.0), reads=128)
+    for (a, s), (i0, di, q0, dq) in sorted(two_streams.items()):
+        case.key("hand_estimate", "1 %d %d %d %d %d %d" % (a, s, i0, di, q0, dq))
+    check_hand(case.writer.packets[1], two_streams)
+    # a derotation by H(a,0) alone would read 1/8 turn here
+    history = case.writer.packets[1].outputs["pilot_history"]
+    assert all(abs(wm.wrap20(h["intercept"])) <= PILOT_TOLERANCE for h in history), history
+    assert all(abs(h["slope"]) <= 2 for h in history), history
+    case.key("small_correction", "1 %d 2" % PILOT_TOLERANCE)
+
+
+def check_hand(packet, streams):
+    for word, values in zip(packet.inputs["rd"], packet.outputs["est"]):
+        expected = []
+        for a in range(2):
+            for s in range(2):
+                i0, di, q0, dq = streams[(a, s)]
+                expected += [i0 + di * word, q0 + dq * word]
+        assert values == expected, (word, values, expected)
+
+
+def case_polarity(case):
+    rng = case.rng
+    for index, start in enumerate([1, 4]):
+        case.packet(primary=primary_spec(rng, 60e3 + 50e3 * index), polarity_start=start)
+        history = case.writer.packets[index].outputs["pilot_history"]
+        assert all(abs(wm.wrap20(h["intercept"])) < wm.TURN // 16 for h in history)
+        case.key("polarity_start", "%d %d" % (index, start))
+
+
+def case_sram(case):
+    rng = case.rng
+    words = [int(k) for k in rng.integers(0, wm.WORDS, 192)]
+    case.packet(primary=primary_spec(rng, 120e3), read_words=words, channel_scale=24000)
+    case.configure(0x020, 0x00C001C0, packet=1)
+    case.packet(primary=primary_spec(rng, -35e3), read_words=words, channel_scale=9000)
+    first = case.writer.packets[0].outputs["est"]
+    second = case.writer.packets[1].outputs["est"]
+    assert sum(a != b for a, b in zip(first, second)) == len(words)
+
+
+def case_abort(case):
+    rng = case.rng
+    case.packet(primary=primary_spec(rng, 50e3, lead=120, stf_periods=15, long_training=False, tail=250),
+                training=False, data_symbols=0, reads=0, wideband_none=True)
+    assert [kind for kind, _ in case.writer.packets[0].outputs["acq"]] == ["detect", "fail"]
+    case.key("false_detection", "0")
+
+    case.packet(primary=primary_spec(rng, -70e3), data_symbols=0, wait_at_mark=2, reads=64)
+    packet = case.writer.packets[1]
+    assert packet.outputs["waited_at"] == len(packet.inputs["wb"]) - 1
+    case.key("abort", "1")
+
+    case.packet(primary=primary_spec(rng, 130e3))
+
+
+def case_reset_axi(case):
+    rng = case.rng
+    case.packet(primary=primary_spec(rng, 100e3), training=False, data_symbols=0, symbol_length=32,
+                idle=8, reads=0)
+    case.key("reset_core_after_packet", "0")
+    case.block.core_reset()
+    case.packet(primary=primary_spec(rng, -100e3), training=False, data_symbols=0, symbol_length=32,
+                idle=8, reads=0)
+
+
+TITLES = {
+    "workload": "three full packets offered at 320 MS/s per antenna in bursts",
+    "rst_core": "core reset alone during packet 0, packet 1 complete",
+    "rst_cfg": "configuration reset alone during packet 0, packet 1 with reset values",
+    "stalls": "random gaps on every lane, data bins held across the offset mark",
+    "collisions": "reads during pilot reads, writes during a packet",
+    "axi": "register map, reset values, W1C and interrupt",
+    "phase": "constant phase error and half-step frequency error",
+    "streams": "one stream zero, and two streams with zero correction",
+    "polarity": "pilot polarity sequences with different starts",
+    "sram": "two packets with different channels on the same words",
+    "abort": "false detection, abort at a waiting mark, then a full packet",
+    "reset_axi": "AXI access around a core reset between packets",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
+    parser.add_argument("--taps", type=int, default=5)
+    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("cases", nargs="*", default=CASES)
+    args = parser.parse_args()
+
+    builders = {name: globals()["case_" + name] for name in CASES}
+    for name in args.cases:
+        case = Case(name, TITLES[name], args.taps, 1000 + CASES.index(name), args.out)
+        builders[name](case)
+        sizes = case.writer.write()
+        print("%-11s %s" % (name, " ".join("%s %d" % item for item in sizes.items())))
+        for line in case.summary():
+            print(line)
+
+
+if __name__ == "__main__":
+    main()
