@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 CASES_ALL="workload rst_core rst_cfg stalls collisions axi phase streams polarity sram abort reset_axi"
 PERIOD_NS=0.941176
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 OBJ=$BUILD/obj
 
 cases="${*:-$CASES_ALL}"

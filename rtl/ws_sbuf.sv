@@ -1,0 +1,55 @@
+// ------------------------------------------------------------------
+// ws_sbuf.sv  ring of the last 512 primary samples
+// ------------------------------------------------------------------
+
+module ws_sbuf (
+  input  logic        clk,
+  input  logic        wr_valid,
+  input  logic [8:0]  wr_index,
+  input  logic [23:0] wr_sample,
+  input  logic        rd_valid,
+  input  logic [8:0]  rd_index,
+  output logic [23:0] rd_sample
+);
+
+  logic [23:0] even_sample;
+  logic [63:0] write_word;
+  logic [7:0]  address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        read_odd;
+
+  // word n/2 holds sample n in [23:0] when n is even, [47:24] when odd
+  always_ff @(posedge clk) begin
+    if (wr_valid && !wr_index[0]) begin
+      even_sample <= wr_sample;
+    end
+  end
+
+  // An even sample is written at once with the odd half zero, so that the
+  // last stored sample is in the ring whatever its parity.
+  assign write_word = wr_index[0] ? {16'd0, wr_sample, even_sample} : {40'd0, wr_sample};
+
+  // writes and reads never meet because the acquisition reads only while pri_ready is low
+  assign address = wr_valid ? wr_index[8:1] : rd_index[8:1];
+
+  ws_sram_256x64 u_sram (
+    .clk     (clk),
+    .ce_in   (wr_valid | rd_valid),
+    .we_in   (wr_valid),
+    .addr_in (address),
+    .wd_in   (write_word),
+    .rd_out  (read_word)
+  );
+
+  // read half select, registered at the macro output
+  always_ff @(posedge clk) begin
+    read_odd <= rd_index[0];
+  end
+
+  always_ff @(posedge clk) begin
+    rd_sample <= read_odd ? read_word[47:24] : read_word[23:0];
+  end
+
+endmodule
