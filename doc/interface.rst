@@ -87,8 +87,8 @@ Offset   Name           Access  Side    Fields                                Re
 0x014    DETECT         RW      shadow  [7:0] THRESHOLD, [15:8] LENGTH        0x0000_2064
 0x018    POWER_MIN      RW      shadow  [15:0]                                16
 0x01C    TIMING_MIN     RW      shadow  [9:0]                                 192
-0x020    SMOOTH_C01     RW      shadow  [9:0] C0, [25:16] C1                  0x00CD_019A
-0x024    SMOOTH_C23     RW      shadow  [9:0] C2, [25:16] C3                  0x0000_0066
+0x020    SMOOTH_C01     RW      shadow  [9:0] C0, [25:16] C1                  0x0101_01FE
+0x024    SMOOTH_C23     RW      shadow  [9:0] C2, [25:16] C3                  0
 0x028    BAND           RW      shadow  [10:0] LO, [26:16] HI                 0x07FA_0006
 0x02C    DC_GAP         RW      shadow  [10:0] LO, [26:16] HI                 0x0402_03FE
 0x030    PILOT_RECIP    RW      shadow  [23:0]                                196,656

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module whipbird_sync #(
-  parameter int TAPS = 5
+  parameter int TAPS = 3
 ) (
   // clocks, resets, scan
   input  logic        clk_core,
@@ -153,6 +153,7 @@ module whipbird_sync #(
   logic        rot_abort;
   logic        packet_end;
   logic        packet_start;
+  logic        pilot_restart;
   logic        packet_begin;
 
   // configuration
@@ -251,6 +252,9 @@ module whipbird_sync #(
 
   // packet begin for the shadows and the pilot table
   assign packet_begin = acq_detect | packet_start;
+
+  // a new training restarts pilot tracking as well
+  assign pilot_restart = packet_end | packet_start;
 
   // ------------------------------------------------------------------
   // Acquisition
@@ -493,7 +497,7 @@ module whipbird_sync #(
     .pilot_recip         (pilot_recip),
     .loop_gain           (loop_gain),
     .drift_shift         (drift_shift),
-    .packet_end          (packet_end),
+    .packet_end          (pilot_restart),
     .c_valid             (pilot_cordic_valid),
     .c_ready             (pilot_cordic_ready),
     .c_x                 (pilot_cordic_x),

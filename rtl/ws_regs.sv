@@ -317,9 +317,9 @@ module ws_regs (
       reg_length      <= 8'h20;
       reg_power_min   <= 16'd16;
       reg_timing_min  <= 10'd192;
-      reg_coef0       <= 10'h19A;
-      reg_coef1       <= 10'h0CD;
-      reg_coef2       <= 10'h066;
+      reg_coef0       <= 10'h1FE;
+      reg_coef1       <= 10'h101;
+      reg_coef2       <= 10'h000;
       reg_coef3       <= 10'h000;
       reg_band_lo     <= 11'h006;
       reg_band_hi     <= 11'h7FA;

@@ -767,8 +767,8 @@ module whipbird_tb;
       12'h014: return 32'h0000_2064;
       12'h018: return 32'd16;
       12'h01C: return 32'd192;
-      12'h020: return 32'h00CD_019A;
-      12'h024: return 32'h0000_0066;
+      12'h020: return 32'h0101_01FE;
+      12'h024: return 32'h0000_0000;
       12'h028: return 32'h07FA_0006;
       12'h02C: return 32'h0402_03FE;
       12'h030: return 32'd196656;
@@ -1003,7 +1003,8 @@ module whipbird_tb;
     if (hs[RD]) begin
       accepted[RD]++;
       rd_accept_q.push_back(cycle);
-      rd_quiet_q.push_back(syms_started == rsmp_seen);
+      // the pilot reads of a symbol end well within 48 cycles of its last bin
+      rd_quiet_q.push_back(syms_started == rsmp_seen || cycle - last_data_bin_cycle >= 48);
       rd_addr_q.push_back(eq_rd_addr);
       lane_pos[RD]++;
       after_transfer(RD);

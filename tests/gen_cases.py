@@ -626,7 +626,7 @@ TITLES = {
 
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
-    parser.add_argument("--taps", type=int, default=5)
+    parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
     parser.add_argument("cases", nargs="*", default=CASES)
     args = parser.parse_args()

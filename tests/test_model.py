@@ -23,10 +23,10 @@ STEP = 2 * math.pi / wm.TURN
 PILOT_TOLERANCE = 32
 
 
-def default_config(**registers):
+def default_config(registers=None, taps=5):
     values = {offset: entry[3] for offset, entry in wm.REGISTERS.items()}
-    values.update(registers)
-    return wm.PacketConfig(values, wm.default_pilot_table(), 5)
+    values.update(registers or {})
+    return wm.PacketConfig(values, wm.default_pilot_table(), taps)
 
 
 # ------------------------------------------------------------------
@@ -117,7 +117,7 @@ def test_estimator_one_stream_zero():
 
 
 def test_smoothing_edge_rule():
-    config = default_config()
+    config = default_config({0x020: 0x00CD019A, 0x024: 0x00000066})
     assert wm.outside_smoothing(7, 2, config)
     assert not wm.outside_smoothing(8, 2, config)
     assert not wm.outside_smoothing(1019, 2, config)

@@ -1,0 +1,266 @@
+// ------------------------------------------------------------------
+// ws_cordic.sv  shared pipelined vectoring CORDIC
+// ------------------------------------------------------------------
+
+module ws_cordic (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        a_valid,
+  output logic        a_ready,
+  input  logic [23:0] a_x,
+  input  logic [23:0] a_y,
+  output logic        a_res_valid,
+  output logic [19:0] a_res_angle,
+  input  logic        p_valid,
+  output logic        p_ready,
+  input  logic [23:0] p_x,
+  input  logic [23:0] p_y,
+  output logic        p_res_valid,
+  output logic [19:0] p_res_angle
+);
+
+  // Stage 0 holds the pre-rotated vector, stage k the vector after
+  // iteration k-1, and stage 19 the angle. A request accepted on edge n
+  // gives its result in the cycle after edge n+19.
+  //
+  // The angle steps are not accumulated along the pipeline. Each stage
+  // passes on the direction bits d(i) = (y(i) >= 0), and the last stage
+  // forms z = 2^19*neg + sum(d(i) ? A(i) : -A(i)) in one adder tree.
+  // Iteration 19 adds A(19) = 0 and is left out.
+  localparam int LAST = 18;
+
+  // atan(2^-i) in 2^20 steps per turn, rounded
+  function automatic logic [19:0] atan_step(input int i);
+    case (i)
+      0:       atan_step = 20'd131072;
+      1:       atan_step = 20'd77376;
+      2:       atan_step = 20'd40884;
+      3:       atan_step = 20'd20753;
+      4:       atan_step = 20'd10417;
+      5:       atan_step = 20'd5213;
+      6:       atan_step = 20'd2607;
+      7:       atan_step = 20'd1304;
+      8:       atan_step = 20'd652;
+      9:       atan_step = 20'd326;
+      10:      atan_step = 20'd163;
+      11:      atan_step = 20'd81;
+      12:      atan_step = 20'd41;
+      13:      atan_step = 20'd20;
+      14:      atan_step = 20'd10;
+      15:      atan_step = 20'd5;
+      16:      atan_step = 20'd3;
+      17:      atan_step = 20'd1;
+      18:      atan_step = 20'd1;
+      default: atan_step = 20'd0;
+    endcase
+  endfunction
+
+  // Width that holds y after iteration k-1 (stage k). With x < 2^24.82
+  // the vectoring steps keep |y(k)| <= x*2^(1-k) + k - 1 < 2^(26-k).
+  function automatic int y_width(input int k);
+    y_width = 27 - k;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Arbitration, acquisition first
+  // ------------------------------------------------------------------
+
+  logic               request;
+  logic               from_pilot;
+  logic signed [23:0] in_x;
+  logic signed [23:0] in_y;
+
+  assign a_ready    = 1'b1;
+  assign p_ready    = !a_valid;
+  assign request    = a_valid || p_valid;
+  assign from_pilot = !a_valid;
+  assign in_x       = a_valid ? a_x : p_x;
+  assign in_y       = a_valid ? a_y : p_y;
+
+  // ------------------------------------------------------------------
+  // Valid pipeline and clock gate
+  // ------------------------------------------------------------------
+
+  logic valid [0:LAST+1];
+  logic tag   [0:LAST+1];
+  logic busy;
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid[0] <= 1'b0;
+      tag[0]   <= 1'b0;
+    end else begin
+      valid[0] <= request;
+      tag[0]   <= from_pilot;
+    end
+  end
+
+  for (genvar k = 1; k <= LAST + 1; k++) begin : g_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[k] <= 1'b0;
+        tag[k]   <= 1'b0;
+      end else begin
+        valid[k] <= valid[k-1];
+        tag[k]   <= tag[k-1];
+      end
+    end
+  end
+
+  // open in every cycle in which some stage captures a request
+  logic [LAST-1:0] valid_vec;
+
+  for (genvar k = 0; k < LAST; k++) begin : g_valid_vec
+    assign valid_vec[k] = valid[k];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= request || |valid_vec;
+    end
+  end
+
+  ws_clkgate u_gate (
+    .clk      (clk),
+    .en       (busy),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (gclk)
+  );
+
+  // ------------------------------------------------------------------
+  // Pre-rotation into the right half plane
+  // ------------------------------------------------------------------
+
+  // The input register stays on the free-running clock because the
+  // gate is closed when a request arrives at an idle pipeline.
+  logic [25:0] start_x;
+  logic [26:0] start_y;
+  logic        start_neg;
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      start_x   <= in_x[23] ? -26'(in_x) : 26'(in_x);
+      start_y   <= in_x[23] ? -27'(in_y) : 27'(in_y);
+      start_neg <= in_x[23];
+    end
+  end
+
+  // stage registers after the input register
+  logic [LAST-1:1][25:0] x;
+  logic [LAST-1:1][26:0] y;
+  logic [LAST:1][18:0]   dir;
+  logic [LAST:1]         neg;
+
+  // ------------------------------------------------------------------
+  // Iterations, one per stage
+  // ------------------------------------------------------------------
+
+  for (genvar k = 1; k <= LAST; k++) begin : g_stage
+    localparam int I = k - 1;
+    localparam int W = y_width(k);
+
+    logic signed [25:0] x_in;
+    logic signed [26:0] y_in;
+    logic               y_positive;
+    logic signed [26:0] x_wide;
+    logic signed [26:0] x_shift;
+    logic signed [26:0] y_shift;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [26:0] x_next;
+    logic signed [26:0] y_next;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [18:0]        dir_in;
+    logic [18:0]        dir_next;
+    logic               neg_in;
+
+    if (k == 1) begin : g_first
+      assign x_in   = start_x;
+      assign y_in   = start_y;
+      assign dir_in = 19'd0;
+      assign neg_in = start_neg;
+    end else begin : g_next
+      assign x_in   = x[k-1];
+      assign y_in   = y[k-1];
+      assign dir_in = dir[k-1];
+      assign neg_in = neg[k-1];
+    end
+
+    assign y_positive = !y_in[26];
+    assign x_wide     = 27'(x_in);
+    assign x_shift    = x_wide >>> I;
+    assign y_shift    = y_in >>> I;
+    assign x_next     = y_positive ? x_wide + y_shift : x_wide - y_shift;
+    assign y_next     = y_positive ? y_in - x_shift : y_in + x_shift;
+
+    always_comb begin
+      dir_next    = dir_in;
+      dir_next[I] = y_positive;
+      if (k == LAST) begin
+        dir_next[LAST] = !y_next[26];
+      end
+    end
+
+    // y(k) is kept sign-extended from W bits, so the unused upper adder
+    // bits and the duplicate flops fall away in synthesis.
+    if (k < LAST) begin : g_vector
+      always_ff @(posedge gclk) begin
+        x[k] <= x_next[25:0];
+        y[k] <= 27'($signed(y_next[W-1:0]));
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      dir[k] <= dir_next;
+      neg[k] <= neg_in;
+    end
+
+    // narrowing check
+    always_ff @(posedge gclk) begin
+      if (valid[k-1]) begin
+        assert (x_next[26] == x_next[25] && !x_next[25]);
+        assert (y_next[26:W-1] == '0 || y_next[26:W-1] == '1);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Angle from the direction bits
+  // ------------------------------------------------------------------
+
+  // z = 2^19*neg - sum(A) + sum(d(i) * 2*A(i)), modulo 2^20, where
+  // 757647 is -sum(A(0..18)) modulo 2^20
+  localparam logic [19:0] ANGLE_BASE = 20'd757647;
+
+  logic [19:0] angle_sum;
+  logic [19:0] angle;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [19:0] step;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    angle_sum = ANGLE_BASE + {neg[LAST], 19'd0};
+    for (int i = 0; i <= LAST; i++) begin
+      step      = atan_step(i);
+      angle_sum = angle_sum + ({step[18:0], 1'b0} & {20{dir[LAST][i]}});
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    angle <= angle_sum;
+  end
+
+  // ------------------------------------------------------------------
+  // Results
+  // ------------------------------------------------------------------
+
+  assign a_res_valid = valid[LAST+1] && !tag[LAST+1];
+  assign p_res_valid = valid[LAST+1] && tag[LAST+1];
+  assign a_res_angle = angle;
+  assign p_res_angle = angle;
+
+endmodule

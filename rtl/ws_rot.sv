@@ -1,0 +1,464 @@
+// ------------------------------------------------------------------
+// ws_rot.sv  NCO and complex multipliers on the wideband lanes
+// ------------------------------------------------------------------
+
+module ws_rot (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_early_n,
+  input  logic        scan_en,
+  input  logic        wb_valid,
+  output logic        wb_ready,
+  input  logic        wb_sym,
+  input  logic        wb_kind,
+  input  logic        wb_end,
+  input  logic [11:0] wb_i0,
+  input  logic [11:0] wb_q0,
+  input  logic [11:0] wb_i1,
+  input  logic [11:0] wb_q1,
+  output logic        rot_valid,
+  output logic        rot_sym,
+  output logic [11:0] rot_i0,
+  output logic [11:0] rot_q0,
+  output logic [11:0] rot_i1,
+  output logic [11:0] rot_q1,
+  input  logic [2:0]  acq_state,
+  input  logic [19:0] freq_word,
+  input  logic        ofs_valid,
+  input  logic [19:0] ofs_value,
+  output logic        ofs_take,
+  input  logic        abort,
+  output logic        wb_end_accepted,
+  output logic        ev_wb_wait,
+  output logic        ev_no_lock
+);
+
+  localparam logic [2:0]  ACQ_LOCKED = 3'd4;
+  localparam logic [19:0] HALF_STEP  = 20'd512;
+
+  // ------------------------------------------------------------------
+  // Intake: input register and skid entry
+  // ------------------------------------------------------------------
+
+  // The input register is the NCO stage's operand. When a mark waits
+  // there, a sample accepted on the next edge (wb_ready is a flop) goes
+  // to the skid entry. A sample is {sym, kind, end, i0, q0, i1, q1}.
+  logic [50:0] incoming;
+  logic [50:0] head;
+  logic [50:0] skid;
+  logic        head_valid;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic        accept;
+  logic        advance;
+  logic        head_free;
+  logic        head_sym;
+  logic        head_kind;
+  logic        head_last;
+  logic [47:0] head_x;
+
+  assign incoming  = {wb_sym, wb_kind, wb_end, wb_i0, wb_q0, wb_i1, wb_q1};
+  assign accept    = wb_valid && wb_ready;
+  assign head_free = !head_valid || advance;
+
+  assign {head_sym, head_kind, head_last, head_x} = head;
+
+  always_comb begin
+    if (head_free) begin
+      skid_valid_next = skid_valid && accept;
+    end else begin
+      skid_valid_next = skid_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      head_valid <= !head_free || skid_valid || accept;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free && skid_valid) begin
+      head <= skid;
+    end else if (head_free && accept) begin
+      head <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && (skid_valid || !head_free)) begin
+      skid <= incoming;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // NCO state
+  // ------------------------------------------------------------------
+
+  // The phase registers carry the +512 of the table index rounding:
+  // theta_r is theta + 512 for the next sample, theta_ahead the value
+  // one sample later, and phase_r is theta + offset + 512. Keeping
+  // theta_ahead lets every update be a two-input add.
+  logic        active;
+  logic [1:0]  data_marks;
+  logic [19:0] freq;
+  logic [19:0] theta_r;
+  logic [19:0] theta_ahead;
+  logic [19:0] phase_r;
+
+  // ------------------------------------------------------------------
+  // Mark decode
+  // ------------------------------------------------------------------
+
+  logic        train_start;
+  logic        data_mark;
+  logic        offset_mark;
+  logic        acq_busy;
+  logic        locked;
+  logic        stall;
+  logic [19:0] freq_load;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [19:0] offset_phase;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [19:0] offset_ahead;
+  logic [9:0]  rotate_index;
+
+  assign train_start = head_sym && !head_kind && !active;
+  assign data_mark   = head_sym && head_kind && active;
+  assign offset_mark = data_mark && data_marks == 2'd2;
+  assign acq_busy    = acq_state >= 3'd1 && acq_state <= 3'd3;
+  assign locked      = acq_state == ACQ_LOCKED;
+
+  // An abort takes effect ahead of the sample in the input register.
+  assign stall   = abort || (train_start && acq_busy) || (offset_mark && !ofs_valid);
+  assign advance = head_valid && !stall;
+
+  assign ofs_take = advance && offset_mark;
+
+  assign freq_load    = locked ? freq_word : 20'd0;
+  assign offset_phase = theta_r + ofs_value;
+  assign offset_ahead = theta_ahead + ofs_value;
+
+  always_comb begin
+    if (train_start) begin
+      rotate_index = 10'd0;
+    end else if (offset_mark) begin
+      rotate_index = offset_phase[19:10];
+    end else begin
+      rotate_index = phase_r[19:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || (advance && head_last)) begin
+      active      <= 1'b0;
+      data_marks  <= 2'd0;
+      freq        <= 20'd0;
+      theta_r     <= HALF_STEP;
+      theta_ahead <= HALF_STEP;
+      phase_r     <= HALF_STEP;
+    end else if (advance && train_start) begin
+      active      <= 1'b1;
+      data_marks  <= 2'd0;
+      freq        <= freq_load;
+      theta_r     <= HALF_STEP + freq_load;
+      theta_ahead <= HALF_STEP + {freq_load[18:0], 1'b0};
+      phase_r     <= HALF_STEP + freq_load;
+    end else if (advance) begin
+      theta_r     <= theta_ahead;
+      theta_ahead <= theta_ahead + freq;
+      phase_r     <= offset_mark ? offset_ahead : phase_r + freq;
+      if (data_mark && data_marks != 2'd2) begin
+        data_marks <= data_marks + 2'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Ready, events and end of packet
+  // ------------------------------------------------------------------
+
+  // A waiting mark holds wb_ready low from the cycle after it is seen.
+  // The sample taken on the edge that loaded the mark goes to the skid.
+  logic mark_wait;
+  logic waiting;
+
+  assign mark_wait = head_valid && !abort && stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_early_n) begin
+      wb_ready <= 1'b0;
+    end else begin
+      wb_ready <= !skid_valid_next && !mark_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting         <= 1'b0;
+      ev_wb_wait      <= 1'b0;
+      ev_no_lock      <= 1'b0;
+      wb_end_accepted <= 1'b0;
+    end else begin
+      waiting         <= mark_wait;
+      ev_wb_wait      <= mark_wait && !waiting;
+      ev_no_lock      <= advance && train_start && !locked;
+      wb_end_accepted <= advance && head_last;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Datapath clock gate
+  // ------------------------------------------------------------------
+
+  // The enable is set one edge ahead: a stage captures in cycle n when
+  // its source holds a sample in cycle n.
+  logic valid_phase;
+  logic valid_table;
+  logic valid_part;
+  logic valid_sum;
+  logic gate_en;
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_en <= 1'b0;
+    end else begin
+      gate_en <= !head_free || skid_valid || accept || advance || valid_phase || valid_table
+                 || valid_part;
+    end
+  end
+
+  ws_clkgate u_gate (
+    .clk      (clk),
+    .en       (gate_en),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_phase <= 1'b0;
+      valid_table <= 1'b0;
+      valid_part  <= 1'b0;
+      valid_sum   <= 1'b0;
+      rot_valid   <= 1'b0;
+    end else begin
+      valid_phase <= advance;
+      valid_table <= valid_phase;
+      valid_part  <= valid_table;
+      valid_sum   <= valid_part;
+      rot_valid   <= valid_sum;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Phase stage
+  // ------------------------------------------------------------------
+
+  logic        phase_sym;
+  logic [9:0]  phase_index;
+  logic [11:0] phase_x [0:3];
+
+  always_ff @(posedge gclk) begin
+    phase_sym   <= head_sym;
+    phase_index <= rotate_index;
+    phase_x[0]  <= head_x[47:36];
+    phase_x[1]  <= head_x[35:24];
+    phase_x[2]  <= head_x[23:12];
+    phase_x[3]  <= head_x[11:0];
+  end
+
+  // ------------------------------------------------------------------
+  // Table stage and operand set-up
+  // ------------------------------------------------------------------
+
+  // With the quadrant-0 outputs A = xi*C + xq*S and B = xq*C - xi*S,
+  // and k1 = C*(xi+xq), k2 = xi*(C+S), k3 = xq*(C-S), the four
+  // quadrants give
+  //   rot_i:  A = k1-k3,  B = k1-k2,  -A,  -B
+  //   rot_q:  B = k1-k2, -A = k3-k1,  -B,   A
+  // so each output is k1 against one of k2 or k3, chosen by quad[0],
+  // and negated for the quadrants where its sign bit is set.
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [13:0] sin_k;
+  logic signed [13:0] cos_k;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [12:0]        coef_c;
+  logic [12:0]        coef_s;
+  logic signed [14:0] coef_sum;
+  logic signed [14:0] coef_diff;
+
+  ws_sincos u_sincos (
+    .k     (phase_index[7:0]),
+    .sin_k (sin_k),
+    .cos_k (cos_k)
+  );
+
+  // quarter-wave entries are never negative
+  assign coef_c    = cos_k[12:0];
+  assign coef_s    = sin_k[12:0];
+  assign coef_sum  = 15'(coef_c) + 15'(coef_s);
+  assign coef_diff = 15'(coef_c) - 15'(coef_s);
+
+  // The coefficients are registered once per antenna, to halve the
+  // fanout into the multipliers.
+  logic               table_sym;
+  logic               table_neg_i;
+  logic               table_neg_q;
+  logic [12:0]        table_c      [0:1];
+  logic signed [14:0] table_coef_i [0:1];
+  logic signed [14:0] table_coef_q [0:1];
+  logic signed [12:0] table_xs     [0:1];
+  logic signed [11:0] table_xi     [0:1];
+  logic signed [11:0] table_xq     [0:1];
+
+  always_ff @(posedge gclk) begin
+    table_sym   <= phase_sym;
+    table_neg_i <= phase_index[9];
+    table_neg_q <= phase_index[9] ^ phase_index[8];
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : g_table
+    logic signed [11:0] xi;
+    logic signed [11:0] xq;
+
+    assign xi = phase_x[2*a];
+    assign xq = phase_x[2*a+1];
+
+    always_ff @(posedge gclk) begin
+      table_c[a]      <= coef_c;
+      table_coef_i[a] <= phase_index[8] ? coef_sum : coef_diff;
+      table_coef_q[a] <= phase_index[8] ? coef_diff : coef_sum;
+      table_xs[a]     <= 13'(xi) + 13'(xq);
+      table_xi[a]     <= phase_index[8] ? xi : xq;
+      table_xq[a]     <= phase_index[8] ? xq : xi;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Multiply, first stage: partial products
+  // ------------------------------------------------------------------
+
+  // Each coefficient is cut into three slices of at most five bits, so
+  // a stage holds a 13x6 product at most. C is cut at bits 5 and 9, the
+  // signed coefficients at bits 5 and 10.
+  logic               part_sym;
+  logic               part_neg_i;
+  logic               part_neg_q;
+  logic signed [18:0] part_k1 [0:1][0:2];
+  logic signed [18:0] part_ki [0:1][0:2];
+  logic signed [18:0] part_kq [0:1][0:2];
+
+  for (genvar a = 0; a < 2; a++) begin : g_part
+    logic signed [5:0]  slice_c [0:2];
+    logic signed [5:0]  slice_i [0:2];
+    logic signed [5:0]  slice_q [0:2];
+    logic signed [18:0] k1 [0:2];
+    logic signed [17:0] ki [0:2];
+    logic signed [17:0] kq [0:2];
+
+    assign slice_c[0] = {1'b0, table_c[a][4:0]};
+    assign slice_c[1] = {2'b00, table_c[a][8:5]};
+    assign slice_c[2] = {2'b00, table_c[a][12:9]};
+    assign slice_i[0] = {1'b0, table_coef_i[a][4:0]};
+    assign slice_i[1] = {1'b0, table_coef_i[a][9:5]};
+    assign slice_i[2] = {table_coef_i[a][14], table_coef_i[a][14:10]};
+    assign slice_q[0] = {1'b0, table_coef_q[a][4:0]};
+    assign slice_q[1] = {1'b0, table_coef_q[a][9:5]};
+    assign slice_q[2] = {table_coef_q[a][14], table_coef_q[a][14:10]};
+
+    for (genvar n = 0; n < 3; n++) begin : g_slice
+      assign k1[n] = table_xs[a] * slice_c[n];
+      assign ki[n] = table_xi[a] * slice_i[n];
+      assign kq[n] = table_xq[a] * slice_q[n];
+
+      always_ff @(posedge gclk) begin
+        part_k1[a][n] <= k1[n];
+        part_ki[a][n] <= 19'(ki[n]);
+        part_kq[a][n] <= 19'(kq[n]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    part_sym   <= table_sym;
+    part_neg_i <= table_neg_i;
+    part_neg_q <= table_neg_q;
+  end
+
+  // ------------------------------------------------------------------
+  // Multiply, second stage: products from the slices
+  // ------------------------------------------------------------------
+
+  logic               sum_sym;
+  logic               sum_neg_i;
+  logic               sum_neg_q;
+  logic signed [26:0] sum_k1 [0:1];
+  logic signed [26:0] sum_ki [0:1];
+  logic signed [26:0] sum_kq [0:1];
+
+  for (genvar a = 0; a < 2; a++) begin : g_sum
+    always_ff @(posedge gclk) begin
+      sum_k1[a] <= 27'(part_k1[a][0]) + (27'(part_k1[a][1]) <<< 5) + (27'(part_k1[a][2]) <<< 9);
+      sum_ki[a] <= 27'(part_ki[a][0]) + (27'(part_ki[a][1]) <<< 5) + (27'(part_ki[a][2]) <<< 10);
+      sum_kq[a] <= 27'(part_kq[a][0]) + (27'(part_kq[a][1]) <<< 5) + (27'(part_kq[a][2]) <<< 10);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    sum_sym   <= part_sym;
+    sum_neg_i <= part_neg_i;
+    sum_neg_q <= part_neg_q;
+  end
+
+  // ------------------------------------------------------------------
+  // Combine, round and saturate into the output registers
+  // ------------------------------------------------------------------
+
+  // out = +-(k1 - kx) + 4096 as one sum. The subtracted product is
+  // inverted, so the constant is 4096 plus the +1 of the negation.
+  function automatic logic [11:0] combine(input logic signed [26:0] k1,
+                                          input logic signed [26:0] kx,
+                                          input logic               negate);
+    logic signed [27:0] one;
+    logic signed [27:0] other;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [27:0] total;
+    // verilator lint_on UNUSEDSIGNAL
+    logic signed [14:0] shifted;
+    one     = negate ? ~28'(k1) : 28'(k1);
+    other   = negate ? 28'(kx) : ~28'(kx);
+    total   = one + other + 28'sd4097;
+    shifted = total[27:13];
+    if (shifted > 15'sd2047) begin
+      combine = 12'h7ff;
+    end else if (shifted < -15'sd2048) begin
+      combine = 12'h800;
+    end else begin
+      combine = shifted[11:0];
+    end
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rot_sym <= 1'b0;
+      rot_i0  <= 12'd0;
+      rot_q0  <= 12'd0;
+      rot_i1  <= 12'd0;
+      rot_q1  <= 12'd0;
+    end else if (valid_sum) begin
+      rot_sym <= sum_sym;
+      rot_i0  <= combine(sum_k1[0], sum_ki[0], sum_neg_i);
+      rot_q0  <= combine(sum_k1[0], sum_kq[0], sum_neg_q);
+      rot_i1  <= combine(sum_k1[1], sum_ki[1], sum_neg_i);
+      rot_q1  <= combine(sum_k1[1], sum_kq[1], sum_neg_q);
+    end
+  end
+
+endmodule
