@@ -10,7 +10,6 @@
     "rtl/ws_sbuf.sv",
     "rtl/ws_acq_corr.sv",
     "rtl/ws_acq_detect.sv",
-    "rtl/ws_acq_rot.sv",
     "rtl/ws_acq.sv",
     "rtl/ws_cordic.sv",
     "rtl/ws_rot.sv",
@@ -22,22 +21,43 @@
     "rtl/ws_pilot.sv",
     "rtl/ws_regs_core.sv",
     "rtl/ws_regs.sv",
+    "rtl/ws_acq_phase.sv",
     "rtl/whipbird_sync.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "clk_cfg", "period_ns": 1.882352, "target_ns": 1.882352}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.882352,
+      "target_ns": 1.882352
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "whipbird_tb",
-    "files": ["tb/whipbird_tb.sv"],
+    "files": [
+      "tb/whipbird_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,9 +77,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/whipbird_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
