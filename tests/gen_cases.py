@@ -182,6 +182,10 @@ def wideband_samples(rng, spec, frequency):
     return [(flags, samples) for flags, samples in lines]
 
 
+# a bin out of order, dropped by the block
+STRAY_BIN = [(1000, -1000), (-1000, 1000)]
+
+
 def linear_channel(coefficients):
     """Stream responses I0 + dI*k + j*(Q0 + dQ*k), exact integers."""
     k = np.arange(wm.WORDS)
@@ -210,6 +214,9 @@ DEFAULT_PACKET = {
     "pilot_noise": 12,
     "common_phase": 0.0,
     "slope": (0.6, 0.25),
+    "slopes": None,
+    "stray": {},
+    "training_stray": [],
     "residual": None,
     "wideband_frequency": "carrier",
     "polarity_start": 1,
@@ -263,6 +270,8 @@ def build_packet(block, rng, packet):
         if spec["mask_guard"]:
             response = response * occupied(config)
         bins = training_bins(rng, response, spec["training_noise"])
+        for position, flags in sorted(spec["training_stray"], reverse=True):
+            bins.insert(position, (flags, STRAY_BIN))
         for flags, values in bins:
             probe.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
 
@@ -274,8 +283,13 @@ def build_packet(block, rng, packet):
             offset = probe.pilot.offset(m)
             middle = 2 * length + m * length + (length - 1) / 2
             phase = residual * (middle - training_middle) + spec["common_phase"] - offset
-            slope = spec["slope"][0] + spec["slope"][1] * m
+            if spec["slopes"] is not None:
+                slope = spec["slopes"][m]
+            else:
+                slope = spec["slope"][0] + spec["slope"][1] * m
             symbol = pilot_bins(rng, response, config, polarities[m], phase, slope, spec["pilot_noise"])
+            for position, flags in sorted(spec["stray"].get(m, []), reverse=True):
+                symbol.insert(position, (flags, STRAY_BIN))
             for flags, values in symbol:
                 probe.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
             bins += symbol
@@ -391,6 +405,14 @@ def primary_spec(rng, cfo_hz, gains=None, **extra):
     return spec
 
 
+def exact_timing_min(case, spec, packet=None):
+    """Set TIMING_MIN to the packet's own T(p*), which must still pass."""
+    probe = copy.deepcopy(case.block)
+    for samples in primary_packet(copy.deepcopy(case.rng), spec):
+        probe.push_primary(samples)
+    case.configure(0x01C, probe.acquisition.trace["score"], packet=packet)
+
+
 def event_names(bits):
     return [name for name, bit in sorted(wm.EVENT_BITS.items(), key=lambda item: item[1]) if bits >> bit & 1]
 
@@ -459,11 +481,13 @@ def case_rst_core(case):
 
 def case_rst_cfg(case):
     rng = case.rng
-    changed = [(0x014, 0x00001850), (0x018, 24), (0x01C, 160), (0x020, 0x00C001C0), (0x024, 0x00000060),
+    changed = [(0x014, 0x00001850), (0x018, 24), (0x020, 0x00C001C0), (0x024, 0x00000060),
                (0x028, 0x07F00010), (0x02C, 0x040403FC), (0x034, 0x00200800), (0x038, 3), (0x010, 0xFF)]
     for address, data in changed:
         case.configure(address, data)
-    case.packet(primary=primary_spec(rng, 110e3), during=[("cfg_reset",)])
+    spec = primary_spec(rng, 110e3)
+    exact_timing_min(case, spec)
+    case.packet(primary=spec, during=[("cfg_reset",)])
     case.key("reset_cfg_at_data_symbol", "0 2")
     case.packet(primary=primary_spec(rng, -85e3))
 
@@ -471,9 +495,13 @@ def case_rst_cfg(case):
 def case_stalls(case):
     rng = case.rng
     case.key("gaps", "random")
-    case.packet(primary=primary_spec(rng, 55e3), certain_wait=True)
+    spec = primary_spec(rng, 55e3)
+    exact_timing_min(case, spec)
+    case.packet(primary=spec, certain_wait=True)
     case.key("hold_bins", "0 1 2000")
-    case.packet(primary=primary_spec(rng, -120e3), symbol_length=48, certain_wait=True)
+    spec = primary_spec(rng, -120e3)
+    exact_timing_min(case, spec, packet=1)
+    case.packet(primary=spec, symbol_length=48, certain_wait=True)
     case.key("hold_bins", "1 3 2000")
 
 
@@ -501,8 +529,13 @@ def case_collisions(case):
 
 def case_axi(case):
     rng = case.rng
-    case.packet(primary=primary_spec(rng, 100e3), training=False, data_symbols=0, symbol_length=32,
-                idle=8, reads=0)
+    # LENGTH 33 puts the first long training symbol at p = 192, the end of the timing search, so a
+    # detection even one sample early would move it out of reach
+    case.configure(0x014, 0x00002164)
+    case.packet(primary=primary_spec(rng, 100e3, lead=0, stf_periods=14), training=False, data_symbols=0,
+                symbol_length=32, idle=8, reads=0)
+    trace = case.writer.packets[0].outputs["acq_trace"]
+    assert trace["start"] == 192, trace["start"]
 
 
 def case_phase(case):
@@ -522,6 +555,15 @@ def case_phase(case):
     assert max(intercepts[8:]) <= PILOT_TOLERANCE, intercepts
     case.key("phase_bound", "1 2 %d" % (2 * 48 + PILOT_TOLERANCE))
     case.key("phase_zero", "1 8 %d" % PILOT_TOLERANCE)
+
+    # a steep pilot slope drives the resampler integrator into both limits, and with a small K0
+    # the word lands just above the negative limit
+    case.configure(0x034, (32767 << 16) | (-5 & 0xFFFF), packet=2)
+    case.packet(primary=primary_spec(rng, 45e3), symbol_length=48, data_symbols=17,
+                slopes=[14000] * 5 + [-14000] * 12)
+    words = [wm.signed(w, 24) for w in case.writer.packets[2].outputs["rsmp"]]
+    assert max(words) > (1 << 23) - 1024, words
+    assert any(-(1 << 23) < w < -(1 << 23) + 512 for w in words), words
 
 
 def case_streams(case):
@@ -566,7 +608,10 @@ def check_hand(packet, streams):
 def case_polarity(case):
     rng = case.rng
     for index, start in enumerate([1, 4]):
-        case.packet(primary=primary_spec(rng, 60e3 + 50e3 * index), polarity_start=start)
+        spec = primary_spec(rng, 60e3 + 50e3 * index)
+        if index == 1:
+            exact_timing_min(case, spec, packet=1)
+        case.packet(primary=spec, polarity_start=start)
         history = case.writer.packets[index].outputs["pilot_history"]
         assert all(abs(wm.wrap20(h["intercept"])) < wm.TURN // 16 for h in history)
         case.key("polarity_start", "%d %d" % (index, start))
@@ -574,9 +619,14 @@ def case_polarity(case):
 
 def case_sram(case):
     rng = case.rng
-    words = [int(k) for k in rng.integers(0, wm.WORDS, 192)]
+    words = [int(k) for k in rng.integers(0, wm.WORDS, 160)] + list(range(1012, 1044))
+
+    # Between them the two coefficient sets use every bit of c0 and c1. DC_GAP of packet 1 is
+    # 1016..1032, whose HI has a bit that the reset value leaves clear, and the reads cover its edges.
+    case.configure(0x020, 0x01FF0380)
     case.packet(primary=primary_spec(rng, 120e3), read_words=words, channel_scale=24000)
-    case.configure(0x020, 0x00C001C0, packet=1)
+    case.configure(0x020, 0x03FF01FF, packet=1)
+    case.configure(0x02C, 0x040803F8, packet=1)
     case.packet(primary=primary_spec(rng, -35e3), read_words=words, channel_scale=9000)
     first = case.writer.packets[0].outputs["est"]
     second = case.writer.packets[1].outputs["est"]
@@ -590,12 +640,22 @@ def case_abort(case):
     assert [kind for kind, _ in case.writer.packets[0].outputs["acq"]] == ["detect", "fail"]
     case.key("false_detection", "0")
 
-    case.packet(primary=primary_spec(rng, -70e3), data_symbols=0, wait_at_mark=2, reads=64)
+    # a data bin_first inside the first training symbol, the only stray of the packet
+    case.packet(primary=primary_spec(rng, -70e3), data_symbols=0, wait_at_mark=2, reads=64,
+                training_stray=[(1000, 0x5)])
     packet = case.writer.packets[1]
     assert packet.outputs["waited_at"] == len(packet.inputs["wb"]) - 1
     case.key("abort", "1")
 
-    case.packet(primary=primary_spec(rng, 130e3))
+    spec = primary_spec(rng, 130e3)
+    exact_timing_min(case, spec, packet=2)
+
+    # stray bins: kind 3 in training, and in data an early bin_first, kind 0 and kind 3 inside a
+    # symbol, and a missing bin_first
+    stray = {2: [(20, 0x5)], 3: [(10, 0x0)], 4: [(40, 0x6)], 6: [(0, 0x4)]}
+    case.packet(primary=spec, stray=stray, training_stray=[(3000, 0x6)])
+    assert [kind for kind, _ in case.writer.packets[2].outputs["acq"]] == ["detect", "timing"]
+    assert case.writer.packets[2].events >> wm.EVENT_BITS["BIN_ORDER"] & 1
 
 
 def case_reset_axi(case):
@@ -615,11 +675,11 @@ TITLES = {
     "stalls": "random gaps on every lane, data bins held across the offset mark",
     "collisions": "reads during pilot reads, writes during a packet",
     "axi": "register map, reset values, W1C and interrupt",
-    "phase": "constant phase error and half-step frequency error",
+    "phase": "constant phase error, half-step frequency error, resampler loop in its limits",
     "streams": "one stream zero, and two streams with zero correction",
     "polarity": "pilot polarity sequences with different starts",
     "sram": "two packets with different channels on the same words",
-    "abort": "false detection, abort at a waiting mark, then a full packet",
+    "abort": "false detection, abort at a waiting mark, then a full packet with stray bins",
     "reset_axi": "AXI access around a core reset between packets",
 }
 
