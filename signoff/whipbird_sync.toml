@@ -27,6 +27,17 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets in shift
+# ------------------------------------------------------------------
+
+# Every port gets 3 ns in scan shift, against a 10 ns period.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
