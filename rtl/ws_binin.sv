@@ -54,17 +54,58 @@ module ws_binin (
   } entry_t;
 
   // ------------------------------------------------------------------
+  // Bin register
+  // ------------------------------------------------------------------
+
+  // Bins are registered as they arrive, and the order check works on the
+  // copy in the next cycle, so the ports see no logic beyond an enable.
+  // The copy loads in every ready cycle and counts only with held_valid.
+  logic        accept;
+  logic        held_valid;
+  logic        held_first;
+  logic [1:0]  held_kind;
+  logic        held_pol;
+  logic [15:0] held_i0;
+  logic [15:0] held_q0;
+  logic [15:0] held_i1;
+  logic [15:0] held_q1;
+
+  // a bin taken in the cycle of packet_end belongs to the packet that ends
+  assign accept = bin_valid && bin_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= accept && !packet_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_ready) begin
+      held_first <= bin_first;
+      held_kind  <= bin_kind;
+      held_pol   <= bin_pol;
+      held_i0    <= bin_i0;
+      held_q0    <= bin_q0;
+      held_i1    <= bin_i1;
+      held_q1    <= bin_q1;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Order of the bins
   // ------------------------------------------------------------------
 
   // The intake keeps its own count of training words and pilot bins,
-  // because est_state follows a take by two cycles and ready must fall
-  // right after the last training bin. A bin out of this order is taken
-  // and dropped.
+  // because est_state follows an accepted bin by three cycles and ready
+  // must fall right after the last training bin. A bin out of this order
+  // is taken and dropped.
   logic [1:0]  state;
+  logic [1:0]  state_next;
   logic [11:0] words;
+  logic [11:0] words_next;
   logic [6:0]  pilots;
-  logic        accept;
   logic        keep;
   logic        start;
   logic        next_symbol;
@@ -74,20 +115,18 @@ module ws_binin (
   logic        last;
   logic        push;
 
-  // a bin taken in the cycle of packet_end belongs to the packet that ends
-  assign accept = bin_valid && bin_ready;
-  assign keep   = accept && !packet_end;
-  assign start  = bin_first && bin_kind == 2'd0;
+  assign keep  = held_valid && !packet_end;
+  assign start = held_first && held_kind == 2'd0;
 
-  assign next_symbol = state == TRAIN1 && words == WORDS && bin_first && bin_kind == 2'd1;
-  assign next_word   = words != WORDS && !bin_first && bin_kind == (state == TRAIN1 ? 2'd0 : 2'd1);
+  assign next_symbol = state == TRAIN1 && words == WORDS && held_first && held_kind == 2'd1;
+  assign next_word   = words != WORDS && !held_first && held_kind == (state == TRAIN1 ? 2'd0 : 2'd1);
   assign fits_train  = start || next_symbol || ((state == TRAIN1 || state == TRAIN2) && next_word);
   assign last        = !start && state == TRAIN2 && next_word && words == WORDS - 12'd1;
 
   always_comb begin
     fits_data = 1'b0;
-    if (!start && state == DATA && bin_kind == 2'd2) begin
-      if (bin_first) begin
+    if (!start && state == DATA && held_kind == 2'd2) begin
+      if (held_first) begin
         fits_data = pilots == 7'd0 || pilots == PILOTS;
       end else begin
         fits_data = pilots != 7'd0 && pilots != PILOTS;
@@ -97,22 +136,31 @@ module ws_binin (
 
   assign push = keep && (fits_train || fits_data);
 
+  always_comb begin
+    state_next = state;
+    words_next = words;
+    if (packet_end) begin
+      state_next = IDLE;
+      words_next = '0;
+    end else if (keep && start) begin
+      state_next = TRAIN1;
+      words_next = 12'd1;
+    end else if (keep && next_symbol) begin
+      state_next = TRAIN2;
+      words_next = 12'd1;
+    end else if (keep && fits_train) begin
+      state_next = last ? DATA : state;
+      words_next = words + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       words <= '0;
-    end else if (packet_end) begin
-      state <= IDLE;
-      words <= '0;
-    end else if (keep && start) begin
-      state <= TRAIN1;
-      words <= 12'd1;
-    end else if (keep && next_symbol) begin
-      state <= TRAIN2;
-      words <= 12'd1;
-    end else if (keep && fits_train) begin
-      state <= last ? DATA : state;
-      words <= words + 12'd1;
+    end else begin
+      state <= state_next;
+      words <= words_next;
     end
   end
 
@@ -122,7 +170,7 @@ module ws_binin (
     end else if (packet_end || (keep && fits_train)) begin
       pilots <= '0;
     end else if (keep && fits_data) begin
-      pilots <= bin_first ? 7'd1 : pilots + 7'd1;
+      pilots <= held_first ? 7'd1 : pilots + 7'd1;
     end
   end
 
@@ -154,13 +202,13 @@ module ws_binin (
 
   assign incoming = '{
     train: fits_train,
-    first: bin_first,
-    kind:  bin_kind,
-    pol:   bin_pol,
-    i0:    bin_i0,
-    q0:    bin_q0,
-    i1:    bin_i1,
-    q1:    bin_q1
+    first: held_first,
+    kind:  held_kind,
+    pol:   held_pol,
+    i0:    held_i0,
+    q0:    held_q0,
+    i1:    held_i1,
+    q1:    held_q1
   };
 
   assign pop       = head_valid && (head.train || pilot_ready_q);
@@ -219,9 +267,23 @@ module ws_binin (
   // ------------------------------------------------------------------
 
   // Ready falls in the cycle after the last training bin and stays low
-  // until the estimator has left the smoothing pass.
+  // until the estimator has left the smoothing pass. At the port, any bin
+  // that may complete the count is treated as the last one, which at worst
+  // costs a single ready cycle after a gap.
   logic pass_wait;
+  logic last_window;
+  logic arriving_last;
   logic hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_window <= 1'b0;
+    end else begin
+      last_window <= state_next == TRAIN2 && (words_next == WORDS - 12'd2 || words_next == WORDS - 12'd1);
+    end
+  end
+
+  assign arriving_last = accept && last_window && !bin_first && bin_kind == 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,13 +295,36 @@ module ws_binin (
     end
   end
 
-  assign hold = (keep && last) || pass_wait || est_state == EST_SMOOTH;
+  assign hold = arriving_last || (keep && last) || pass_wait || est_state == EST_SMOOTH;
+
+  // A bin accepted now reaches the queue one cycle later, so ready looks
+  // at the entries left after the next cycle's pop and counts the bin
+  // being accepted as already queued.
+  logic       head_valid_next;
+  logic       head_train_next;
+  logic       pop_next;
+  logic [1:0] backlog;
+
+  assign head_valid_next = !packet_end && (!head_free || spare_valid || push);
+
+  always_comb begin
+    if (head_free && spare_valid) begin
+      head_train_next = spare.train;
+    end else if (head_free) begin
+      head_train_next = fits_train;
+    end else begin
+      head_train_next = head.train;
+    end
+  end
+
+  assign pop_next = head_valid_next && (head_train_next || pilot_ready);
+  assign backlog  = 2'(head_valid_next) + 2'(spare_valid_next) - 2'(pop_next);
 
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       bin_ready <= 1'b0;
     end else begin
-      bin_ready <= !spare_valid_next && !hold;
+      bin_ready <= !hold && (backlog == 2'd0 || (backlog == 2'd1 && !accept));
     end
   end
 

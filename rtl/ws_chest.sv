@@ -38,9 +38,9 @@ module ws_chest #(
   localparam int HALF = (TAPS - 1) / 2;
 
   // The pass runs in slots of two cycles: slot m reads word m, then writes
-  // word m-HALF-4, whose filter result is taken in the read cycle before.
-  localparam logic [11:0] WRITE_FIRST = 12'(HALF + 4);
-  localparam logic [11:0] SLOT_LAST   = 12'(2047 + HALF + 4);
+  // word m-HALF-5, whose filter result is taken in the read cycle before.
+  localparam logic [11:0] WRITE_FIRST = 12'(HALF + 5);
+  localparam logic [11:0] SLOT_LAST   = 12'(2047 + HALF + 5);
 
   localparam logic [1:0] IDLE   = 2'd0;
   localparam logic [1:0] TRAIN  = 2'd1;
@@ -140,10 +140,10 @@ module ws_chest #(
   // Edge and DC bypass of the word entering the filter center
   // ------------------------------------------------------------------
 
-  // The word shifted in during slot m is m-1, so the center word is
+  // The word shifted in during slot m+1 is m-1, so the center word is
   // m-1-HALF and its window spans m-1-2*HALF to m-1. The flag is taken in
-  // the read cycle of the slot and used in its shift cycle, which gives the
-  // band and DC registers a whole cycle to arrive.
+  // the write cycle of slot m and used in the shift cycle that follows,
+  // which gives the band and DC registers a whole cycle to arrive.
   logic signed [12:0] window_lo;
   logic signed [12:0] window_hi;
   logic               outside_band;
@@ -174,8 +174,8 @@ module ws_chest #(
     .gclk     (gclk)
   );
 
-  // both SRAM outputs are registered every cycle; the combine uses them
-  // only in phase 1, the cycle after their read
+  // both SRAM outputs are registered every cycle; the combine keeps them
+  // from phase 1, the cycle after their read, for the shift in phase 0
   /* verilator lint_off UNUSEDSIGNAL */
   logic [38:0] sram_out0;
   logic [38:0] sram_out1;
@@ -199,10 +199,12 @@ module ws_chest #(
   logic signed [17:0] h1_i;
   logic signed [17:0] h1_q;
 
-  assign h0_i = 18'((19'(y1_i) - 19'(y2_i) + 19'sd1) >>> 1);
-  assign h0_q = 18'((19'(y1_q) - 19'(y2_q) + 19'sd1) >>> 1);
-  assign h1_i = 18'((19'(y1_i) + 19'(y2_i) + 19'sd1) >>> 1);
-  assign h1_q = 18'((19'(y1_q) + 19'(y2_q) + 19'sd1) >>> 1);
+  always_ff @(posedge gclk) begin
+    h0_i <= 18'((19'(y1_i) - 19'(y2_i) + 19'sd1) >>> 1);
+    h0_q <= 18'((19'(y1_q) - 19'(y2_q) + 19'sd1) >>> 1);
+    h1_i <= 18'((19'(y1_i) + 19'(y2_i) + 19'sd1) >>> 1);
+    h1_q <= 18'((19'(y1_q) + 19'(y2_q) + 19'sd1) >>> 1);
+  end
 
   logic        shift;
   logic [17:0] smooth0_i;
@@ -215,7 +217,7 @@ module ws_chest #(
     if (!rst_n) begin
       shift <= 1'b0;
     end else begin
-      shift <= smoothing && !phase && !packet_end;
+      shift <= smoothing && phase && !packet_end;
     end
   end
 

@@ -102,6 +102,8 @@ module ws_regs (
   logic        request_valid;
   logic        request_write;
   logic [9:0]  request_addr;
+  logic [7:0]  request_entry_hi;
+  logic [7:0]  request_entry_lo;
   logic [11:0] request_wdata;
   logic [31:0] response_rdata;
   logic        response_error;
@@ -255,16 +257,22 @@ module ws_regs (
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_wdata <= '0;
+      request_write    <= 1'b0;
+      request_addr     <= '0;
+      request_entry_hi <= 8'd1;
+      request_entry_lo <= 8'd1;
+      request_wdata    <= '0;
     end else if (start_read) begin
-      request_write <= 1'b0;
-      request_addr  <= ar_addr;
+      request_write    <= 1'b0;
+      request_addr     <= ar_addr;
+      request_entry_hi <= 8'd1 << ar_addr[5:3];
+      request_entry_lo <= 8'd1 << ar_addr[2:0];
     end else if (start_write) begin
-      request_write <= 1'b1;
-      request_addr  <= aw_addr;
-      request_wdata <= {w_data[16], w_data[10:0]};
+      request_write    <= 1'b1;
+      request_addr     <= aw_addr;
+      request_entry_hi <= 8'd1 << aw_addr[5:3];
+      request_entry_lo <= 8'd1 << aw_addr[2:0];
+      request_wdata    <= {w_data[16], w_data[10:0]};
     end
   end
 
@@ -434,6 +442,8 @@ module ws_regs (
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_addr    (request_addr),
+    .request_entry_hi (request_entry_hi),
+    .request_entry_lo (request_entry_lo),
     .request_wdata   (request_wdata),
     .response_rdata  (response_rdata),
     .response_error  (response_error),

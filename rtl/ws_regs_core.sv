@@ -11,6 +11,8 @@ module ws_regs_core (
   input  logic         request_valid,
   input  logic         request_write,
   input  logic [9:0]   request_addr,
+  input  logic [7:0]   request_entry_hi,
+  input  logic [7:0]   request_entry_lo,
   input  logic [11:0]  request_wdata,
   output logic [31:0]  response_rdata,
   output logic         response_error,
@@ -90,7 +92,7 @@ module ws_regs_core (
   logic       access;
   logic       write;
   logic       pilot_word;
-  logic [5:0] pilot_index;
+  logic [63:0] pilot_select;
   logic       packet;
   logic       hold;
   logic       pilot_write;
@@ -99,7 +101,6 @@ module ws_regs_core (
   assign access      = request_valid & cfg_first;
   assign write       = access & request_write;
   assign pilot_word  = request_addr[9:6] == 4'd4;
-  assign pilot_index = request_addr[5:0];
 
   // shadows and table hold from the packet's first cycle to its end
   assign hold = packet | packet_begin;
@@ -204,12 +205,18 @@ module ws_regs_core (
   // Pilot table
   // ------------------------------------------------------------------
 
+  // The entry arrives decoded as two one-hot groups of eight, which keeps
+  // the address bits off the 64 write enables and the read mux.
+  for (genvar j = 0; j < 64; j++) begin : g_select
+    assign pilot_select[j] = request_entry_hi[j / 8] & request_entry_lo[j % 8];
+  end
+
   // entry j: [10:0] tone word, reset 16 + 32j; [11] sign, reset 0
   for (genvar j = 0; j < 64; j++) begin : g_pilot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pilot_table[12*j +: 12] <= {1'b0, 11'(16 + 32 * j)};
-      end else if (pilot_write && pilot_index == 6'(j)) begin
+      end else if (pilot_write && pilot_select[j]) begin
         pilot_table[12*j +: 12] <= request_wdata;
       end
     end
@@ -222,7 +229,12 @@ module ws_regs_core (
   logic [11:0] pilot_entry;
   logic [31:0] read_data;
 
-  assign pilot_entry = pilot_table[12*pilot_index +: 12];
+  always_comb begin
+    pilot_entry = '0;
+    for (int j = 0; j < 64; j++) begin
+      pilot_entry = pilot_entry | (pilot_select[j] ? pilot_table[12*j +: 12] : 12'd0);
+    end
+  end
 
   always_comb begin
     if (pilot_word) begin

@@ -4,7 +4,7 @@
 
 // A new word is shifted in every second cycle, and the datapath filters
 // I in the first cycle after the shift and Q in the second. Both results
-// stand together on out_i and out_q in the fifth cycle after the shift,
+// stand together on out_i and out_q in the sixth cycle after the shift,
 // out_i from a register and out_q straight from the last stage.
 
 module ws_smooth #(
@@ -153,28 +153,51 @@ module ws_smooth #(
   end
 
   // ------------------------------------------------------------------
-  // Sum with the rounding constant of rnd(x, 10)
+  // Sum of the products, reduced to two words
   // ------------------------------------------------------------------
 
-  logic [30:0]        total;
+  // The rounding constant of rnd(x, 10) and the sign corrections enter
+  // as the starting sum word.
+  csa_t               merge;
+  csa_t               partial;
+  logic signed [17:0] partial_center;
+  logic               partial_lane_q;
+  logic               partial_bypass;
+
+  always_comb begin
+    merge.sum   = 31'd512;
+    merge.carry = '0;
+    for (int i = 0; i <= HALF; i++) begin
+      merge.sum = merge.sum + (31'(coef[i][9]) << 9);
+    end
+    for (int i = 0; i <= HALF; i++) begin
+      merge = compress(merge.sum, merge.carry, product[i].sum);
+      merge = compress(merge.sum, merge.carry, product[i].carry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial        <= merge;
+    partial_center <= product_center;
+    partial_lane_q <= product_lane_q;
+    partial_bypass <= product_bypass;
+  end
+
+  // ------------------------------------------------------------------
+  // Final add
+  // ------------------------------------------------------------------
+
   logic signed [20:0] rounded;
   logic signed [17:0] sum_center;
   logic               sum_lane_q;
   logic               sum_bypass;
 
-  always_comb begin
-    total = 31'd512;
-    for (int i = 0; i <= HALF; i++) begin
-      total = total + product[i].sum + product[i].carry + (31'(coef[i][9]) << 9);
-    end
-  end
-
   // keep only the bits that survive the shift
   always_ff @(posedge clk) begin
-    rounded    <= total[30:10];
-    sum_center <= product_center;
-    sum_lane_q <= product_lane_q;
-    sum_bypass <= product_bypass;
+    rounded    <= 21'((partial.sum + partial.carry) >> 10);
+    sum_center <= partial_center;
+    sum_lane_q <= partial_lane_q;
+    sum_bypass <= partial_bypass;
   end
 
   // ------------------------------------------------------------------
