@@ -107,3 +107,15 @@ test:
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "make test: failed:$$failed"; exit 1; fi; \
 	echo "make test: passed"
+
+# ------------------------------------------------------------------
+# Records
+# ------------------------------------------------------------------
+
+.PHONY: picture
+
+# The placement picture of the README, from the placed database
+picture: $(STAMPS)/place.done
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_PNG=$(CURDIR)/build/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/placed.png -resize 640x640 -colors 64 runs/figures/placed.png
