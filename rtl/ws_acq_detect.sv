@@ -100,6 +100,8 @@ module ws_acq_detect (
   logic               tested1;
   logic signed [13:0] operand_i [0:1];
   logic signed [13:0] operand_q [0:1];
+  logic        [11:0] size_i    [0:1];
+  logic        [11:0] size_q    [0:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,13 +120,15 @@ module ws_acq_detect (
     for (int a = 0; a < 2; a++) begin
       late_i[a]    <= late[24*a +: 12];
       late_q[a]    <= late[24*a + 12 +: 12];
+      size_i[a]    <= magnitude12(late[24*a +: 12]);
+      size_q[a]    <= magnitude12(late[24*a + 12 +: 12]);
       operand_i[a] <= early_i[a];
       operand_q[a] <= early_q[a];
     end
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: products
+  // Stage 2: partial products
   // ------------------------------------------------------------------
 
   logic               valid2;
@@ -132,10 +136,14 @@ module ws_acq_detect (
   logic               last2;
   logic               early2;
   logic               tested2;
-  logic signed [25:0] prod_ii [0:1];
-  logic signed [25:0] prod_qq [0:1];
-  logic signed [25:0] prod_qi [0:1];
-  logic signed [25:0] prod_iq [0:1];
+  logic signed [18:0] high_ii [0:1];
+  logic signed [18:0] high_qq [0:1];
+  logic signed [18:0] high_qi [0:1];
+  logic signed [18:0] high_iq [0:1];
+  logic signed [18:0] low_ii  [0:1];
+  logic signed [18:0] low_qq  [0:1];
+  logic signed [18:0] low_qi  [0:1];
+  logic signed [18:0] low_iq  [0:1];
   logic        [22:0] power_i [0:1];
   logic        [22:0] power_q [0:1];
 
@@ -155,14 +163,21 @@ module ws_acq_detect (
     tested2 <= tested1;
   end
 
+  // Each 12x14 product is kept as two 12x7 partial products, on the
+  // signed upper and the unsigned lower seven operand bits. A whole
+  // product and its carry chain do not fit in one cycle.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      prod_ii[a] <= late_i[a] * operand_i[a];
-      prod_qq[a] <= late_q[a] * operand_q[a];
-      prod_qi[a] <= late_q[a] * operand_i[a];
-      prod_iq[a] <= late_i[a] * operand_q[a];
-      power_i[a] <= square12(late_i[a]);
-      power_q[a] <= square12(late_q[a]);
+      high_ii[a] <= late_i[a] * $signed(operand_i[a][13:7]);
+      high_qq[a] <= late_q[a] * $signed(operand_q[a][13:7]);
+      high_qi[a] <= late_q[a] * $signed(operand_i[a][13:7]);
+      high_iq[a] <= late_i[a] * $signed(operand_q[a][13:7]);
+      low_ii[a]  <= late_i[a] * $signed({1'b0, operand_i[a][6:0]});
+      low_qq[a]  <= late_q[a] * $signed({1'b0, operand_q[a][6:0]});
+      low_qi[a]  <= late_q[a] * $signed({1'b0, operand_i[a][6:0]});
+      low_iq[a]  <= late_i[a] * $signed({1'b0, operand_q[a][6:0]});
+      power_i[a] <= square12(size_i[a]);
+      power_q[a] <= square12(size_q[a]);
     end
   end
 
@@ -195,8 +210,8 @@ module ws_acq_detect (
     early3  <= early2;
     tested3 <= tested2;
     for (int a = 0; a < 2; a++) begin
-      antenna_r[a] <= 27'(prod_ii[a]) + 27'(prod_qq[a]);
-      antenna_i[a] <= 27'(prod_qi[a]) - 27'(prod_iq[a]);
+      antenna_r[a] <= (27'(high_ii[a]) <<< 7) + 27'(low_ii[a]) + (27'(high_qq[a]) <<< 7) + 27'(low_qq[a]);
+      antenna_i[a] <= (27'(high_qi[a]) <<< 7) + 27'(low_qi[a]) - (27'(high_iq[a]) <<< 7) - 27'(low_iq[a]);
       antenna_p[a] <= 24'(power_i[a]) + 24'(power_q[a]);
     end
   end
@@ -498,12 +513,10 @@ module ws_acq_detect (
   // Helpers
   // ------------------------------------------------------------------
 
-  // Square of a 12-bit signed value from the magnitude, with each cross
-  // product counted once; half the partial products of a general multiplier.
-  function automatic logic [22:0] square12(input logic signed [11:0] value);
-    logic [11:0] size;
+  // Square of a 12-bit magnitude, with each cross product counted once;
+  // half the partial products of a general multiplier.
+  function automatic logic [22:0] square12(input logic [11:0] size);
     logic [22:0] total;
-    size  = value[11] ? 12'(-value) : 12'(value);
     total = '0;
     for (int i = 0; i < 12; i++) begin
       total = total + (23'(size[i]) << (2 * i));
@@ -512,6 +525,11 @@ module ws_acq_detect (
       end
     end
     square12 = total;
+  endfunction
+
+  // magnitude taken a stage ahead of the square, off its carry path
+  function automatic logic [11:0] magnitude12(input logic [11:0] value);
+    magnitude12 = value[11] ? 12'(-value) : value;
   endfunction
 
   function automatic logic [11:0] saturate12(input logic signed [13:0] value);

@@ -24,9 +24,9 @@ module ws_cordic (
   // iteration k-1, and stage 19 the angle. A request accepted on edge n
   // gives its result in the cycle after edge n+19.
   //
-  // The angle steps are not accumulated along the pipeline. Each stage
-  // passes on the direction bits d(i) = (y(i) >= 0), and the last stage
-  // forms z = 2^19*neg + sum(d(i) ? A(i) : -A(i)) in one adder tree.
+  // The angle steps are not accumulated stage by stage. Each stage
+  // passes on the direction bits d(i) = (y(i) >= 0), and the angle
+  // z = 2^19*neg + sum(d(i) ? A(i) : -A(i)) is formed in two adder trees.
   // Iteration 19 adds A(19) = 0 and is left out.
   localparam int LAST = 18;
 
@@ -60,6 +60,31 @@ module ws_cordic (
   // the vectoring steps keep |y(k)| <= x*2^(1-k) + k - 1 < 2^(26-k).
   function automatic int y_width(input int k);
     y_width = 27 - k;
+  endfunction
+
+  // 27-bit carry-select adder, a + b + carry_in
+  //
+  // Written out because synthesis otherwise maps the add to a ripple of
+  // majority cells. The upper blocks form both sums, and the block
+  // carries only steer multiplexers. An odd bit appended below both
+  // operands gives the carry-in without a second adder.
+  function automatic logic [26:0] add_select(input logic [26:0] a, input logic [26:0] b,
+                                             input logic carry_in);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [7:0] low;
+    logic [7:0] sum_zero;
+    logic [8:0] sum_one;
+    // verilator lint_on UNUSEDSIGNAL
+    logic       carry;
+    low        = 8'({a[5:0], carry_in}) + 8'({b[5:0], carry_in});
+    add_select = 27'(low[6:1]);
+    carry      = low[7];
+    for (int j = 0; j < 3; j++) begin
+      sum_zero                  = 8'(a[6 + 7*j +: 7]) + 8'(b[6 + 7*j +: 7]);
+      sum_one                   = 9'({a[6 + 7*j +: 7], 1'b1}) + 9'({b[6 + 7*j +: 7], 1'b1});
+      add_select[6 + 7*j +: 7]  = carry ? sum_one[7:1] : sum_zero[6:0];
+      carry                     = carry ? sum_one[8] : sum_zero[7];
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -140,14 +165,28 @@ module ws_cordic (
   // gate is closed when a request arrives at an idle pipeline.
   logic [25:0] start_x;
   logic [26:0] start_y;
+  logic [26:0] start_y_next;
   logic        start_neg;
+  logic        start_up;
+  logic        start_down;
+  logic        start_up_free;
+  logic        start_down_free;
+
+  assign start_y_next = in_x[23] ? -27'(in_y) : 27'(in_y);
 
   always_ff @(posedge clk) begin
     if (request) begin
-      start_x   <= in_x[23] ? -26'(in_x) : 26'(in_x);
-      start_y   <= in_x[23] ? -27'(in_y) : 27'(in_y);
-      start_neg <= in_x[23];
+      start_x    <= in_x[23] ? -26'(in_x) : 26'(in_x);
+      start_y    <= start_y_next;
+      start_neg  <= in_x[23];
+      start_up   <= !start_y_next[26];
+      start_down <= start_y_next[26];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    start_up_free   <= !start_y_next[26];
+    start_down_free <= start_y_next[26];
   end
 
   // stage registers after the input register
@@ -155,6 +194,16 @@ module ws_cordic (
   logic [LAST-1:1][26:0] y;
   logic [LAST:1][18:0]   dir;
   logic [LAST:1]         neg;
+
+  // The sign of y is kept in four flops, one per half of each adder,
+  // because a single sign flop drove both 27-bit adders through a deep
+  // buffer tree. The copies differ in polarity or clock so that
+  // synthesis cannot merge them. The free-running copies may change
+  // while the gate is closed, when no stage holds a request.
+  logic [LAST-1:1]       up;
+  logic [LAST-1:1]       down;
+  logic [LAST-1:1]       up_free;
+  logic [LAST-1:1]       down_free;
 
   // ------------------------------------------------------------------
   // Iterations, one per stage
@@ -166,7 +215,12 @@ module ws_cordic (
 
     logic signed [25:0] x_in;
     logic signed [26:0] y_in;
-    logic               y_positive;
+    logic               up_in;
+    logic               down_in;
+    logic               up_free_in;
+    logic               down_free_in;
+    logic signed [26:0] x_operand;
+    logic signed [26:0] y_operand;
     logic signed [26:0] x_wide;
     logic signed [26:0] x_shift;
     logic signed [26:0] y_shift;
@@ -179,27 +233,36 @@ module ws_cordic (
     logic               neg_in;
 
     if (k == 1) begin : g_first
-      assign x_in   = start_x;
-      assign y_in   = start_y;
-      assign dir_in = 19'd0;
-      assign neg_in = start_neg;
+      assign x_in         = start_x;
+      assign y_in         = start_y;
+      assign up_in        = start_up;
+      assign down_in      = start_down;
+      assign up_free_in   = start_up_free;
+      assign down_free_in = start_down_free;
+      assign dir_in       = 19'd0;
+      assign neg_in       = start_neg;
     end else begin : g_next
-      assign x_in   = x[k-1];
-      assign y_in   = y[k-1];
-      assign dir_in = dir[k-1];
-      assign neg_in = neg[k-1];
+      assign x_in         = x[k-1];
+      assign y_in         = y[k-1];
+      assign up_in        = up[k-1];
+      assign down_in      = down[k-1];
+      assign up_free_in   = up_free[k-1];
+      assign down_free_in = down_free[k-1];
+      assign dir_in       = dir[k-1];
+      assign neg_in       = neg[k-1];
     end
 
-    assign y_positive = !y_in[26];
-    assign x_wide     = 27'(x_in);
-    assign x_shift    = x_wide >>> I;
-    assign y_shift    = y_in >>> I;
-    assign x_next     = y_positive ? x_wide + y_shift : x_wide - y_shift;
-    assign y_next     = y_positive ? y_in - x_shift : y_in + x_shift;
+    assign x_wide    = 27'(x_in);
+    assign x_shift   = x_wide >>> I;
+    assign y_shift   = y_in >>> I;
+    assign x_operand = {y_shift[26:13] ^ {14{!up_free_in}}, y_shift[12:0] ^ {13{!up_in}}};
+    assign y_operand = {x_shift[26:13] ^ {14{!down_in}}, x_shift[12:0] ^ {13{!down_free_in}}};
+    assign x_next    = add_select(x_wide, x_operand, !up_in);
+    assign y_next    = add_select(y_in, y_operand, !down_free_in);
 
     always_comb begin
       dir_next    = dir_in;
-      dir_next[I] = y_positive;
+      dir_next[I] = up_in;
       if (k == LAST) begin
         dir_next[LAST] = !y_next[26];
       end
@@ -209,8 +272,15 @@ module ws_cordic (
     // bits and the duplicate flops fall away in synthesis.
     if (k < LAST) begin : g_vector
       always_ff @(posedge gclk) begin
-        x[k] <= x_next[25:0];
-        y[k] <= 27'($signed(y_next[W-1:0]));
+        x[k]    <= x_next[25:0];
+        y[k]    <= 27'($signed(y_next[W-1:0]));
+        up[k]   <= !y_next[W-1];
+        down[k] <= y_next[W-1];
+      end
+
+      always_ff @(posedge clk) begin
+        up_free[k]   <= !y_next[W-1];
+        down_free[k] <= y_next[W-1];
       end
     end
 
@@ -236,15 +306,41 @@ module ws_cordic (
   // 757647 is -sum(A(0..18)) modulo 2^20
   localparam logic [19:0] ANGLE_BASE = 20'd757647;
 
-  logic [19:0] angle_sum;
-  logic [19:0] angle;
+  // The large steps 0..SPLIT-1 are summed as soon as their direction
+  // bits are known and carried down the pipeline, so the last stage
+  // adds only the small steps.
+  localparam int SPLIT = 10;
+
+  logic [LAST:SPLIT+1][19:0] angle_part;
+  logic [19:0]               angle_first;
+  logic [19:0]               angle_sum;
+  logic [19:0]               angle;
   // verilator lint_off UNUSEDSIGNAL
-  logic [19:0] step;
+  logic [19:0]               step;
+  logic [19:0]               step_first;
   // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
-    angle_sum = ANGLE_BASE + {neg[LAST], 19'd0};
-    for (int i = 0; i <= LAST; i++) begin
+    angle_first = ANGLE_BASE + {neg[SPLIT], 19'd0};
+    for (int i = 0; i < SPLIT; i++) begin
+      step_first  = atan_step(i);
+      angle_first = angle_first + ({step_first[18:0], 1'b0} & {20{dir[SPLIT][i]}});
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    angle_part[SPLIT+1] <= angle_first;
+  end
+
+  for (genvar k = SPLIT + 2; k <= LAST; k++) begin : g_angle
+    always_ff @(posedge gclk) begin
+      angle_part[k] <= angle_part[k-1];
+    end
+  end
+
+  always_comb begin
+    angle_sum = angle_part[LAST];
+    for (int i = SPLIT; i <= LAST; i++) begin
       step      = atan_step(i);
       angle_sum = angle_sum + ({step[18:0], 1'b0} & {20{dir[LAST][i]}});
     end

@@ -1,0 +1,81 @@
+.. ------------------------------------------------------------------
+.. placement.rst  placed timing of the first full-size runs
+.. ------------------------------------------------------------------
+
+==========================
+Run record: placement
+==========================
+
+1 What was run
+==============
+
+``make place`` took the scan netlist through floorplan, global placement,
+port buffering, repair of slew and capacitance, and detailed placement on
+8 threads. ``flow/post_place.tcl`` and a separate OpenSTA session on the
+placed database (placement parasitics, ``constraints/func.sdc``, SS
+Liberty) gave the figures. No timing repair runs before the clock tree,
+so these are the RTL's own paths after sizing for slew.
+
+2 Results
+=========
+
+The worst paths of run P2 by unit are listed below, with the number of
+failing endpoints.
+
+==========  ==========  ==========  ==============================================
+Unit        Worst (ps)  Endpoints   Worst path
+==========  ==========  ==========  ==============================================
+ws_acq      -283.3      461         shared 12x14 product stage of the detection
+ws_pilot    -274.7      809         partial products of the pilot derotation
+ws_chest    -255.2      105         smoothing sum, carry-save and final add
+ws_rot      -246.5      217         combine, round and saturate to ``rot_``
+ws_binin    -228.9      163         ``bin_first`` port through order checks
+ws_cordic   -216.1      152         direction bit fan-out and a ripple carry
+ws_regs     -32.4       63          request address to core-side read data
+==========  ==========  ==========  ==============================================
+
+Run P3 re-derived the outline from the TAPS 3 synthesis (228.15 by
+273.78 um) and skipped the flow's ideal-clock sizing at floorplan, which
+had cost 12 minutes for 6 ps. It placed with WNS -319.5 ps and TNS
+-237,005 ps. The floorplan check passed: utilization 49.76%, and cell
+density 40.6% in the west band, 29.7% and 26.2% in the two channels and
+28.6% in the south strip.
+
+Lines from the P2 report show the pattern. The rotator's output stage
+runs about 25 cells deep after the products:
+
+::
+
+  Startpoint: u_rot.sum_neg_q$_DFF_P_
+  Endpoint: u_rot.rot_q1[2]$_SDFFE_PN0P_
+     11    7.68  119.79   77.76 1042.77 ^ _147041_/Y (AO21x1_ASAP7_75t_R)
+                                -246.47   slack (VIOLATED)
+
+The CORDIC stage spends 336 ps buffering one direction bit to 54 loads
+before its adder:
+
+::
+
+  Startpoint: u_cordic.g_stage[4].y_in[23]$_DFF_P_
+     26   21.29  167.92  112.56  336.63 ^ place31942/Y (BUFx2_ASAP7_75t_R)
+                                -216.15   slack (VIOLATED)
+
+3 Diagnosis
+===========
+
+The failures are spread over every datapath unit by about the same
+amount, and each worst path is one pipeline stage with too much logic for
+941 ps once the 5% derate, the scan flops and placed wires are counted.
+The unit owners' standalone estimates had met, because they left out the
+derate and had short wires. A trial ``repair_timing`` on P2's database
+held the worst slack at -249.7 ps after 480 passes, so sizing cannot close
+it.
+
+4 Fix
+=====
+
+The long stages are split in the RTL: the estimator's sum and combine,
+the bin intake's port logic and the register decode first (bench 12 of
+12, smoothing 4,112 cycles), then the acquisition products, the CORDIC
+direction bit, the rotator output and the pilot products. The next
+placement shows the effect.

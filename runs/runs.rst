@@ -1,0 +1,30 @@
+.. ------------------------------------------------------------------
+.. runs.rst  table of flow runs of whipbird_sync
+.. ------------------------------------------------------------------
+
+=====================
+Whipbird-SYNC runs
+=====================
+
+1 Table of runs
+===============
+
+Every flow run that decided something is listed below, failed ones too.
+Timing is at the slow corner (SS, 5% derates, ideal clocks, placement
+parasitics, before any timing repair) in ``func``, in ps. Hold is the
+fast corner's worst slack. Overflow and DRC counts need routing, which no
+run has reached yet. Area is the standard-cell area of the placed
+database, and utilization counts cells, taps and macros over the core.
+
+=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
+Run    RTL                  Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
+=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
+S1     units before         synthesis  \-        \-           \-        \-        \-     15,006.0    \-      ``first_synthesis.rst``
+       TAPS 5, TAPS 5
+S2     ``ab83612`` TAPS 3   synthesis  \-        \-           \-        \-        \-     14,147.5    \-      ``first_synthesis.rst``
+P1     units before         placement  -367.9    -328,987     \-        \-        \-     \-          \-      ``placement.rst``
+       TAPS 5
+P2     ``ab83612``          placement  -283.3    \-           \-        \-        \-     \-          \-      ``placement.rst``
+P3     ``ab83612``, outline placement  -319.5    -237,005     -10.9     \-        \-     15,115.7    49.76%  ``placement.rst``
+       228 x 274 um
+=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
