@@ -221,6 +221,8 @@ module ws_pilot (
 
   logic       ret_first;
   logic       ret_second;
+  logic       sel_first;
+  logic       sel_second;
   logic       op_first;
   logic       op_second;
   logic       part_first;
@@ -237,7 +239,8 @@ module ws_pilot (
   logic       stream_en;
   logic       gclk;
 
-  assign stream_en = reads_out != 3'd0 || ret_first || ret_second || op_first || op_second
+  assign stream_en = reads_out != 3'd0 || ret_first || ret_second || sel_first || sel_second
+                     || op_first || op_second
                      || part_first || part_second || prod_first || prod_second || g_first || g_done
                      || results_out != 5'd0 || diff_valid || unwrap_valid || term_low_valid
                      || term_high_valid;
@@ -254,6 +257,8 @@ module ws_pilot (
     if (!rst_n || packet_end) begin
       ret_first   <= 1'b0;
       ret_second  <= 1'b0;
+      sel_first   <= 1'b0;
+      sel_second  <= 1'b0;
       op_first    <= 1'b0;
       op_second   <= 1'b0;
       part_first  <= 1'b0;
@@ -265,8 +270,10 @@ module ws_pilot (
     end else begin
       ret_first   <= read_keep;
       ret_second  <= ret_first;
-      op_first    <= ret_first;
-      op_second   <= ret_second;
+      sel_first   <= ret_first;
+      sel_second  <= ret_second;
+      op_first    <= sel_first;
+      op_second   <= sel_second;
       part_first  <= op_first;
       part_second <= op_second;
       prod_first  <= part_first;
@@ -319,6 +326,7 @@ module ws_pilot (
   logic signed [18:0] sel_d;
   logic signed [15:0] sel_p;
   logic signed [15:0] sel_q;
+  logic               sel_negate;
   logic signed [18:0] op_c;
   logic signed [19:0] op_c_sum;
   logic signed [19:0] op_c_dif;
@@ -327,10 +335,14 @@ module ws_pilot (
   logic signed [15:0] op_q;
   logic               op_negate;
 
-  assign sel_c = ret_second ? ret_c[1] : ret_c[0];
-  assign sel_d = ret_second ? ret_d[1] : ret_d[0];
-  assign sel_p = ret_second ? ret_p[1] : ret_p[0];
-  assign sel_q = ret_second ? ret_q[1] : ret_q[0];
+  // antenna select
+  always_ff @(posedge gclk) begin
+    sel_c      <= ret_second ? ret_c[1] : ret_c[0];
+    sel_d      <= ret_second ? ret_d[1] : ret_d[0];
+    sel_p      <= ret_second ? ret_p[1] : ret_p[0];
+    sel_q      <= ret_second ? ret_q[1] : ret_q[0];
+    sel_negate <= ret_negate;
+  end
 
   always_ff @(posedge gclk) begin
     op_c      <= sel_c;
@@ -339,7 +351,7 @@ module ws_pilot (
     op_pq     <= 17'(sel_p) + 17'(sel_q);
     op_p      <= sel_p;
     op_q      <= sel_q;
-    op_negate <= ret_negate;
+    op_negate <= sel_negate;
   end
 
   // ------------------------------------------------------------------
@@ -583,7 +595,8 @@ module ws_pilot (
 
   // x*u takes two cycles, the low six bits of x and then the high five,
   // which the spacing of the results leaves room for. term_low_valid
-  // marks the cycle in which term holds the low product.
+  // marks the cycle in which term holds the low product. The slice of x
+  // is registered ahead, so no select sits in front of the multiplier.
   logic signed [6:0]  term_slice;
   logic signed [32:0] term_product;
   logic signed [32:0] term;
@@ -595,8 +608,11 @@ module ws_pilot (
   logic signed [41:0] sum_xu_next;
   logic               fit_start;
 
-  assign term_slice   = term_low_valid ? {{2{unwrap_position[10]}}, unwrap_position[10:6]}
-                                       : {1'b0, unwrap_position[5:0]};
+  always_ff @(posedge gclk) begin
+    term_slice <= unwrap_valid ? {{2{unwrap_position[10]}}, unwrap_position[10:6]}
+                               : {1'b0, diff_position[5:0]};
+  end
+
   assign term_product = unwrapped * term_slice;
 
   always_ff @(posedge gclk) begin
@@ -644,6 +660,30 @@ module ws_pilot (
 
   assign fit_start = term_high_valid && term_last && !packet_end;
 
+  // The sums are handed over through registers, so the fit starts a cycle
+  // after the last term. The next symbol's first tone reaches sum_u one
+  // cycle after fit_start at the earliest, and is not in the copies.
+  logic               fit_go;
+  logic signed [31:0] fit_sum_u;
+  logic signed [16:0] fit_sum_x;
+  logic signed [41:0] fit_sum_xu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || packet_end) begin
+      fit_go <= 1'b0;
+    end else begin
+      fit_go <= fit_start;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fit_start) begin
+      fit_sum_u  <= sum_u;
+      fit_sum_x  <= sum_x;
+      fit_sum_xu <= sum_xu_next;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Fit, phase loop and resampler loop
   // ------------------------------------------------------------------
@@ -655,10 +695,10 @@ module ws_pilot (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .start       (fit_start),
-    .sum_u       (sum_u),
-    .sum_x       (sum_x),
-    .sum_xu      (sum_xu_next),
+    .start       (fit_go),
+    .sum_u       (fit_sum_u),
+    .sum_x       (fit_sum_x),
+    .sum_xu      (fit_sum_xu),
     .pilot_recip (pilot_recip),
     .loop_gain   (loop_gain),
     .drift_shift (drift_shift),

@@ -279,12 +279,11 @@ module ws_rot (
   // ------------------------------------------------------------------
 
   // With the quadrant-0 outputs A = xi*C + xq*S and B = xq*C - xi*S,
-  // and k1 = C*(xi+xq), k2 = xi*(C+S), k3 = xq*(C-S), the four
-  // quadrants give
-  //   rot_i:  A = k1-k3,  B = k1-k2,  -A,  -B
-  //   rot_q:  B = k1-k2, -A = k3-k1,  -B,   A
-  // so each output is k1 against one of k2 or k3, chosen by quad[0],
-  // and negated for the quadrants where its sign bit is set.
+  // and k1 = C*(xi+xq), k2 = xi*(C+S), k3 = xq*(C-S), rot_i = k1-k3 and
+  // rot_q = k1-k2. The quadrant turns the sample instead, by a quarter
+  // turn each: (xi, xq), (xq, -xi), (-xi, -xq), (-xq, xi). The products
+  // are exact, so this equals negating and swapping the outputs, and the
+  // output stage needs no sign select.
   // verilator lint_off UNUSEDSIGNAL
   logic signed [13:0] sin_k;
   logic signed [13:0] cos_k;
@@ -309,35 +308,48 @@ module ws_rot (
   // The coefficients are registered once per antenna, to halve the
   // fanout into the multipliers.
   logic               table_sym;
-  logic               table_neg_i;
-  logic               table_neg_q;
   logic [12:0]        table_c      [0:1];
   logic signed [14:0] table_coef_i [0:1];
   logic signed [14:0] table_coef_q [0:1];
-  logic signed [12:0] table_xs     [0:1];
-  logic signed [11:0] table_xi     [0:1];
-  logic signed [11:0] table_xq     [0:1];
+  logic signed [13:0] table_xs     [0:1];
+  logic signed [12:0] table_xi     [0:1];
+  logic signed [12:0] table_xq     [0:1];
+  logic               turn_swap;
+  logic               turn_neg_i;
+  logic               turn_neg_q;
+
+  assign turn_swap  = phase_index[8];
+  assign turn_neg_i = phase_index[9];
+  assign turn_neg_q = phase_index[9] ^ phase_index[8];
 
   always_ff @(posedge gclk) begin
-    table_sym   <= phase_sym;
-    table_neg_i <= phase_index[9];
-    table_neg_q <= phase_index[9] ^ phase_index[8];
+    table_sym <= phase_sym;
   end
 
   for (genvar a = 0; a < 2; a++) begin : g_table
     logic signed [11:0] xi;
     logic signed [11:0] xq;
+    logic signed [12:0] turn_i;
+    logic signed [12:0] turn_q;
+    logic signed [13:0] term_i;
+    logic signed [13:0] term_q;
 
     assign xi = phase_x[2*a];
     assign xq = phase_x[2*a+1];
 
+    // turned sample, before the sign of each part
+    assign turn_i = turn_swap ? 13'(xq) : 13'(xi);
+    assign turn_q = turn_swap ? 13'(xi) : 13'(xq);
+    assign term_i = turn_neg_i ? ~14'(turn_i) : 14'(turn_i);
+    assign term_q = turn_neg_q ? ~14'(turn_q) : 14'(turn_q);
+
     always_ff @(posedge gclk) begin
       table_c[a]      <= coef_c;
-      table_coef_i[a] <= phase_index[8] ? coef_sum : coef_diff;
-      table_coef_q[a] <= phase_index[8] ? coef_diff : coef_sum;
-      table_xs[a]     <= 13'(xi) + 13'(xq);
-      table_xi[a]     <= phase_index[8] ? xi : xq;
-      table_xq[a]     <= phase_index[8] ? xq : xi;
+      table_coef_i[a] <= coef_diff;
+      table_coef_q[a] <= coef_sum;
+      table_xs[a]     <= term_i + term_q + 14'(turn_neg_i) + 14'(turn_neg_q);
+      table_xi[a]     <= turn_neg_q ? -turn_q : turn_q;
+      table_xq[a]     <= turn_neg_i ? -turn_i : turn_i;
     end
   end
 
@@ -346,11 +358,9 @@ module ws_rot (
   // ------------------------------------------------------------------
 
   // Each coefficient is cut into three slices of at most five bits, so
-  // a stage holds a 13x6 product at most. C is cut at bits 5 and 9, the
+  // a stage holds a 14x6 product at most. C is cut at bits 5 and 9, the
   // signed coefficients at bits 5 and 10.
   logic               part_sym;
-  logic               part_neg_i;
-  logic               part_neg_q;
   logic signed [18:0] part_k1 [0:1][0:2];
   logic signed [18:0] part_ki [0:1][0:2];
   logic signed [18:0] part_kq [0:1][0:2];
@@ -359,9 +369,9 @@ module ws_rot (
     logic signed [5:0]  slice_c [0:2];
     logic signed [5:0]  slice_i [0:2];
     logic signed [5:0]  slice_q [0:2];
-    logic signed [18:0] k1 [0:2];
-    logic signed [17:0] ki [0:2];
-    logic signed [17:0] kq [0:2];
+    logic signed [19:0] k1 [0:2];
+    logic signed [18:0] ki [0:2];
+    logic signed [18:0] kq [0:2];
 
     assign slice_c[0] = {1'b0, table_c[a][4:0]};
     assign slice_c[1] = {2'b00, table_c[a][8:5]};
@@ -379,17 +389,15 @@ module ws_rot (
       assign kq[n] = table_xq[a] * slice_q[n];
 
       always_ff @(posedge gclk) begin
-        part_k1[a][n] <= k1[n];
-        part_ki[a][n] <= 19'(ki[n]);
-        part_kq[a][n] <= 19'(kq[n]);
+        part_k1[a][n] <= 19'(k1[n]);
+        part_ki[a][n] <= ki[n];
+        part_kq[a][n] <= kq[n];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    part_sym   <= table_sym;
-    part_neg_i <= table_neg_i;
-    part_neg_q <= table_neg_q;
+    part_sym <= table_sym;
   end
 
   // ------------------------------------------------------------------
@@ -397,8 +405,6 @@ module ws_rot (
   // ------------------------------------------------------------------
 
   logic               sum_sym;
-  logic               sum_neg_i;
-  logic               sum_neg_q;
   logic signed [26:0] sum_k1 [0:1];
   logic signed [26:0] sum_ki [0:1];
   logic signed [26:0] sum_kq [0:1];
@@ -412,29 +418,24 @@ module ws_rot (
   end
 
   always_ff @(posedge gclk) begin
-    sum_sym   <= part_sym;
-    sum_neg_i <= part_neg_i;
-    sum_neg_q <= part_neg_q;
+    sum_sym <= part_sym;
   end
 
   // ------------------------------------------------------------------
   // Combine, round and saturate into the output registers
   // ------------------------------------------------------------------
 
-  // out = +-(k1 - kx) + 4096 as one sum. The subtracted product is
+  // out = k1 - kx + 4096 as one sum. The subtracted product is
   // inverted, so the constant is 4096 plus the +1 of the negation.
   function automatic logic [11:0] combine(input logic signed [26:0] k1,
-                                          input logic signed [26:0] kx,
-                                          input logic               negate);
-    logic signed [27:0] one;
+                                          input logic signed [26:0] kx);
     logic signed [27:0] other;
     // verilator lint_off UNUSEDSIGNAL
     logic signed [27:0] total;
     // verilator lint_on UNUSEDSIGNAL
     logic signed [14:0] shifted;
-    one     = negate ? ~28'(k1) : 28'(k1);
-    other   = negate ? 28'(kx) : ~28'(kx);
-    total   = one + other + 28'sd4097;
+    other   = ~28'(kx);
+    total   = 28'(k1) + other + 28'sd4097;
     shifted = total[27:13];
     if (shifted > 15'sd2047) begin
       combine = 12'h7ff;
@@ -454,10 +455,10 @@ module ws_rot (
       rot_q1  <= 12'd0;
     end else if (valid_sum) begin
       rot_sym <= sum_sym;
-      rot_i0  <= combine(sum_k1[0], sum_ki[0], sum_neg_i);
-      rot_q0  <= combine(sum_k1[0], sum_kq[0], sum_neg_q);
-      rot_i1  <= combine(sum_k1[1], sum_ki[1], sum_neg_i);
-      rot_q1  <= combine(sum_k1[1], sum_kq[1], sum_neg_q);
+      rot_i0  <= combine(sum_k1[0], sum_ki[0]);
+      rot_q0  <= combine(sum_k1[0], sum_kq[0]);
+      rot_i1  <= combine(sum_k1[1], sum_ki[1]);
+      rot_q1  <= combine(sum_k1[1], sum_kq[1]);
     end
   end
 
