@@ -46,7 +46,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
-export ABC_AREA               = 0
+# ABC_AREA selects abc_area.script, which maps with the clock period as
+# its delay target (map -B, then buffering and sizing). The speed script's
+# structural passes rebuilt every adder as a ripple of MAJ cells, which
+# left the placed block 250 to 320 ps short.
+export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # The largest inferred array is the 256 x 26 sine and cosine table, a

@@ -9,7 +9,7 @@
 # Derived in the floorplan document from the first synthesis. West edge
 # 1.2 times the north edge, the width a multiple of 1.35 um so that the
 # core lands on whole sites and rows.
-DIE_WIDTH   ?= 228.15
+DIE_WIDTH   ?= 232.20
 DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.3f", 1.2 * $(DIE_WIDTH) }')
 CORE_INSET   = 1.62
 CORE_RIGHT  := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - $(CORE_INSET) }')
