@@ -22,28 +22,28 @@ Quantity                                   Value         Source
 =========================================  ============  ===============================
 Estimate SRAMs, 4 x 20.33 x 166.6 um       13,547.9 um2  platform LEF
 Sample buffer SRAMs, 2 x 16.72 x 42.0 um    1,404.5 um2  platform LEF
-Standard cells after the scan swap         14,147.5 um2  synthesis, 102,366 cells
+Standard cells after the scan swap         15,232.6 um2  synthesis, 115,596 cells
 Growth to the final database               1.20          repair, clock tree, hold buffers
-Tap and end cells                             208 um2    tap insertion, about 7,300 cells
+Tap and end cells                             212 um2    tap insertion, about 7,400 cells
 =========================================  ============  ===============================
 
 A growth of 20% lies in the upper half of the range seen on ASAP7 from the
 scan netlist to the routed database (8 to 24%). The first placement
 already adds 7.0% (port buffers and repair of slew and capacitance), and
-with setup still 283 ps short the repair after the clock tree will be
-heavy. The core area is then
-(14,147.5 x 1.20 + 208 + 14,952.4) / 0.53 = 60,640 um2.
+the repair after the clock tree will add more while setup is still
+short. The core area is then
+(15,232.6 x 1.20 + 212 + 14,952.4) / 0.53 = 63,100 um2.
 
 The die width is a multiple of 1.35 um, so that a height of exactly 1.2
 times the width gives whole sites (0.054 um) and whole rows (0.27 um) once
 the core is inset by 1.62 um on every side. The nearest such outline is
-given below. It puts the final utilization at 52.8%.
+given below. It puts the final utilization at 53.1%.
 
 =========  ==========  ===========  ===========
 Item       Width (um)  Height (um)  Area (um2)
 =========  ==========  ===========  ===========
-Die        228.15      273.78       62,463
-Core       224.91      270.54       60,847
+Die        232.20      278.64       64,700
+Core       228.96      275.40       63,055
 =========  ==========  ===========  ===========
 
 The outline lives in ``flow/floorplan.mk`` and is derived again, by the

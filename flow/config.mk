@@ -41,8 +41,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # Synthesis
 # ------------------------------------------------------------------
 
-# Flat, generic ABC pass off and no full-adder map, so adders and
-# multipliers come out as fast carry structures rather than FA/HA chains.
+# Flat, with the generic ABC pass off and no full-adder map, so adders
+# reach the final mapping as Kogge-Stone carry trees, not FA/HA chains.
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
