@@ -152,6 +152,20 @@ module ws_regs_core (
     end
   end
 
+  // A clear held for a second core edge would erase an event that arrived
+  // on the first, so a clear from clk_cfg acts on exactly one core edge.
+  logic clear_seen;
+
+  always_ff @(posedge clk) begin
+    clear_seen <= events_clear != 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && clear_seen) begin
+      clear_one_edge: assert (events_clear == 8'd0);
+    end
+  end
+
   // ------------------------------------------------------------------
   // Status captures
   // ------------------------------------------------------------------
