@@ -16,15 +16,17 @@ fast corner's worst slack. Overflow and DRC counts need routing, which no
 run has reached yet. Area is the standard-cell area of the placed
 database, and utilization counts cells, taps and macros over the core.
 
-=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
-Run    RTL                  Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
-=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
-S1     units before         synthesis  \-        \-           \-        \-        \-     15,006.0    \-      ``first_synthesis.rst``
-       TAPS 5, TAPS 5
-S2     ``ab83612`` TAPS 3   synthesis  \-        \-           \-        \-        \-     14,147.5    \-      ``first_synthesis.rst``
-P1     units before         placement  -367.9    -328,987     \-        \-        \-     \-          \-      ``placement.rst``
-       TAPS 5
-P2     ``ab83612``          placement  -283.3    \-           \-        \-        \-     \-          \-      ``placement.rst``
-P3     ``ab83612``, outline placement  -319.5    -237,005     -10.9     \-        \-     15,115.7    49.76%  ``placement.rst``
-       228 x 274 um
-=====  ===================  =========  ========  ===========  ========  ========  =====  ==========  ======  ==========================
+=====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
+Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
+=====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
+S1     first units, TAPS 5   synthesis  \-        \-           \-        \-        \-     15,006.0    \-      ``first_synthesis.rst``
+S2     ``ab83612``, TAPS 3   synthesis  \-        \-           \-        \-        \-     14,147.5    \-      ``first_synthesis.rst``
+P1     first units, TAPS 5   placement  -367.9    -328,987     \-        \-        \-     \-          \-      ``placement.rst``
+P2     ``ab83612``           placement  -283.3    \-           \-        \-        \-     \-          \-      ``placement.rst``
+P3     ``ab83612``, outline  placement  -319.5    -237,005     -10.9     \-        \-     15,115.7    49.76%  ``placement.rst``
+       228.15 um
+S3     ``d108763``,          synthesis  \-        \-           \-        \-        \-     15,232.6    \-      ``placement.rst``
+       ``ABC_AREA = 1``
+P4     ``d108763``,          placement  -348.9    -23,122      -11.0     \-        \-     \-          \-      ``placement.rst``
+       ``ABC_AREA = 1``
+=====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
