@@ -12,8 +12,8 @@ Whipbird-SYNC floorplan
 The block is a rectangle whose west edge is 1.2 times its north edge.
 Its size follows from the utilization of 53% (cells, taps and macros over
 the core) on the final database. The macro area is fixed, so the core is
-set by the cell area after synthesis and the growth expected from there
-to the final database.
+set by the cell area of the placed database and the growth expected from
+there to the final database.
 
 The inputs of the derivation are listed below.
 
@@ -22,32 +22,34 @@ Quantity                                   Value         Source
 =========================================  ============  ===============================
 Estimate SRAMs, 4 x 20.33 x 166.6 um       13,547.9 um2  platform LEF
 Sample buffer SRAMs, 2 x 16.72 x 42.0 um    1,404.5 um2  platform LEF
-Standard cells after the scan swap         15,232.6 um2  synthesis, 115,596 cells
-Growth to the final database               1.20          repair, clock tree, hold buffers
-Tap and end cells                             212 um2    tap insertion, about 7,400 cells
+Standard cells after placement             15,450.2 um2  run P5, 115,596 cells synthesized
+Growth to the final database               1.08          clock tree, hold buffers, repair
+Tap and end cells                             214 um2    tap insertion, about 7,400 cells
 =========================================  ============  ===============================
 
-A growth of 20% lies in the upper half of the range seen on ASAP7 from the
-scan netlist to the routed database (8 to 24%). The first placement
-already adds 7.0% (port buffers and repair of slew and capacitance), and
-the repair after the clock tree will add more while setup is still
-short. The core area is then
-(15,232.6 x 1.20 + 212 + 14,952.4) / 0.53 = 63,100 um2.
+With the delay-target mapping the cells come out of synthesis already
+sized, and placement added only 1.4% (P5). The clock tree, the hold
+buffers at the SRAM inputs and setup repair are taken to add 8% more,
+two points of utilization. The placed database is therefore held to 51%,
+and the core area is (15,450.2 + 214 + 14,952.4) / 0.51 = 60,033 um2.
 
 The die width is a multiple of 1.35 um, so that a height of exactly 1.2
 times the width gives whole sites (0.054 um) and whole rows (0.27 um) once
 the core is inset by 1.62 um on every side. The nearest such outline is
-given below. It puts the final utilization at 53.1%.
+given below. It puts the placed utilization at 50.9% and the final one,
+with the 8% growth, at 53.0%.
 
 =========  ==========  ===========  ===========
 Item       Width (um)  Height (um)  Area (um2)
 =========  ==========  ===========  ===========
-Die        232.20      278.64       64,700
-Core       228.96      275.40       63,055
+Die        226.80      272.16       61,726
+Core       223.56      268.92       60,120
 =========  ==========  ===========  ===========
 
 The outline lives in ``flow/floorplan.mk`` and is derived again, by the
-same rule, from the synthesis at RTL freeze.
+same rule, from the placement at RTL freeze. Run P5, on the 232.2 um
+outline derived from a 20% growth after synthesis, placed at 48.6% and
+failed the floorplan check's band.
 
 2 Macros
 ========

@@ -6,10 +6,10 @@
 # Outline
 # ------------------------------------------------------------------
 
-# Derived in the floorplan document from the first synthesis. West edge
+# Derived in the floorplan document from the placed cell area. West edge
 # 1.2 times the north edge, the width a multiple of 1.35 um so that the
 # core lands on whole sites and rows.
-DIE_WIDTH   ?= 232.20
+DIE_WIDTH   ?= 226.80
 DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.3f", 1.2 * $(DIE_WIDTH) }')
 CORE_INSET   = 1.62
 CORE_RIGHT  := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - $(CORE_INSET) }')

@@ -79,3 +79,71 @@ the bin intake's port logic and the register decode first (bench 12 of
 12, smoothing 4,112 cycles), then the acquisition products, the CORDIC
 direction bit, the rotator output and the pilot products. The next
 placement shows the effect.
+
+5 Delay-target mapping
+======================
+
+The unit runs of the split stages still failed by 16 to 152 ps, and
+their failing paths were ripples of MAJ cells, one a bit, whatever
+carry structure the RTL described. The flow's speed script
+(``abc_speed.script``) rebuilds the logic with structural passes and
+area-oriented mapping. ``ABC_AREA = 1`` selects ``abc_area.script``, which
+maps against the clock period (``map -B 0.9``) and then buffers and sizes.
+A trial with only that change (P4, on RTL before the rotator and pilot
+splits) cut TNS from -237,005 to -23,122 ps, at 13% more cells
+(115,596) and 7.7% more cell area.
+
+Run P5 took the committed RTL with every split and the new mapping, on an
+outline re-derived for the larger cell area (232.2 by 278.64 um). The
+table compares it with P3.
+
+=====================  ===========  ===========
+Figure                 P3           P5
+=====================  ===========  ===========
+Setup WNS (ps)         -319.5       -93.7
+Setup TNS (ps)         -237,005     -3,403
+Failing endpoints      about 2,000  145
+Hold WNS, FF (ps)      -10.9        -11.0
+=====================  ===========  ===========
+
+The failing endpoints of P5 by unit are listed below.
+
+==========  ==========  ==========  ===============================================
+Unit        Worst (ps)  Endpoints   Worst path
+==========  ==========  ==========  ===============================================
+ws_binin    -93.2       11          pilot count and state, from ``packet_end``
+ws_regs     -93.7       2           ``ctrl_abort`` fanned out as ``packet_end``
+ws_acq      -72.8       38          search and detection counters, ``packet_end``
+ws_pilot    -62.3       85          read-request count, sums
+ws_chest    -31.3       4           smoothing slot control
+ws_rot      -15.1       1           slice sum
+==========  ==========  ==========  ===============================================
+
+The worst path now runs from the abort flop through the packet end to
+every unit, with slews of 130 to 225 ps on weak cells:
+
+::
+
+  Startpoint: u_regs.u_core.ctrl_abort$_SDFF_PN0_
+     2    14   225   155   677 ^ _168519_/Y (NOR2x1_ASAP7_75t_R)
+                           -94   slack (VIOLATED)
+
+These paths are short in logic and long in fanout. The next step gives
+each unit a registered copy of the packet end and registers the bin
+intake's pilot count, with the bench to confirm that every unit still
+answers an end as the specification says. Hold misses are only at the SRAM inputs, which are
+repaired after the clock tree.
+
+P5 placed at 48.56% utilization, below the floorplan check's band of 49.5
+to 52.5%, because the delay-target mapping leaves little for placement to
+add. The outline is derived again from P5's placed cell area
+(``doc/floorplan.rst``), to 226.8 by 272.16 um.
+
+Run P6 placed the same netlist on that outline. The floorplan check
+passed with utilization at 50.94% and cell density of 39.6% in the west
+band, 38.3% and 26.8% in the two channels and 33.1% in the south strip.
+Setup WNS was -81.4 ps and TNS -7,918 ps, with hold at -10.5 ps on the
+SRAM inputs. The -47 ps mark is not met. The worst path moved to the
+smoothing filter's multiply stage (``u_chest0.u_smooth1.product``,
+-81.4 ps), with the packet-end and counter paths above close behind, so
+the next RTL step also splits that multiply.

@@ -29,4 +29,8 @@ S3     ``d108763``,          synthesis  \-        \-           \-        \-     
        ``ABC_AREA = 1``
 P4     ``d108763``,          placement  -348.9    -23,122      -11.0     \-        \-     \-          \-      ``placement.rst``
        ``ABC_AREA = 1``
+P5     ``1b92a63``, outline  placement  -93.7     -3,403       -11.0     \-        \-     15,450.2    48.56%  ``placement.rst``
+       232.2 um
+P6     ``1b92a63``, outline  placement  -81.4     -7,918       -10.5     \-        \-     15,467.8    50.94%  ``placement.rst``
+       226.8 um
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
