@@ -71,7 +71,7 @@ R2-3    medium    Ready outputs were cleared from the            Three-stage res
                   synchronizer.                                  the logic.
 R2-4    medium    A clear launched on ``clk_cfg`` is seen on     The core acts on a ``clk_cfg`` request on      ``collisions`` (event in
                   two core edges, so it erased an event that     exactly one core edge, chosen from the         each core cycle of a clear),
-                  arrived in the first of them.                  ``clk_cfg`` phase.                            assertion ``clear_one_edge``
+                  arrived in the first of them.                  ``clk_cfg`` phase.                             assertion ``clear_one_edge``
 R2-5    high      The frequency word can be half a step off,     A drift term estimates the phase advance per   ``phase``, model self-test
                   which drifts 2,176 steps a symbol of 4,352     symbol and adds two symbols' advance to the
                   samples. With a two-symbol lag this leaves     offset for m+2.
