@@ -21,8 +21,8 @@ DR-1    high      The intercept of symbol m was added at m+2,    Offset for m+2 
                   so symbol m+1 corrected it again and a         offset in force for m (absolute phase).
                   constant error oscillated with period six.
 DR-2    high      Bins stalled inside symbol m made the          Updates bind to counted marks, ``wb_kind``     ``stalls``
-                  correction miss the mark of m+2, so output     gives the kind, a mark waits with ``wb_ready``
-                  depended on lane timing.                       low and sets ``WB_WAIT``.
+                  correction miss the mark of m+2, so output     gives the kind, and a mark waits with
+                  depended on lane timing.                       ``wb_ready`` low and sets ``WB_WAIT``.
 DR-3    high      The south strip was 81% full while the west    Acquisition and the 256x64 SRAMs move to the   placement run, floorplan
                   band was 11% full.                             south end of the west band.                    check (density per region)
 DR-4    high      Gated NCO flops saw no edge during a reset     ``ws_clkgate`` is enabled while its domain is  ``rst_core``, four-state
