@@ -815,7 +815,7 @@ module ws_acq (
   end
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ------------------------------------------------------------------
 
   function automatic logic [23:0] saturate24(input logic signed [28:0] value);

@@ -85,7 +85,7 @@ module ws_acq_corr (
   end
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ------------------------------------------------------------------
 
   function automatic logic [6:0] distance64(input logic [7:0] count);

@@ -510,7 +510,7 @@ module ws_acq_detect (
   end
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ------------------------------------------------------------------
 
   // Square of a 12-bit magnitude, with each cross product counted once;
