@@ -147,11 +147,15 @@ module whipbird_sync #(
   // ------------------------------------------------------------------
 
   // packet ends
-  logic        ctrl_abort;
-  logic        wb_end_accepted;
+  logic [6:0]  ctrl_abort;
+  logic [5:0]  wb_end_accepted;
+  logic [5:0]  acq_fail_copy;
   logic        acq_packet_end;
   logic        rot_abort;
-  logic        packet_end;
+  logic        binin_packet_end;
+  logic        chest0_packet_end;
+  logic        chest1_packet_end;
+  logic        regs_packet_end;
   logic        packet_start;
   logic        pilot_restart;
   logic        packet_begin;
@@ -244,17 +248,21 @@ module whipbird_sync #(
   // Packet end
   // ------------------------------------------------------------------
 
-  // The acquisition ends its own packet on a failure, so it sees only the
-  // other two causes.
-  assign acq_packet_end = wb_end_accepted | ctrl_abort;
-  assign rot_abort      = ctrl_abort | acq_fail;
-  assign packet_end     = wb_end_accepted | ctrl_abort | acq_fail;
+  // Every unit forms its packet end from its own copies of the causes,
+  // to keep the fan-out of each cause flop small. The acquisition ends its
+  // own packet on a failure, so it sees only the other two causes.
+  assign acq_packet_end    = wb_end_accepted[0] | ctrl_abort[0];
+  assign rot_abort         = ctrl_abort[1] | acq_fail_copy[0];
+  assign binin_packet_end  = wb_end_accepted[1] | ctrl_abort[2] | acq_fail_copy[1];
+  assign chest0_packet_end = wb_end_accepted[2] | ctrl_abort[3] | acq_fail_copy[2];
+  assign chest1_packet_end = wb_end_accepted[3] | ctrl_abort[4] | acq_fail_copy[3];
+  assign regs_packet_end   = wb_end_accepted[5] | ctrl_abort[6] | acq_fail_copy[5];
 
   // packet begin for the shadows and the pilot table
   assign packet_begin = acq_detect | packet_start;
 
   // a new training restarts pilot tracking as well
-  assign pilot_restart = packet_end | packet_start;
+  assign pilot_restart = wb_end_accepted[4] | ctrl_abort[5] | acq_fail_copy[4] | packet_start;
 
   // ------------------------------------------------------------------
   // Acquisition
@@ -280,6 +288,7 @@ module whipbird_sync #(
     .acq_detect       (acq_detect),
     .acq_timing       (acq_timing),
     .acq_fail         (acq_fail),
+    .acq_fail_copy    (acq_fail_copy),
     .acq_index        (acq_index),
     .acq_state        (acq_state),
     .freq_word        (freq_word),
@@ -368,7 +377,7 @@ module whipbird_sync #(
     .est_state    (est_state),
     .train_last   (train_last),
     .pilot_ready  (pilot_ready),
-    .packet_end   (packet_end),
+    .packet_end   (binin_packet_end),
     .train_take   (train_take),
     .data_take    (data_take),
     .take_first   (take_first),
@@ -397,7 +406,7 @@ module whipbird_sync #(
     .take_kind   (take_kind),
     .take_i      (take_i0),
     .take_q      (take_q0),
-    .packet_end  (packet_end),
+    .packet_end  (chest0_packet_end),
     .coef0       (coef0),
     .coef1       (coef1),
     .coef2       (coef2),
@@ -426,7 +435,7 @@ module whipbird_sync #(
     .take_kind   (take_kind),
     .take_i      (take_i1),
     .take_q      (take_q1),
-    .packet_end  (packet_end),
+    .packet_end  (chest1_packet_end),
     .coef0       (coef0),
     .coef1       (coef1),
     .coef2       (coef2),
@@ -583,7 +592,7 @@ module whipbird_sync #(
     .last_slope       (last_slope),
     .events           (events),
     .packet_begin     (packet_begin),
-    .packet_end       (packet_end)
+    .packet_end       (regs_packet_end)
   );
 
 endmodule

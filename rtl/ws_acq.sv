@@ -22,6 +22,7 @@ module ws_acq (
   output logic        acq_detect,
   output logic        acq_timing,
   output logic        acq_fail,
+  output logic [5:0]  acq_fail_copy,
   output logic [15:0] acq_index,
   output logic [2:0]  acq_state,
   output logic [19:0] freq_word,
@@ -224,7 +225,7 @@ module ws_acq (
     if (!rst_n) begin
       det_count <= '0;
     end else if (restart) begin
-      det_count <= sample_count + 16'(accept);
+      det_count <= accept ? sample_count + 16'd1 : sample_count;
     end else if (det_valid) begin
       det_count <= det_count + 16'd1;
     end
@@ -474,7 +475,7 @@ module ws_acq (
   logic       have_best;
   logic [8:0] best_score;
   logic [8:0] back_score;
-  logic [8:0] star_score;
+  logic       star_low;
   logic       scan_score;
 
   assign scan_score = score_valid[3] && (step == STEP_SCAN || step == STEP_SCAN_WAIT);
@@ -665,20 +666,22 @@ module ws_acq (
   assign back_weight = {back_score, 2'b00};
   assign best_weight = {1'b0, best_score, 1'b0} + {2'b00, best_score};
 
+  // The shadowed cfg_timing_min holds through the packet, so the score
+  // is compared in the pick cycle, ahead of the check that uses it.
   always_ff @(posedge clk) begin
     if (step == STEP_PICK) begin
       if (p_first >= 8'd64 && back_weight >= best_weight) begin
-        p_star     <= p_first - 8'd64;
-        star_score <= back_score;
+        p_star   <= p_first - 8'd64;
+        star_low <= {1'b0, back_score} < cfg_timing_min;
       end else begin
-        p_star     <= p_first;
-        star_score <= best_score;
+        p_star   <= p_first;
+        star_low <= {1'b0, best_score} < cfg_timing_min;
       end
     end
   end
 
-  assign fail_now   = step == STEP_CHECK && {1'b0, star_score} < cfg_timing_min && !packet_end;
-  assign timing_now = step == STEP_CHECK && {1'b0, star_score} >= cfg_timing_min && !packet_end;
+  assign fail_now   = step == STEP_CHECK && star_low && !packet_end;
+  assign timing_now = step == STEP_CHECK && !star_low && !packet_end;
   assign lock_now   = step == STEP_WORD && !packet_end;
   assign lag_start  = timing_now;
   assign restart    = packet_end || fail_now;
@@ -811,6 +814,19 @@ module ws_acq (
       acq_detect <= detect_now;
       acq_timing <= timing_now;
       acq_fail   <= fail_now;
+    end
+  end
+
+  // One copy for each unit that ends its packet on a failure, kept apart
+  // in synthesis so no single flop drives them all.
+  for (genvar k = 0; k < 6; k++) begin : g_fail
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        acq_fail_copy[k] <= 1'b0;
+      end else begin
+        acq_fail_copy[k] <= fail_now;
+      end
     end
   end
 

@@ -106,6 +106,10 @@ module ws_binin (
   logic [11:0] words;
   logic [11:0] words_next;
   logic [6:0]  pilots;
+  logic        pilots_none;
+  logic        pilots_full;
+  logic        words_full;
+  logic        words_final;
   logic        keep;
   logic        start;
   logic        next_symbol;
@@ -118,18 +122,18 @@ module ws_binin (
   assign keep  = held_valid && !packet_end;
   assign start = held_first && held_kind == 2'd0;
 
-  assign next_symbol = state == TRAIN1 && words == WORDS && held_first && held_kind == 2'd1;
-  assign next_word   = words != WORDS && !held_first && held_kind == (state == TRAIN1 ? 2'd0 : 2'd1);
+  assign next_symbol = state == TRAIN1 && words_full && held_first && held_kind == 2'd1;
+  assign next_word   = !words_full && !held_first && held_kind == (state == TRAIN1 ? 2'd0 : 2'd1);
   assign fits_train  = start || next_symbol || ((state == TRAIN1 || state == TRAIN2) && next_word);
-  assign last        = !start && state == TRAIN2 && next_word && words == WORDS - 12'd1;
+  assign last        = !start && state == TRAIN2 && next_word && words_final;
 
   always_comb begin
     fits_data = 1'b0;
     if (!start && state == DATA && held_kind == 2'd2) begin
       if (held_first) begin
-        fits_data = pilots == 7'd0 || pilots == PILOTS;
+        fits_data = pilots_none || pilots_full;
       end else begin
-        fits_data = pilots != 7'd0 && pilots != PILOTS;
+        fits_data = !pilots_none && !pilots_full;
       end
     end
   end
@@ -164,13 +168,34 @@ module ws_binin (
     end
   end
 
+  // count decodes, registered with the counts to keep the compares off
+  // the paths from packet_end and the held bin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pilots <= '0;
+      words_full  <= 1'b0;
+      words_final <= 1'b0;
+    end else if (packet_end || (keep && (start || next_symbol))) begin
+      words_full  <= 1'b0;
+      words_final <= 1'b0;
+    end else if (keep && fits_train) begin
+      words_full  <= words_final;
+      words_final <= words == WORDS - 12'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilots      <= '0;
+      pilots_none <= 1'b1;
+      pilots_full <= 1'b0;
     end else if (packet_end || (keep && fits_train)) begin
-      pilots <= '0;
+      pilots      <= '0;
+      pilots_none <= 1'b1;
+      pilots_full <= 1'b0;
     end else if (keep && fits_data) begin
-      pilots <= held_first ? 7'd1 : pilots + 7'd1;
+      pilots      <= held_first ? 7'd1 : pilots + 7'd1;
+      pilots_none <= 1'b0;
+      pilots_full <= !held_first && pilots == PILOTS - 7'd1;
     end
   end
 
@@ -200,16 +225,14 @@ module ws_binin (
   logic   pop;
   logic   head_free;
 
-  assign incoming = '{
-    train: fits_train,
-    first: held_first,
-    kind:  held_kind,
-    pol:   held_pol,
-    i0:    held_i0,
-    q0:    held_q0,
-    i1:    held_i1,
-    q1:    held_q1
-  };
+  assign incoming.train = fits_train;
+  assign incoming.first = held_first;
+  assign incoming.kind  = held_kind;
+  assign incoming.pol   = held_pol;
+  assign incoming.i0    = held_i0;
+  assign incoming.q0    = held_q0;
+  assign incoming.i1    = held_i1;
+  assign incoming.q1    = held_q1;
 
   assign pop       = head_valid && (head.train || pilot_ready_q);
   assign head_free = !head_valid || pop;
@@ -275,11 +298,16 @@ module ws_binin (
   logic arriving_last;
   logic hold;
 
+  // TRAIN2 with words at 2046 or 2047, decoded a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_window <= 1'b0;
+    end else if (packet_end || (keep && (start || next_symbol))) begin
+      last_window <= 1'b0;
+    end else if (keep && fits_train) begin
+      last_window <= state == TRAIN2 && (words == WORDS - 12'd3 || words == WORDS - 12'd2);
     end else begin
-      last_window <= state_next == TRAIN2 && (words_next == WORDS - 12'd2 || words_next == WORDS - 12'd1);
+      last_window <= state == TRAIN2 && (words == WORDS - 12'd2 || words_final);
     end
   end
 

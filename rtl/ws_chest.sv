@@ -38,7 +38,7 @@ module ws_chest #(
   localparam int HALF = (TAPS - 1) / 2;
 
   // The pass runs in slots of two cycles: slot m reads word m, then writes
-  // word m-HALF-5, whose filter result is taken in the read cycle before.
+  // word m-HALF-5, whose filter result is taken in that write cycle.
   localparam logic [11:0] WRITE_FIRST = 12'(HALF + 5);
   localparam logic [11:0] SLOT_LAST   = 12'(2047 + HALF + 5);
 
@@ -150,8 +150,16 @@ module ws_chest #(
   logic               touches_dc;
   logic               bypass;
 
-  assign window_lo = $signed({1'b0, slot}) - 13'sd1 - 13'(2 * HALF);
-  assign window_hi = $signed({1'b0, slot}) - 13'sd1;
+  // window ends counted beside the slot, so the compares start at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n || !smoothing) begin
+      window_lo <= -13'sd1 - 13'(2 * HALF);
+      window_hi <= -13'sd1;
+    end else if (phase) begin
+      window_lo <= window_lo + 13'sd1;
+      window_hi <= window_hi + 13'sd1;
+    end
+  end
 
   assign outside_band = window_lo < $signed({2'b00, band_lo}) || window_hi > $signed({2'b00, band_hi});
   assign touches_dc   = window_lo <= $signed({2'b00, dc_hi}) && window_hi >= $signed({2'b00, dc_lo}) && dc_lo <= dc_hi;
@@ -311,7 +319,7 @@ module ws_chest #(
   end
 
   always_ff @(posedge clk) begin
-    if (smoothing && !phase) begin
+    if (smoothing && phase) begin
       wd0_q <= {smooth0_q, smooth0_i};
       wd1_q <= {smooth1_q, smooth1_i};
     end else if (train_take) begin

@@ -52,7 +52,7 @@ module ws_regs (
   output logic [31:0]  loop_gain,
   output logic [2:0]   drift_shift,
   output logic [767:0] pilot_table,
-  output logic         ctrl_abort,
+  output logic [6:0]   ctrl_abort,
 
   // core status and events
   input  logic [2:0]   acq_state,

@@ -17,7 +17,7 @@ module ws_regs_core (
   output logic [31:0]  response_rdata,
   output logic         response_error,
   input  logic         abort_request,
-  output logic         ctrl_abort,
+  output logic [6:0]   ctrl_abort,
 
   // configuration registers
   input  logic [7:0]   reg_threshold,
@@ -126,11 +126,16 @@ module ws_regs_core (
   // Abort pulse
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctrl_abort <= 1'b0;
-    end else begin
-      ctrl_abort <= abort_request & cfg_first;
+  // One copy for each unit that ends its packet on an abort, so no single
+  // flop drives them all. The keep attribute stops synthesis merging them.
+  for (genvar k = 0; k < 7; k++) begin : g_abort
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ctrl_abort[k] <= 1'b0;
+      end else begin
+        ctrl_abort[k] <= abort_request & cfg_first;
+      end
     end
   end
 

@@ -28,7 +28,7 @@ module ws_rot (
   input  logic [19:0] ofs_value,
   output logic        ofs_take,
   input  logic        abort,
-  output logic        wb_end_accepted,
+  output logic [5:0]  wb_end_accepted,
   output logic        ev_wb_wait,
   output logic        ev_no_lock
 );
@@ -199,15 +199,26 @@ module ws_rot (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting         <= 1'b0;
-      ev_wb_wait      <= 1'b0;
-      ev_no_lock      <= 1'b0;
-      wb_end_accepted <= 1'b0;
+      waiting    <= 1'b0;
+      ev_wb_wait <= 1'b0;
+      ev_no_lock <= 1'b0;
     end else begin
-      waiting         <= mark_wait;
-      ev_wb_wait      <= mark_wait && !waiting;
-      ev_no_lock      <= advance && train_start && !locked;
-      wb_end_accepted <= advance && head_last;
+      waiting    <= mark_wait;
+      ev_wb_wait <= mark_wait && !waiting;
+      ev_no_lock <= advance && train_start && !locked;
+    end
+  end
+
+  // One copy for each unit that ends its packet here, kept apart in
+  // synthesis so no single flop drives them all.
+  for (genvar k = 0; k < 6; k++) begin : g_end
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wb_end_accepted[k] <= 1'b0;
+      end else begin
+        wb_end_accepted[k] <= advance && head_last;
+      end
     end
   end
 

@@ -4,7 +4,7 @@
 
 // A new word is shifted in every second cycle, and the datapath filters
 // I in the first cycle after the shift and Q in the second. Both results
-// stand together on out_i and out_q in the sixth cycle after the shift,
+// stand together on out_i and out_q in the seventh cycle after the shift,
 // out_i from a register and out_q straight from the last stage.
 
 module ws_smooth #(
@@ -45,7 +45,9 @@ module ws_smooth #(
   end
 
   always_ff @(posedge clk) begin
-    coef <= coef_in;
+    for (int i = 0; i <= HALF; i++) begin
+      coef[i] <= coef_in[i];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -68,8 +70,10 @@ module ws_smooth #(
         line_b[n] <= line_a[n-1];
       end
     end else begin
-      line_a <= line_b;
-      line_b <= line_a;
+      for (int n = 0; n < TAPS; n++) begin
+        line_a[n] <= line_b[n];
+        line_b[n] <= line_a[n];
+      end
     end
   end
 
@@ -116,16 +120,22 @@ module ws_smooth #(
     return result;
   endfunction
 
+  // partial products, reduced to four rows; sum and carry words are kept
+  // in separate arrays, since Icarus cannot select a field of an element
   logic [30:0]        row [HALF+1][10];
-  csa_t               level1 [HALF+1][3];
-  csa_t               level2 [HALF+1][2];
-  csa_t               level3 [HALF+1];
-  csa_t               level4 [HALF+1];
-  csa_t               level5 [HALF+1];
-  csa_t               product [HALF+1];
-  logic signed [17:0] product_center;
-  logic               product_lane_q;
-  logic               product_bypass;
+  logic [30:0]        level1_sum [HALF+1][3];
+  logic [30:0]        level1_carry [HALF+1][3];
+  logic [30:0]        level2_sum [HALF+1][2];
+  logic [30:0]        level2_carry [HALF+1][2];
+  logic [30:0]        level3_sum [HALF+1];
+  logic [30:0]        level3_carry [HALF+1];
+  logic [30:0]        partial_upper_sum [HALF+1];
+  logic [30:0]        partial_upper_carry [HALF+1];
+  logic [30:0]        partial_rest [HALF+1];
+  logic [30:0]        partial_sign [HALF+1];
+  logic signed [17:0] partial_center;
+  logic               partial_lane_q;
+  logic               partial_bypass;
 
   always_comb begin
     for (int i = 0; i <= HALF; i++) begin
@@ -134,22 +144,53 @@ module ws_smooth #(
       end
       row[i][9] = coef[i][9] ? ~31'(pair[i]) << 9 : '0;
 
-      level1[i][0] = compress(row[i][0], row[i][1], row[i][2]);
-      level1[i][1] = compress(row[i][3], row[i][4], row[i][5]);
-      level1[i][2] = compress(row[i][6], row[i][7], row[i][8]);
-      level2[i][0] = compress(level1[i][0].sum, level1[i][0].carry, level1[i][1].sum);
-      level2[i][1] = compress(level1[i][1].carry, level1[i][2].sum, level1[i][2].carry);
-      level3[i]    = compress(level2[i][0].sum, level2[i][0].carry, level2[i][1].sum);
-      level4[i]    = compress(level3[i].sum, level3[i].carry, level2[i][1].carry);
-      level5[i]    = compress(level4[i].sum, level4[i].carry, row[i][9]);
+      {level1_carry[i][0], level1_sum[i][0]} = compress(row[i][0], row[i][1], row[i][2]);
+      {level1_carry[i][1], level1_sum[i][1]} = compress(row[i][3], row[i][4], row[i][5]);
+      {level1_carry[i][2], level1_sum[i][2]} = compress(row[i][6], row[i][7], row[i][8]);
+      {level2_carry[i][0], level2_sum[i][0]} = compress(level1_sum[i][0], level1_carry[i][0], level1_sum[i][1]);
+      {level2_carry[i][1], level2_sum[i][1]} = compress(level1_carry[i][1], level1_sum[i][2], level1_carry[i][2]);
+      {level3_carry[i], level3_sum[i]}       = compress(level2_sum[i][0], level2_carry[i][0], level2_sum[i][1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    product        <= level5;
-    product_center <= pair[0][17:0];
-    product_lane_q <= pair_lane_q;
-    product_bypass <= pair_bypass;
+    for (int i = 0; i <= HALF; i++) begin
+      partial_upper_sum[i]   <= level3_sum[i];
+      partial_upper_carry[i] <= level3_carry[i];
+      partial_rest[i]        <= level2_carry[i][1];
+      partial_sign[i]        <= row[i][9];
+    end
+    partial_center <= pair[0][17:0];
+    partial_lane_q <= pair_lane_q;
+    partial_bypass <= pair_bypass;
+  end
+
+  // products, as sum and carry words
+  logic [30:0]        level4_sum [HALF+1];
+  logic [30:0]        level4_carry [HALF+1];
+  logic [30:0]        level5_sum [HALF+1];
+  logic [30:0]        level5_carry [HALF+1];
+  logic [30:0]        product_sum [HALF+1];
+  logic [30:0]        product_carry [HALF+1];
+  logic signed [17:0] product_center;
+  logic               product_lane_q;
+  logic               product_bypass;
+
+  always_comb begin
+    for (int i = 0; i <= HALF; i++) begin
+      {level4_carry[i], level4_sum[i]} = compress(partial_upper_sum[i], partial_upper_carry[i], partial_rest[i]);
+      {level5_carry[i], level5_sum[i]} = compress(level4_sum[i], level4_carry[i], partial_sign[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i <= HALF; i++) begin
+      product_sum[i]   <= level5_sum[i];
+      product_carry[i] <= level5_carry[i];
+    end
+    product_center <= partial_center;
+    product_lane_q <= partial_lane_q;
+    product_bypass <= partial_bypass;
   end
 
   // ------------------------------------------------------------------
@@ -159,10 +200,10 @@ module ws_smooth #(
   // The rounding constant of rnd(x, 10) and the sign corrections enter
   // as the starting sum word.
   csa_t               merge;
-  csa_t               partial;
-  logic signed [17:0] partial_center;
-  logic               partial_lane_q;
-  logic               partial_bypass;
+  csa_t               merged;
+  logic signed [17:0] merged_center;
+  logic               merged_lane_q;
+  logic               merged_bypass;
 
   always_comb begin
     merge.sum   = 31'd512;
@@ -171,16 +212,16 @@ module ws_smooth #(
       merge.sum = merge.sum + (31'(coef[i][9]) << 9);
     end
     for (int i = 0; i <= HALF; i++) begin
-      merge = compress(merge.sum, merge.carry, product[i].sum);
-      merge = compress(merge.sum, merge.carry, product[i].carry);
+      merge = compress(merge.sum, merge.carry, product_sum[i]);
+      merge = compress(merge.sum, merge.carry, product_carry[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    partial        <= merge;
-    partial_center <= product_center;
-    partial_lane_q <= product_lane_q;
-    partial_bypass <= product_bypass;
+    merged        <= merge;
+    merged_center <= product_center;
+    merged_lane_q <= product_lane_q;
+    merged_bypass <= product_bypass;
   end
 
   // ------------------------------------------------------------------
@@ -194,10 +235,10 @@ module ws_smooth #(
 
   // keep only the bits that survive the shift
   always_ff @(posedge clk) begin
-    rounded    <= 21'((partial.sum + partial.carry) >> 10);
-    sum_center <= partial_center;
-    sum_lane_q <= partial_lane_q;
-    sum_bypass <= partial_bypass;
+    rounded    <= 21'((merged.sum + merged.carry) >> 10);
+    sum_center <= merged_center;
+    sum_lane_q <= merged_lane_q;
+    sum_bypass <= merged_bypass;
   end
 
   // ------------------------------------------------------------------
