@@ -32,10 +32,13 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 TOOL_FILES  := $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
                $(FLOW_HOME)/platforms/asap7/config.mk
-SYNTH_FILES := $(VERILOG_FILES) constraints/func.sdc flow/config.mk flow/post_synth.tcl \
-               flow/scan_swap.tcl $(TOOL_FILES)
+SYNTH_FILES := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk \
+               flow/post_synth.tcl flow/scan_swap.tcl $(TOOL_FILES)
 FLOOR_FILES := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_FILES := flow/place.mk flow/post_place.tcl
+PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
+CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_FILES := flow/route.mk
+FINAL_FILES := flow/pre_final.tcl
 
 define write_stamp
 	@mkdir -p $(@D)
@@ -56,15 +59,27 @@ $(STAMPS)/floorplan.sha: FORCE
 $(STAMPS)/place.sha: FORCE
 	$(call write_stamp,$(PLACE_FILES))
 
+$(STAMPS)/cts.sha: FORCE
+	$(call write_stamp,$(CTS_FILES))
+
+$(STAMPS)/route.sha: FORCE
+	$(call write_stamp,$(ROUTE_FILES))
+
+$(STAMPS)/finish.sha: FORCE
+	$(call write_stamp,$(FINAL_FILES))
+
 # ------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	rm -f $@
@@ -80,6 +95,23 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
 $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
 	rm -f $@
 	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
+	rm -f $@
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
+	rm -f $@
+	$(ORFS) do-route
+	touch $@
+
+# Fill, final database, DEF, netlist, extraction and reports, then GDS
+$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
+	rm -f $@
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # ------------------------------------------------------------------
@@ -107,6 +139,54 @@ test:
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "make test: failed:$$failed"; exit 1; fi; \
 	echo "make test: passed"
+
+# ------------------------------------------------------------------
+# Sign-off and the project's own checks of the final database
+# ------------------------------------------------------------------
+
+.PHONY: signoff xcheck scan-shift final-report clock-report power-sources
+
+REPORTS_OUT := $(CURDIR)/build/reports
+CLOCK_CORNERS := SS TT FF
+
+xcheck:
+	scripts/xcheck_reset.sh
+
+scan-shift: $(STAMPS)/finish.done
+	scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.lst
+
+final-report: $(STAMPS)/finish.done
+	@mkdir -p $(REPORTS_OUT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+	  REPORT_FILE=$(REPORTS_OUT)/final.txt
+
+clock-report: $(STAMPS)/finish.done
+	@mkdir -p $(REPORTS_OUT)
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_FILE=$(REPORTS_OUT)/clocks_$$corner.txt \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/report_clocks.tcl || exit 1; \
+	done
+
+# The committed feed points must match those of the final grid.
+power-sources: $(STAMPS)/finish.done
+	@mkdir -p $(REPORTS_OUT)
+	BUMP_DB=$(RESULTS)/6_final.odb BUMP_OUT=$(REPORTS_OUT)/power_sources.toml \
+	  openroad -no_init -exit scripts/bump_sites.tcl
+	diff signoff/power_sources.toml $(REPORTS_OUT)/power_sources.toml
+
+# Rebuilds every result from the committed files, then runs the whole
+# sign-off and the project's checks. Not part of CI.
+signoff: finish
+	@failed=""; \
+	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
+	$(SIGNOFF) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory final-report || failed="$$failed final-report"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: passed"
 
 # ------------------------------------------------------------------
 # Records

@@ -14,7 +14,10 @@ export DESIGN_NAME = whipbird_sync
 
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE           = $(PROJECT_DIR)/constraints/flow.sdc
+export WS_CONSTRAINTS     = $(PROJECT_DIR)/constraints
+export WS_FLOW_SDC        = $(SDC_FILE)
+export WS_FLOW_DIR        = $(FLOW_DIR)
 
 export SRAM_MASTERS    = fakeram7_2048x39 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -68,3 +71,5 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 # One file a stage, so that a change reruns that stage and the later ones.
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -4,6 +4,10 @@
 
 export PLACE_DENSITY = 0.50
 
+# Chains are stitched on the global placement, so that the sizing pass
+# after it buffers the scan enable and the new nets like any other.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Supply pins of added cells and a short timing report. The flow's own
 # reports time every stage at both corners, minutes each at this size.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl

@@ -2,7 +2,7 @@
 # whipbird_sync.toml  sign-off configuration of the flat block
 # ------------------------------------------------------------------
 
-include  = "signoff/whipbird_sync.limits.toml"
+include  = ["signoff/whipbird_sync.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 

@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------
+# cts.mk  scan chains, clock trees and repair of whipbird_sync
+# ------------------------------------------------------------------
+
+# Chains are stitched and the SRAM clock pins taken off the net before the
+# tree; after it, the SRAMs join the register tree, clk_cfg is balanced to
+# clk_core, and the SDC is read again so that port budgets follow the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Margins over the sign-off corners for the flow's placement parasitics.
+# SRAM inputs need about 50 ps of hold at every corner.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10

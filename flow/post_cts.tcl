@@ -1,0 +1,153 @@
+# ------------------------------------------------------------------
+# post_cts.tcl  SRAM clocks, clk_cfg balance and repair after the tree
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------
+
+# Each SRAM takes the leaf net of its clock's tree whose driver is nearest
+# its clock pin. Gated branches are not entered.
+proc leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set has_flop 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match SDFH* $name]} {
+        set has_flop 1
+      } elseif {[regexp {^(BUF|CLKBUF)} $name]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+    if {$has_flop} { lappend leaves $current }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne "NULL"} continue
+  set property [odb::dbStringProperty_find $inst clock_net]
+  if {$property eq "NULL"} {
+    error "post_cts: [$inst getName] has no clock and no recorded clock net"
+  }
+  set inst_name [$inst getName]
+  set net_name  [$property getValue]
+  set root  [$block findNet $net_name]
+  lassign [$iterm getAvgXY] ok px py
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf net of $net_name for $inst_name"
+  }
+  $iterm connect $best
+  puts [format "post_cts: %s clock on %s, driver %.1f um away" $inst_name [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# ------------------------------------------------------------------
+# clk_cfg delay stage
+# ------------------------------------------------------------------
+
+# clk_cfg reaches a few hundred registers and so has a much shorter tree
+# than clk_core. Buffers at its root bring its mean arrival at the slow
+# corner to that of clk_core, so that paths between the two domains see
+# the skew of one tree.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set cfg_port   [$block findBTerm clk_cfg]
+set cfg_box    [lindex [[lindex [$cfg_port getBPins] 0] getBoxes] 0]
+set core_box   [$block getCoreArea]
+set stage_x    [expr {max([$core_box xMin], min([$core_box xMax] - 2 * $dbu, [$cfg_box xMin])) / double($dbu)}]
+set stage_y    [expr {([$core_box yMin] + $dbu) / double($dbu)}]
+
+set core_mean [mean_clock_arrival clk_core slow]
+set cfg_mean  [mean_clock_arrival clk_cfg slow]
+puts [format "post_cts: mean arrival at SS clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
+
+# The first buffer at the root also sharpens the edge into the tree, so
+# the delay of one stage is taken from the second. The stage is then
+# filled to one buffer short of the goal and completed one at a time
+# while the gap exceeds half a buffer's delay.
+proc add_delay_stage {port_net cell index x y} {
+  insert_buffer -net $port_net -buffer_cell $cell -location [list $x $y] \
+    -buffer_name clk_cfg_delay_$index -net_name clk_cfg_delay_net_$index
+}
+
+set stages 0
+set step   0.0
+while {$core_mean - $cfg_mean > max($step, 4.0) / 2.0} {
+  set before $cfg_mean
+  set batch 1
+  if {$stages >= 2 && $step > 0.0} {
+    set batch [expr {max(1, int(($core_mean - $cfg_mean) / $step) - 1)}]
+  }
+  for {set k 0} {$k < $batch} {incr k} {
+    add_delay_stage [[$cfg_port getNet] getName] [$delay_cell getName] $stages $stage_x $stage_y
+    incr stages
+  }
+  estimate_parasitics -placement
+  set cfg_mean [mean_clock_arrival clk_cfg slow]
+  if {$stages >= 2} {
+    set step [expr {($cfg_mean - $before) / $batch}]
+  }
+  puts [format "post_cts: %d delay buffers, clk_cfg mean %.1f ps" $stages $cfg_mean]
+  if {$stages >= 2 && $step <= 0.0 || $stages >= 40} {
+    error "post_cts: clk_cfg delay stage does not converge ($stages buffers, step $step ps)"
+  }
+}
+puts [format "post_cts: clk_cfg delay stage of %d buffers, mean arrival %.1f ps against %.1f ps" \
+  $stages $cfg_mean $core_mean]
+
+# ------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean arrival, which needs the tree.
+source $::env(WS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

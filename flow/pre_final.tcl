@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------
+# pre_final.tcl  layer resistance of the power-only metals
+# ------------------------------------------------------------------
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------
+# route.mk  routing, fill and final reports of whipbird_sync
+# ------------------------------------------------------------------
+
+# Signal routing stays on M2 to M7 (floorplan.mk); M8 and M9 carry power.
+
+# The platform gives M8 and M9 no resistance, which stops the final IR
+# analysis. They get the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
