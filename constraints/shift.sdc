@@ -52,23 +52,30 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------
 
 # Every port has 3,000 ps outside the block in shift, counted from the
-# mean clock arrival at the registers of its domain. Scan ports are on
-# clk_core until the chains are assigned to domains.
+# mean clock arrival at the registers of its domain. The clk_cfg chain is
+# stitched to the highest scan port index, 15.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside  [at_mean_arrival clk_cfg]
 
-# AXI4-Lite, interrupt and configuration reset (clk_cfg)
-set cfg_in  [get_ports -filter "direction == input"  {s_axil_* rst_cfg_n}]
-set cfg_out [get_ports -filter "direction == output" {s_axil_* irq}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set index 0} {$index < 15} {incr index} {
+  lappend core_scan_in  "scan_in\[$index\]"
+  lappend core_scan_out "scan_out\[$index\]"
+}
+
+# AXI4-Lite, interrupt, configuration reset and chain 15 (clk_cfg)
+set cfg_in  [get_ports -filter "direction == input"  {s_axil_* rst_cfg_n scan_in[15]}]
+set cfg_out [get_ports -filter "direction == output" {s_axil_* irq scan_out[15]}]
 set_input_delay  {*}$cfg_outside -max 3000 $cfg_in
 set_input_delay  {*}$cfg_outside -min 0    $cfg_in
 set_output_delay {*}$cfg_outside -max 3000 $cfg_out
 set_output_delay {*}$cfg_outside -min 0    $cfg_out
 
-# Samples, bins, reads, estimates, resampler, core reset and scan (clk_core)
-set core_in  [get_ports -filter "direction == input"  {wb_* pri_* bin_* eq_rd_* rst_core_n scan_*}]
-set core_out [get_ports -filter "direction == output" {wb_* pri_* rot_* acq_* bin_* eq_rd_* eq_est_* rsmp_* scan_*}]
+# Samples, bins, reads, estimates, resampler, core reset and chains 0 to 14 (clk_core)
+set core_in  [get_ports -filter "direction == input"  [concat {wb_* pri_* bin_* eq_rd_* rst_core_n scan_en scan_mode} $core_scan_in]]
+set core_out [get_ports -filter "direction == output" [concat {wb_* pri_* rot_* acq_* bin_* eq_rd_* eq_est_* rsmp_*} $core_scan_out]]
 set_input_delay  {*}$core_outside -max 3000 $core_in
 set_input_delay  {*}$core_outside -min 0    $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out

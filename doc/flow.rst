@@ -10,10 +10,10 @@ Whipbird-SYNC flow
 ========
 
 The block is built by OpenROAD-flow-scripts on the ASAP7 platform with
-the project's settings and Tcl hooks. ``make synth``, ``make floorplan``
-and ``make place`` run the stages, and each reruns only when the content
-of its inputs changes. The table below lists the stages and the files
-that set them.
+the project's settings and Tcl hooks. ``make synth``, ``make floorplan``,
+``make place``, ``make cts``, ``make route`` and ``make finish`` run the
+stages, and each reruns only when the content of its inputs changes. The
+table below lists the stages and the files that set them.
 
 ==============  ===================================  ============================================
 Stage           Files                                What the project sets
@@ -25,10 +25,23 @@ Floorplan       ``flow/floorplan.mk``,               outline, pins by the pin or
                 ``scripts/pin_order.tcl``,           script, halos and blockages, taps, grid
                 ``flow/macro_place.tcl``,
                 ``flow/pdn.tcl``
-Placement       ``flow/place.mk``,                   density, supply pins of added cells, a
+Placement       ``flow/place.mk``,                   density, scan chains stitched after global
+                ``flow/scan_stitch.tcl``,            placement, supply pins of added cells, a
                 ``flow/post_place.tcl``              timing summary
+Clock trees     ``flow/cts.mk``,                     SRAM clock pins off the tree and back on the
+                ``flow/pre_cts.tcl``,                register tree, ``clk_cfg`` delay stage, SDC
+                ``flow/post_cts.tcl``                read again, setup and hold repair
+Routing         ``flow/route.mk``                    M2 to M7, fill
+Final           ``flow/pre_final.tcl``               M8 and M9 resistance for the IR analysis,
+                                                     final database, DEF, netlist, SPEF, GDS
 Checks          ``scripts/check_floorplan.tcl``      the placed design against the plan
 ==============  ===================================  ============================================
+
+The flow reads ``constraints/flow.sdc``, which is ``func.sdc`` with
+``scan_en`` left free. Repair then buffers the scan enable like any other
+net and fixes hold on the shift paths, which the functional case analysis
+would hide. Sign-off holds ``scan_en`` and ``scan_mode`` by case analysis
+in each mode.
 
 2 Synthesis plan
 ================
@@ -54,3 +67,73 @@ and the enable forced while the domain is in reset.
 drive right after synthesis, with SE on ``scan_en`` and SI tied to the
 flop's own output until the chains are stitched, so placed timing counts
 the scan mux. The kit's ``scan_replace`` does not serve ASAP7.
+
+``flow/scan_stitch.tcl`` stitches sixteen chains on the global placement.
+Each flop's domain is found by tracing its clock pin through clock gates
+and buffers to ``clk_core`` or ``clk_cfg``. A domain gets chains in
+proportion to its flops, at least one. Inside a domain the flops are cut
+into strips of equal count by x, and each strip is walked up its west
+half and down its east half, so that a chain starts and ends near its
+ports on the south edge. The three stages of each reset synchronizer stay
+together and in order, so that a first stage drives only its second stage
+in shift as in function. Each ``scan_in`` and ``scan_out`` port has a
+buffer. The script writes ``scan_chains.txt`` (reports) and the listing
+``scan_chains.lst`` (results) that the scan shift simulation reads, and it
+fails when the lengths inside a domain differ by more than 10%.
+
+4 Clock trees
+=============
+
+Before the tree, ``flow/pre_cts.tcl`` takes the six SRAM clock pins off
+their net, since the tree builder would give the macros a tree of their
+own that clocks them well ahead of their flops. The clock wire estimate is
+set to M5, on which the tree is routed. The tree uses ``BUFx12`` LVT.
+
+After the tree, ``flow/post_cts.tcl`` connects each SRAM clock pin to the
+leaf net of the register tree whose driver is nearest the pin. ``clk_cfg``
+reaches about 320 registers and has a much shorter tree than ``clk_core``,
+so a chain of ``BUFx4`` at its root brings its mean arrival at SS to that
+of ``clk_core``. The chain is sized by measurement: the second buffer gives
+the delay of one stage, and buffers are added while the gap exceeds half a
+stage. The SDC is then read again with ``::clock_tree_built`` set, so the
+port budgets count from the mean arrival of the built tree, and setup and
+hold are repaired with margins of 10 and 15 ps.
+
+5 Routing and final views
+=========================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with the
+platform's global-route adjustment of 0.25. The platform gives M8 and M9
+no resistance, which stops the IR analysis of the final report, so
+``flow/pre_final.tcl`` sets the extraction rules' values. ``make finish``
+writes the final database, DEF, netlist, SPEF and GDS.
+
+The chip feeds the block from flip-chip bumps on a 50 um grid for each
+rail, VSS offset by half a pitch from VDD. ``scripts/bump_sites.tcl``
+writes the feed points of each bump, five along the M9 strap under a
+16 um pad, into ``signoff/power_sources.toml``, which sign-off reads as
+``power.sources``. ``make power-sources`` compares the committed file with
+one written from the final database.
+
+6 Checks of the project
+=======================
+
+The sign-off command does not measure the items below, so the project
+checks them with its own scripts. Each exits non-zero on a miss and when
+it cannot run. ``make signoff`` rebuilds every result from the committed
+files and runs the whole ``signoff run`` and these scripts. It is not part
+of CI.
+
+=============================  ==========================================  ================================
+Script                         Checks                                      Seen to fail on
+=============================  ==========================================  ================================
+``scripts/check_floorplan.tcl``  placed design against the floorplan,      a moved pin
+                                 chains, layers and pins (CI)
+``scripts/xcheck_reset.sh``    four-state Icarus run: no control output    ``tests/cases/xcheck/ws_acq.sv``,
+                               unknown after both resets                   ``pri_ready`` without reset
+``scripts/report_final.tcl``   utilization, density per region, Vt         a copy with SLVT cells and a
+                               shares, TT leakage, pin order               moved pin
+``scripts/report_clocks.tcl``  insertion delay and skew per clock and      (report only)
+                               corner, SRAM clock arrivals
+``scripts/bump_sites.tcl``     feed points of the bump sites               (generator)
+=============================  ==========================================  ================================

@@ -157,15 +157,25 @@ foreach domain $domains {
     set x0 [lindex [lindex $piece 0] 0]
     set x1 [lindex [lindex $piece end] 0]
     set mid [expr {($x0 + $x1) / 2.0}]
-    set up {}
-    set down {}
+
+    # The tree balances gated branches against each other only coarsely,
+    # so a shift path between two branches needs hold buffers. Flops of
+    # one clock net follow each other, and the walk repeats for each net.
+    array unset branch
     foreach element $piece {
-      if {[lindex $element 0] < $mid} { lappend up $element } else { lappend down $element }
+      set clock [[[lindex [lindex $element 2] 0] findITerm CLK] getNet]
+      lappend branch([$clock getName]) $element
     }
-    set order [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
     set chain {}
-    foreach element $order {
-      lappend chain {*}[lindex $element 2]
+    foreach clock [lsort [array names branch]] {
+      set up {}
+      set down {}
+      foreach element $branch($clock) {
+        if {[lindex $element 0] < $mid} { lappend up $element } else { lappend down $element }
+      }
+      foreach element [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]] {
+        lappend chain {*}[lindex $element 2]
+      }
     }
     lappend chains [list $domain [expr {($x0 + $x1) / 2}] $chain]
   }
@@ -176,24 +186,35 @@ if {[llength $chains] != $chain_count} {
 }
 
 # ------------------------------------------------------------------
-# Ports, west to east, paired with the chains by position
+# Ports by index: clk_core chains west to east, then clk_cfg
 # ------------------------------------------------------------------
 
+# The port of each chain is fixed by its domain, so that the shift SDC can
+# name the clk_cfg chain's ports (the highest indices).
 proc port_x {bterm} {
   set pins [$bterm getBPins]
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-set chains [lsort -integer -index 1 $chains]
+set ordered {}
+foreach domain {clk_core clk_cfg} {
+  foreach entry [lsort -integer -index 1 $chains] {
+    if {[lindex $entry 0] eq $domain} { lappend ordered $entry }
+  }
+}
+if {[llength $ordered] != [llength $chains]} {
+  error "scan_stitch: flops clocked from outside clk_core and clk_cfg"
+}
+set chains $ordered
 foreach side {scan_in scan_out} {
   set ports {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set bterm [$block findBTerm "${side}\[$index\]"]
     if {$bterm eq "NULL"} { error "scan_stitch: no port ${side}\[$index\]" }
-    lappend ports [list [port_x $bterm] $bterm]
+    lappend ports [list $index $bterm]
   }
-  set sorted($side) [lsort -integer -index 0 $ports]
+  set sorted($side) $ports
 }
 
 # ------------------------------------------------------------------
