@@ -192,10 +192,16 @@ signoff: finish
 # Records
 # ------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture picture-routed
 
 # The placement picture of the README, from the placed database
 picture: $(STAMPS)/place.done
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_PNG=$(CURDIR)/build/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/placed.png -resize 640x640 -colors 64 runs/figures/placed.png
+
+# The routed picture of the README, from the final database
+picture-routed: $(STAMPS)/finish.done
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/build/routed.png LAYOUT_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/routed.png -resize 640x640 -colors 64 runs/figures/routed.png

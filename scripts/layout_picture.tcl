@@ -20,6 +20,13 @@ proc draw_layout_picture {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Blockages/*" visible true
+  if {[info exists ::env(LAYOUT_ROUTED)] && $::env(LAYOUT_ROUTED)} {
+    foreach layer {M2 M3 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   save_image -resolution 0.25 $::env(LAYOUT_PNG)
 }
 

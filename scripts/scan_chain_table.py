@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# scan_chain_table.py  scan port table for the shift testbench
+# ------------------------------------------------------------------
+
+import re
+import sys
+
+CHAIN_COUNT = 16
+OUTPUT_PINS = {"Y", "QN", "GCLK", "L", "H", "CON", "SN"}
+
+
+def fail(message):
+    print(f"scan_chain_table: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+# ------------------------------------------------------------------
+# Listing
+# ------------------------------------------------------------------
+
+def read_listing(path):
+    chains = {}
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            index, name = line.split(None, 1)
+            chains.setdefault(int(index), []).append(name.replace("\\", ""))
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        fail(f"{path} has chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    return chains
+
+
+# ------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_netlist(path):
+    cells = {}
+    pins = {}
+    driver = {}
+    with open(path) as netlist:
+        text = netlist.read()
+    for statement in text.split(";"):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        cell, name, body = match.groups()
+        name = net_name(name)
+        cells[name] = cell
+        connections = {pin: net_name(net) for pin, net in PIN.findall(body)}
+        pins[name] = connections
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS and net:
+                driver[net] = (name, pin)
+    return cells, pins, driver
+
+
+# ------------------------------------------------------------------
+# Trace back through buffers and inverters
+# ------------------------------------------------------------------
+
+def trace_back(net, cells, pins, driver):
+    inversions = 0
+    for _ in range(64):
+        port = re.fullmatch(r"scan_in\[(\d+)\]", net)
+        if port:
+            return ("port", int(port.group(1))), inversions
+        if net not in driver:
+            return ("open", net), inversions
+        name, pin = driver[net]
+        cell = cells[name]
+        if cell.startswith("SDFH") and pin == "QN":
+            return ("flop", name), inversions
+        if re.match(r"(BUF|HB)", cell):
+            net = pins[name].get("A", "")
+        elif re.match(r"(INV|CKINV)", cell):
+            inversions += 1
+            net = pins[name].get("A", "")
+        else:
+            return ("cell", f"{name} ({cell})"), inversions
+    return ("deep", net), inversions
+
+
+# ------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: scan_chain_table.py NETLIST LISTING TABLE")
+    netlist_path, listing_path, table_path = sys.argv[1:]
+    chains = read_listing(listing_path)
+    cells, pins, driver = read_netlist(netlist_path)
+
+    chain_of_first = {names[0]: index for index, names in chains.items()}
+    rows = []
+    for port in range(CHAIN_COUNT):
+        first = [name for name, connections in pins.items()
+                 if cells[name].startswith("SDFH")
+                 and trace_back(connections.get("SI", ""), cells, pins, driver)[0] == ("port", port)]
+        if len(first) != 1:
+            fail(f"scan_in[{port}] reaches {len(first)} scan flops, expected 1")
+        if first[0] not in chain_of_first:
+            fail(f"scan_in[{port}] reaches {first[0]}, which starts no chain of the listing")
+        index = chain_of_first[first[0]]
+        names = chains[index]
+        missing = [name for name in names if name not in cells]
+        if missing:
+            fail(f"chain {index}: {len(missing)} flops of the listing are not in the netlist, e.g. {missing[0]}")
+
+        # Each SDFH inverts once, and the links may hold inverters of their own
+        inversions = len(names)
+        for name in names[1:]:
+            inversions += trace_back(pins[name].get("SI", ""), cells, pins, driver)[1]
+        out_net = f"scan_out[{port}]"
+        if out_net not in driver:
+            fail(f"{out_net} has no driver")
+        inversions += trace_back(out_net, cells, pins, driver)[1]
+        rows.append((port, index, len(names), inversions % 2))
+
+    with open(table_path, "w") as table:
+        table.write(f"# Generated by scripts/scan_chain_table.py from {netlist_path} and {listing_path}\n")
+        table.write("# port chain length inverted\n")
+        for row in rows:
+            table.write("%2d %2d %5d %d\n" % row)
+
+
+if __name__ == "__main__":
+    main()
