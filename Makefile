@@ -38,6 +38,7 @@ FLOOR_FILES := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow
 PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
 CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_FILES := flow/route.mk
+ECO_FILES   := flow/eco.tcl
 FINAL_FILES := flow/pre_final.tcl
 
 define write_stamp
@@ -65,6 +66,9 @@ $(STAMPS)/cts.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(ROUTE_FILES))
 
+$(STAMPS)/eco.sha: FORCE
+	$(call write_stamp,$(ECO_FILES))
+
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(FINAL_FILES))
 
@@ -72,13 +76,14 @@ $(STAMPS)/finish.sha: FORCE
 # Flow stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts route eco finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -107,8 +112,15 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	$(ORFS) do-route
 	touch $@
 
+# Setup and hold repair on the routed database, timed with extracted
+# parasitics; it writes the 5_route.odb that the final stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
 # Fill, final database, DEF, netlist, extraction and reports, then GDS
-$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
+$(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.sha
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -205,3 +217,22 @@ picture-routed: $(STAMPS)/finish.done
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/build/routed.png LAYOUT_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/routed.png -resize 640x640 -colors 64 runs/figures/routed.png
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS := $(CURDIR)/build/views
+
+# Each timing view is written in a session with its corner alone, since
+# with both loaded the fast view takes the slow clock-to-output.
+views: $(STAMPS)/finish.done
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.def \
+	  $(RESULTS)/whipbird_sync.lef $(RESULTS)/whipbird_sync_slow.lib $(RESULTS)/whipbird_sync_fast.lib \
+	  $(RESULTS)/pin_order.txt constraints/func.sdc constraints/shift.sdc $(VIEWS)/

@@ -90,6 +90,23 @@ set_input_delay  {*}$cfg_outside -min 0    $axi_in
 set_output_delay {*}$cfg_outside -max 1035 $axi_out
 set_output_delay {*}$cfg_outside -min 0    $axi_out
 
+# Scan ports: idle in this mode, since scan_en is low, and given the sample
+# ports' budget. Chain 15 is the clk_cfg chain.
+set core_scan_in  {}
+set core_scan_out {}
+for {set index 0} {$index < 15} {incr index} {
+  lappend core_scan_in  "scan_in\[$index\]"
+  lappend core_scan_out "scan_out\[$index\]"
+}
+set_input_delay  {*}$core_outside -max 376 [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 376 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0   [get_ports $core_scan_out]
+set_input_delay  {*}$cfg_outside  -max 376 [get_ports {scan_in[15]}]
+set_input_delay  {*}$cfg_outside  -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside  -max 376 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside  -min 0   [get_ports {scan_out[15]}]
+
 # ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------

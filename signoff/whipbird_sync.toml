@@ -9,10 +9,14 @@ patience = 4
 # clk_cfg is the chip's divide-by-two of clk_core, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/whipbird_sync/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/whipbird_sync/base/6_final.odb"
-gds   = "build/flow/results/asap7/whipbird_sync/base/6_final.gds"
+synth = "build/flow/results/asap7/whipbird_sync/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/whipbird_sync/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/whipbird_sync/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -27,7 +31,7 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
-# Port budgets in shift
+# Port budgets in shift, and of the scan ports in func
 # ------------------------------------------------------------------
 
 # Every port gets 3 ns in scan shift, against a 10 ns period.
@@ -36,6 +40,13 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Scan ports are idle in func and take the sample ports' budget there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
 
 # ------------------------------------------------------------------
 # Macros
