@@ -38,7 +38,6 @@ FLOOR_FILES := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow
 PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
 CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_FILES := flow/route.mk
-ECO_FILES   := flow/eco.tcl
 FINAL_FILES := flow/pre_final.tcl
 
 define write_stamp
@@ -66,9 +65,6 @@ $(STAMPS)/cts.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(ROUTE_FILES))
 
-$(STAMPS)/eco.sha: FORCE
-	$(call write_stamp,$(ECO_FILES))
-
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(FINAL_FILES))
 
@@ -83,7 +79,6 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
-eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -113,14 +108,15 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	touch $@
 
 # Setup and hold repair on the routed database, timed with extracted
-# parasitics; it writes the 5_route.odb that the final stage reads.
-$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
-	rm -f $@
+# parasitics. An optional stage: it rewrites the 5_route.odb that the
+# final stage reads, then builds the final views again.
+eco: $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
+	rm -f $(STAMPS)/finish.done
+	$(MAKE) --no-print-directory finish
 
 # Fill, final database, DEF, netlist, extraction and reports, then GDS
-$(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.sha
+$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds
