@@ -108,6 +108,14 @@ no resistance, which stops the IR analysis of the final report, so
 ``flow/pre_final.tcl`` sets the extraction rules' values. ``make finish``
 writes the final database, DEF, netlist, SPEF and GDS.
 
+``make eco`` is an optional stage after routing. ``flow/eco.tcl`` times
+the routed database with extracted parasitics, moves port buffers that
+placement pulled away from their pins next to them, repairs setup and
+hold with 5 ps margins, routes again only the nets of new, resized or
+moved cells, fills, and writes the ``5_route.odb`` that ``make finish``
+then reads. It has not been run yet. ``make views`` writes the hand-off
+views, each timing view in a session with its corner alone.
+
 The chip feeds the block from flip-chip bumps on a 50 um grid for each
 rail, VSS offset by half a pitch from VDD. ``scripts/bump_sites.tcl``
 writes the feed points of each bump, five along the M9 strap under a
@@ -124,16 +132,20 @@ it cannot run. ``make signoff`` rebuilds every result from the committed
 files and runs the whole ``signoff run`` and these scripts. It is not part
 of CI.
 
-=============================  ==========================================  ================================
-Script                         Checks                                      Seen to fail on
-=============================  ==========================================  ================================
-``scripts/check_floorplan.tcl``  placed design against the floorplan,      a moved pin
-                                 chains, layers and pins (CI)
-``scripts/xcheck_reset.sh``    four-state Icarus run: no control output    ``tests/cases/xcheck/ws_acq.sv``,
-                               unknown after both resets                   ``pri_ready`` without reset
-``scripts/report_final.tcl``   utilization, density per region, Vt         a copy with SLVT cells and a
-                               shares, TT leakage, pin order               moved pin
-``scripts/report_clocks.tcl``  insertion delay and skew per clock and      (report only)
-                               corner, SRAM clock arrivals
-``scripts/bump_sites.tcl``     feed points of the bump sites               (generator)
-=============================  ==========================================  ================================
+=================================  ==========================================  ==================================
+Script                             Checks                                      Seen to fail on
+=================================  ==========================================  ==================================
+``scripts/check_floorplan.tcl``    placed design against the floorplan,        a moved pin; one SI moved
+                                   chains (``check_chains.tcl``), layers       (chain check)
+                                   and pins (CI)
+``scripts/xcheck_reset.sh``        four-state Icarus run: no control output    ``tests/cases/xcheck/ws_acq.sv``,
+                                   unknown after both resets                   ``pri_ready`` without reset
+``scripts/scan_shift.sh``          shift of a distinct stream through every    a netlist copy with one SI
+                                   chain of the final netlist in Icarus,       moved to another chain
+                                   length and polarity of each chain
+``scripts/report_final.tcl``       utilization, density per region, Vt         a copy with SLVT cells and a
+                                   shares, TT leakage, pin order               moved pin
+``scripts/report_clocks.tcl``      insertion delay and skew per clock and      (report only)
+                                   corner, SRAM clock arrivals
+``scripts/bump_sites.tcl``         feed points of the bump sites               (generator)
+=================================  ==========================================  ==================================

@@ -27,8 +27,19 @@ proc slack_summary {label} {
 # Timing of the routed database
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# One extraction serves both corners. Read back per corner, since the
+# extracted values land on one corner only and the other would be timed
+# without wires.
+proc extract_both_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_both_corners [file join $::env(RESULTS_DIR) 5_eco_before.spef]
 set before [slack_summary routed]
 
 set setup_ok [expr {[sta::worst_slack_cmd max] >= 0.0}]
@@ -127,8 +138,7 @@ if {![design_is_routed]} {
   error "eco: design has unrouted nets"
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_both_corners [file join $::env(RESULTS_DIR) 5_eco_after.spef]
 set after [slack_summary repaired]
 
 set report [open [file join $::env(REPORTS_DIR) 5_eco.txt] w]

@@ -10,11 +10,14 @@ Whipbird-SYNC runs
 ===============
 
 Every flow run that decided something is listed below, failed ones too.
-Timing is at the slow corner (SS, 5% derates, ideal clocks, placement
-parasitics, before any timing repair) in ``func``, in ps. Hold is the
-fast corner's worst slack. Overflow and DRC counts need routing, which no
-run has reached yet. Area is the standard-cell area of the placed
-database, and utilization counts cells, taps and macros over the core.
+Timing is in ``func``, in ps, at the stage given: for placement at the
+slow corner with ideal clocks and placement parasitics before any timing
+repair, and from the clock tree on with propagated clocks after the
+stage's repair, worst over SS and FF. Hold is the worst hold slack.
+Overflow is that of global routing and DRC the detailed router's count.
+Area is the standard-cell area of the stage's database, and utilization
+counts cells, taps and macros over the core. Sign-off figures of the
+routed run F1 are in ``first_full_pass.rst``.
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -33,4 +36,14 @@ P5     ``1b92a63``, outline  placement  -93.7     -3,403       -11.0     \-     
        232.2 um
 P6     ``1b92a63``, outline  placement  -81.4     -7,918       -10.5     \-        \-     15,467.8    50.94%  ``placement.rst``
        226.8 um
+T1     P6 database, chains   global     +8.2      0            +15.0     0         \-     \-          \-      ``first_full_pass.rst``
+       at the tree stage     route
+F1     ``621842e``, chains   placement  -356.8    -28,286      -10.8     \-        \-     15,835.4    51.55%  ``first_full_pass.rst``
+       after global place
+F1     (same run)            clock      -25.3     -45          +14.4     \-        \-     \-          \-      ``first_full_pass.rst``
+                             tree
+F1     (same run)            global     -23.5     -45          +15.0     0         \-     \-          \-      ``first_full_pass.rst``
+                             route
+F1     (same run)            detailed   \-        \-           \-        \-        0      16,824.3    53.20%  ``first_full_pass.rst``
+                             route
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

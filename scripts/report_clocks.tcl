@@ -85,8 +85,12 @@ foreach clock {clk_core clk_cfg} {
 # SRAM clock pins
 puts $stream ""
 puts $stream [format "%-36s %9s" sram_clock_pin latency_ps]
+set listed {}
 foreach inst [get_cells *u_macro] {
-  set pin [get_pins "[get_full_name $inst]/clk"]
+  set name [get_full_name $inst]
+  if {$name in $listed} continue
+  lappend listed $name
+  set pin [get_pins "$name/clk"]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals clk_core]} {
     puts "report_clocks: [get_full_name $pin] has no clk_core arrival"

@@ -76,8 +76,16 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "asynchronous resets enter through three-stage synchronizers"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset directly"
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "responses are OKAY or SLVERR only (doc/interface.rst, AXI4-Lite), so bit 0 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every register write is a full word and wstrb is ignored (doc/interface.rst, AXI4-Lite)"
