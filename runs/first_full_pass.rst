@@ -148,6 +148,14 @@ crossings    the shift-mode ``[[crossing]]`` entry matched nothing, since
              shift is not searched; removed
 ===========  ==============================================================
 
+The drop map below (``runs/figures/F1_ir_map.png``, VDD left and VSS
+right, blue to red up to the worst 36.7 mV, drawn by ``scripts/ir_map.py``
+from the sign-off run's ``ir`` folder) shows the drop gathered at the
+supply pins of the sample buffer SRAMs, where each SRAM's current enters
+the grid at a few points.
+
+.. image:: figures/F1_ir_map.png
+
 Power on the bench workload was 51.1 mW, setup and hold pass at TT and FF
 in ``func`` apart from the scan-input hold, and the ``shift`` mode has 6.2
 ns of setup slack. Gate-level simulation of all 12 bench runs passed on
