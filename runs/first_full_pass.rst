@@ -156,6 +156,13 @@ the grid at a few points.
 
 .. image:: figures/F1_ir_map.png
 
+With the pending list brought up to date, ``[[allow]]`` entries for the
+constant response bits and the unread write strobes, and the shift-mode
+crossing entry removed, a second whole run on the same files ended in
+``SIGNOFF OPEN``: 24 checks passed, and ``slack``, ``electrical``, ``ir``,
+``drc`` and ``rtl`` are open with the figures above
+(``runs/reports/F1_signoff.txt``).
+
 Power on the bench workload was 51.1 mW, setup and hold pass at TT and FF
 in ``func`` apart from the scan-input hold, and the ``shift`` mode has 6.2
 ns of setup slack. Gate-level simulation of all 12 bench runs passed on

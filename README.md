@@ -8,14 +8,16 @@ and smooths the four channels of the two-stream long training field, serves
 them to the equalizer, and tracks pilot phase and sampling offset. It is one
 flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 
-![placed layout](runs/figures/placed.png)
+![routed layout](runs/figures/routed.png)
 
 ## Targets and results
 
 The table gives each target of the specification with the measured result
 and the run that gave it. Timing rests on the SRAMs' typical-only views and
-is an estimate. The block is not signed off: the flow stops after
-placement, and no whole `signoff run` has been made.
+is an estimate. The block is not signed off: the whole `signoff run` on run
+F1 (`runs/first_full_pass.rst`) ends in `SIGNOFF OPEN`, with 24 checks
+passed and `slack`, `electrical`, `ir`, `drc` and `rtl` open. Every miss
+stands in `signoff/pending`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -23,13 +25,28 @@ placement, and no whole `signoff run` has been made.
 | Rotator latency | at most 6 cycles | 6 | bench `test=workload` |
 | Read latency | at most 5 cycles | 5 | bench `test=workload` |
 | Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
-| Bench, 12 runs | all pass | 12 of 12 | `signoff --only bench` |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` |
-| Size | about 50,000 cells | 115,596 cells (TAPS 3) | `runs/first_synthesis.rst` |
-| Outline | west edge 1.2 times north, 53% | 226.8 x 272.16 um, ratio 1.2; 50.94% placed | run P6 |
-| Setup at SS, placed, `func` | WNS no worse than -47 ps | WNS -81.4 ps, TNS -7,918 ps (missed) | run P6, `runs/runs.rst` |
-| Clock trees, routing, GDS, IR drop, Vt mix, leakage | sign-off | not reached | |
+| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F1 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | F1 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | F1 sign-off `mutants` |
+| Size | about 50,000 cells | 118,630 synthesized, 127,801 final (TAPS 3) | F1 |
+| Outline | west edge 1.2 times north, 53% | 226.8 x 272.16 um, 53.20% | F1 final report |
+| Setup, `func`, SS | slack at least 0 | -10.3 ps on 4 endpoints (missed) | F1 sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | -47.3 ps at SS, -38.1 ps at FF, scan inputs only (missed) | F1 sign-off `slack` |
+| Port registers near the mean arrival | sign-off `clocks` | passes | F1 sign-off |
+| Scan | 16 chains, per domain, within 10% | 15 x 985 or 986 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F1 |
+| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers | F1 |
+| DRC | no marker beyond a stock block's | 218 in two rules of the grid's via stacks (missed) | F1 sign-off `drc` |
+| LVS | passes | passes (SRAMs as black boxes) | F1 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 5.29%, VDD 3.29% (missed) | F1 sign-off `ir` |
+| Power on the workload | reported | 51.1 mW at TT | F1 sign-off `power` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 74.6% of cells, before any recovery | F1 final report |
+| TT leakage | reported before and after recovery | 0.841 mW (0.773 mW SRAM estimate); no recovery run yet | F1 final report |
+
+## RTL freeze
+
+The RTL is frozen at commit `621842e`, which run F1 implemented. From here
+on, a change to `rtl/` needs a reason from a report, a review finding or a
+failing test, and coverage is part of CI.
 
 ## Test command
 
@@ -39,17 +56,37 @@ make test
 
 It runs the model self-tests (`pytest`), `signoff run
 signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage`, the
-flow through detailed placement, `signoff run --early` on the placed
-database, and the floorplan check `scripts/check_floorplan.tcl`. `.ci/run`
-installs the Python packages of `requirements.txt` and calls it. A run on
-8 threads took 28 minutes on a clean checkout.
+flow through detailed placement with the scan chains stitched, `signoff run
+--early` on the placed database, and the floorplan check
+`scripts/check_floorplan.tcl`, which also traces the scan chains. `.ci/run`
+installs the Python packages of `requirements.txt` and calls it. A run on 8
+threads took 28 minutes on a clean checkout before the chains were added.
+
+## Sign-off
+
+```
+make signoff
+```
+
+It rebuilds every result from the committed files (`make finish`, about
+three hours on 8 threads), runs the whole `signoff run
+signoff/whipbird_sync.toml`, and then the project's own checks of what the
+command does not measure: the four-state reset run (`make xcheck`), the scan
+shift simulation of the final netlist (`make scan-shift`), utilization,
+density, Vt shares, TT leakage and pin order of the final database (`make
+final-report`), clock insertion delay and skew per corner (`make
+clock-report`), and the feed points against the final grid (`make
+power-sources`). `make views` writes the hand-off views (GDS, LEF, Liberty
+per corner, netlist, SPEF, DEF, SDC, pin order) to `build/views`. It is not
+part of CI. `doc/flow.rst` describes the stages and the checks.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/whipbird_sync.toml` signs the
 block off. It also needs OpenROAD-flow-scripts with the ASAP7 platform,
-Yosys with `read_slang`, OpenROAD, Verilator, ImageMagick (`make picture`)
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog (reset and scan
+shift runs), KLayout, ImageMagick (`make picture`, `make picture-routed`)
 and Python 3 with numpy and pytest.
 
 `whipbird_sync` is the only level and is flat, so there is no separate
@@ -60,27 +97,32 @@ flat-timing script.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, SRAM and clock-gate simulation models |
+| `tb/` | top-level testbench, reset and scan shift benches, SRAM and clock-gate models |
 | `model/` | bit-exact Python reference model |
-| `tests/` | vector generator, generated bench cases, model self-tests |
-| `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | ORFS configuration and the project's Tcl hooks |
-| `scripts/` | pin order, floorplan check, bench runner, layout picture |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `tests/` | vector generator, generated bench cases, model self-tests, the reset check's failing case |
+| `constraints/` | one SDC per mode, `func` and `shift`, and the flow's SDC |
+| `flow/` | ORFS configuration and the project's Tcl hooks by stage |
+| `scripts/` | pin order, floorplan and chain checks, final report, clock report, feed points, reset and scan runs, bench runner, layout picture |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `doc/` | specification, interface, floorplan, flow, review table, integration notes |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, report excerpts, pictures |
 
 ## Open items
 
 Every open sign-off item stands in `signoff/pending`. The main ones are:
 
-- Placed setup timing misses the -47 ps mark (WNS -81.4 ps) on the
-  smoothing multiply, the packet-end fan-out and a few counters
-  (`runs/placement.rst`).
-- The block is twice the planned size; `TAPS` is at its smallest accepted
-  value (`runs/first_synthesis.rst`).
-- Scan chains are not stitched, and no clock tree, routing, GDS, IR-drop
-  run, Vt recovery or whole sign-off run exists yet.
-- Two mutants in the detection arithmetic survive because the bench's
-  vectors do not carry the detection sample, and two clock-gate mutants
-  survive that no port can show.
+- Setup misses by 10.3 ps on four `clk_cfg` to `clk_core` paths: the
+  `clk_cfg` delay stage was sized on placement estimates and is 64 ps late
+  on the routed tree.
+- Hold misses by up to 47.3 ps from the `scan_in` ports, which run F1's
+  flow did not yet constrain; the committed `func.sdc` does.
+- Slew is over the limit on five pins, the static IR drop is 5.29% (VSS)
+  and 3.29% (VDD) against 2% at the south-west SRAM, and the grid's via
+  stacks from M5 to M8 break two DRC rules.
+- The `rtl` check pairs 1,204 registers wrongly or not at all, on names
+  of unpacked arrays; `equiv` and `gatesim` pass.
+- The repair stage on the routed database (`make eco`), Vt recovery and
+  `make views` have not been run. The block is about twice the planned
+  size.
+- Run F1 was built before the scan ports got their functional budget and
+  before the stitcher's final order (`runs/first_full_pass.rst`).
