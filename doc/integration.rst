@@ -15,6 +15,24 @@ timed at one core period inside the block and have no synchronizer, so
 the two clocks must come from one divider with no other relation
 allowed. In scan shift both clocks run at 100 MHz in phase.
 
+Port budgets count from the mean clock arrival at the block's registers,
+so the chip's clock must reach ``clk_core`` and ``clk_cfg`` that much
+earlier than its own registers. The table gives the insertion delay of
+run F1 (``scripts/report_clocks.tcl`` on the routed database) as a
+starting figure.
+
+======  ==================  ==================
+Corner  ``clk_core`` mean   ``clk_cfg`` mean
+======  ==================  ==================
+SS      352.0 ps            416.0 ps
+TT      258.2 ps            307.9 ps
+FF      206.6 ps            243.8 ps
+======  ==================  ==================
+
+``clk_cfg`` has a delay stage at its root meant to match the mean of
+``clk_core``. In run F1 it is 64 ps late at SS, which the next pass will
+correct.
+
 2 Front end
 ===========
 

@@ -59,8 +59,9 @@ signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with the scan chains stitched, `signoff run
 --early` on the placed database, and the floorplan check
 `scripts/check_floorplan.tcl`, which also traces the scan chains. `.ci/run`
-installs the Python packages of `requirements.txt` and calls it. A run on 8
-threads took 28 minutes on a clean checkout before the chains were added.
+installs the Python packages of `requirements.txt` and calls it. On a clean
+checkout it took 45 minutes on 6 threads while a sign-off run shared the
+machine.
 
 ## Sign-off
 
