@@ -106,3 +106,9 @@ max    = 5
 [[goal]]
 figure = "bench_smoothing_cycles"
 max    = 4500
+
+# Outline at RTL freeze: 226.8 x 272.16 um, west edge 1.2 times the north
+# edge, 53% utilization of the final database
+[[goal]]
+figure = "die_area_um2"
+max    = 61726
