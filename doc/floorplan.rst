@@ -123,7 +123,38 @@ short of the south-east corner. From west to east they run: scan ports,
 core reset and clock, configuration clock and reset, AXI4-Lite by channel,
 ``irq``.
 
-5 Checks
+5 Power grid
+============
+
+The grid runs from the M1 and M2 rails of the rows to a mesh of M8 and M9
+straps, whose M9 straps are the block's supply pins. Every layer between
+carries straps of its own, so each via connects two adjacent layers and
+no cut lands on a pad wider than its metal allows. The table below gives
+the straps of each rail (``flow/pdn.tcl``).
+
+=====  ==========  ===========  ==========  ====================================
+Layer  Direction   Width (um)   Pitch (um)  Purpose
+=====  ==========  ===========  ==========  ====================================
+M1     horizontal  0.018        0.54        row rails
+M2     horizontal  0.018        0.54        row rails, vias down to M1
+M5     vertical    0.12         5.4         over the rows and across the SRAMs'
+                                            M4 supply bars
+M6     horizontal  0.288        5.4         M5 to M7
+M7     vertical    0.544        10.8        M6 to M8
+M8     horizontal  1.6          6.4         mesh
+M9     vertical    1.6          6.4         mesh, supply pins
+=====  ==========  ===========  ==========  ====================================
+
+The M6 and M7 widths stay under the deck's 640 nm maximum. The mesh
+pitch is set by the static drop. The chip feeds each rail from bumps on
+a 50 um grid, and the sample-buffer SRAMs in the south-west corner lie
+25 to 55 um from the nearest VSS bump. With straps every 25 um the drop
+there reached 5.3% on VSS (run F1, Section 5 of the record of the first
+full pass). The mesh's sheet resistance falls with the pitch, so at 6.4 um
+it is about a quarter of that at 25 um. M6 and M7 carry less than 4% of
+the signal wiring, so their straps cost little routing.
+
+6 Checks
 ========
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the
@@ -143,7 +174,7 @@ Pins                               sides, layers and group order as in Section 4
 Supply                             every supply pin on its net, an M1 rail along both edges
                                    of every row, the shapes of each net connected
                                    (check_power_grid -floorplanning), grid wires only on
-                                   M1, M2, M5, M8 and M9, supply pins on M9
+                                   M1, M2 and M5 to M9, supply pins on M9
 Routing layers                     MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M7, no signal pin
                                    outside M2 to M7
 Cell density                       at most 60% of the free rows in every region

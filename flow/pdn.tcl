@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pdn.tcl  power grid: rails, M5 straps, M8/M9 mesh
+# pdn.tcl  power grid: rails, M5 to M7 straps, M8/M9 mesh
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -25,15 +25,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 also crosses the SRAMs, whose supply pins are M4 bars.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
+# M6 and M7 straps carry the M5 straps to the M8 mesh one layer at a time.
+# A via stack from M5 straight to M8 lands M6 and M7 pads as wide as the
+# M8 strap, beyond the deck's 640 nm maximum width of M6 (M6.W.2) and
+# with cuts at the pad's corners that M7 does not enclose (V7.M7.EN.1).
+# M6 takes the stock grid's 0.288 um width, M7 stays under 640 nm.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+
+# The M8 and M9 mesh takes the drop from the feed points to the cells.
+# At a 25 um pitch it was 5.3% on VSS at the south-west SRAMs (run F1).
+# At a 6.4 um pitch each rail covers a quarter of the area, for a quarter
+# of the mesh's sheet resistance; the straps stay under M8's and M9's
+# 2 um maximum width and 1 um spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M5 break the V6 and V8 spacing rules, so the
-# cut pitch is set by hand.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# pdngen's default arrays above M6 stand cuts closer than the deck's
+# 45 nm V6 and V7 spacing and V8's, so the cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------

@@ -24,7 +24,7 @@ set channel       22.0
 set channel_tol   0.5
 set flush_tol     0.05
 set density_max   60.0
-set supply_layers {M1 M2 M5 M8 M9}
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # ------------------------------------------------------------------
 # Load
