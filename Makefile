@@ -37,7 +37,8 @@ SYNTH_FILES := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flow/c
 FLOOR_FILES := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
 CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_FILES := flow/route.mk
+ROUTE_FILES := flow/route.mk flow/post_grt.tcl flow/cfg_stage.tcl
+ECO_FILES   := flow/eco.tcl flow/cfg_stage.tcl flow/extract.tcl
 FINAL_FILES := flow/pre_final.tcl
 
 define write_stamp
@@ -65,6 +66,9 @@ $(STAMPS)/cts.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(ROUTE_FILES))
 
+$(STAMPS)/eco.sha: FORCE
+	$(call write_stamp,$(ECO_FILES))
+
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(FINAL_FILES))
 
@@ -72,13 +76,15 @@ $(STAMPS)/finish.sha: FORCE
 # Flow stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish
+.PHONY: synth floorplan place cts grt route eco finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -102,21 +108,29 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
+# Global route first, so that its result can be read before the hours of
+# detailed routing.
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
 	touch $@
 
-# Setup and hold repair on the routed database, timed with extracted
-# parasitics. An optional stage: it rewrites the 5_route.odb that the
-# final stage reads, then builds the final views again.
-eco: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Repair on the routed database, timed with its extraction: the clk_cfg
+# delay stage, slew, setup and hold. It rewrites the 5_route.odb that the
+# final stage reads; the route stage's own copy stays as 5_3_fillcell.odb.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
+	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	rm -f $(STAMPS)/finish.done
-	$(MAKE) --no-print-directory finish
+	grep -q '^eco: wrote 5_route.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
+	touch $@
 
 # Fill, final database, DEF, netlist, extraction and reports, then GDS
-$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
+$(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.sha
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds

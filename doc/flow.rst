@@ -11,8 +11,8 @@ Whipbird-SYNC flow
 
 The block is built by OpenROAD-flow-scripts on the ASAP7 platform with
 the project's settings and Tcl hooks. ``make synth``, ``make floorplan``,
-``make place``, ``make cts``, ``make route`` and ``make finish`` run the
-stages, and each reruns only when the content of its inputs changes. The
+``make place``, ``make cts``, ``make grt``, ``make route``, ``make eco`` and
+``make finish`` run the stages, and each reruns only when the content of its inputs changes. The
 table below lists the stages and the files that set them.
 
 ==============  ===================================  ============================================
@@ -31,7 +31,11 @@ Placement       ``flow/place.mk``,                   density, scan chains stitch
 Clock trees     ``flow/cts.mk``,                     SRAM clock pins off the tree and back on the
                 ``flow/pre_cts.tcl``,                register tree, ``clk_cfg`` delay stage, SDC
                 ``flow/post_cts.tcl``                read again, setup and hold repair
-Routing         ``flow/route.mk``                    M2 to M7, fill
+Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed on global-route
+                ``flow/pre_grt.tcl``,                parasitics, M2 to M7, fill
+                ``flow/cfg_stage.tcl``
+Routed repair   ``flow/eco.tcl``                     extraction at both corners, ``clk_cfg``
+                                                     chain resized, slew, setup and hold
 Final           ``flow/pre_final.tcl``               M8 and M9 resistance for the IR analysis,
                                                      final database, DEF, netlist, SPEF, GDS
 Checks          ``scripts/check_floorplan.tcl``      the placed design against the plan
@@ -99,27 +103,45 @@ stage. The SDC is then read again with ``::clock_tree_built`` set, so the
 port budgets count from the mean arrival of the built tree, and setup and
 hold are repaired with margins of 10 and 15 ps.
 
+The chain is sized on placement parasitics, on which the trees are
+slower than routed (run F1: ``clk_core`` 442 ps at placement and 352 ps
+after routing, which left ``clk_cfg`` 64 ps late). It is trimmed twice
+more by ``flow/cfg_stage.tcl``. Before the flow's global route,
+``flow/pre_grt.tcl`` routes the block globally once, measures both means
+at SS on those parasitics, removes or adds whole buffers while the gap
+exceeds half a stage, and then resizes the chain's buffers (``BUFx3`` to
+``BUFx6f``) from the tree's end while that narrows the gap. The routed
+repair stage (Section 5) resizes them again on the extraction. Each trim
+writes its steps, with the FF gap beside the SS one, to
+``cfg_stage_grt.txt`` or ``cfg_stage_eco.txt`` in the reports.
+
 5 Routing and final views
 =========================
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, with the
-platform's global-route adjustment of 0.25. The platform gives M8 and M9
-no resistance, which stops the IR analysis of the final report, so
-``flow/pre_final.tcl`` sets the extraction rules' values. ``make finish``
-writes the final database, DEF, netlist, SPEF and GDS.
+platform's global-route adjustment of 0.25. ``make grt`` stops after
+global routing, so that overflow and timing can be read before detailed
+routing. Design repair aims 20% under the 320 ps slew limit
+(``SLEW_MARGIN``), because run F1 left five pins at 333 to 370 ps after
+routing on nets whose routed wire exceeded the estimate.
 
-``make eco`` is an optional stage after routing. ``flow/eco.tcl`` times
-the routed database with extracted parasitics, moves port buffers that
-placement pulled away from their pins next to them, repairs setup and
+``make eco`` repairs the routed database. ``flow/eco.tcl`` extracts
+parasitics and reads them into both corners, trims the ``clk_cfg`` chain
+(Section 4), moves port buffers that placement pulled away from their
+pins next to them, repairs slew with the same margin and then setup and
 hold with 5 ps margins, routes again only the nets of new, resized or
 moved cells, fills, and writes the ``5_route.odb`` that ``make finish``
-then reads. It has not been run yet. ``make views`` writes the hand-off
-views, each timing view in a session with its corner alone.
+reads. The route stage's own result stays as ``5_3_fillcell.odb``. The
+platform gives M8 and M9 no resistance, which stops the IR analysis of the
+final report, so ``flow/pre_final.tcl`` sets the extraction rules' values.
+``make finish`` writes the final database, DEF, netlist, SPEF and GDS.
+``make views`` writes the hand-off views, each timing view in a session
+with its corner alone.
 
 The chip feeds the block from flip-chip bumps on a 50 um grid for each
 rail, VSS offset by half a pitch from VDD. ``scripts/bump_sites.tcl``
-writes the feed points of each bump, five along the M9 strap under a
-16 um pad, into ``signoff/power_sources.toml``, which sign-off reads as
+writes the feed points of each bump, five along each M9 strap of its net
+under a 16 um pad, into ``signoff/power_sources.toml``, which sign-off reads as
 ``power.sources``. ``make power-sources`` compares the committed file with
 one written from the final database.
 

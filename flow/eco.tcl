@@ -27,41 +27,42 @@ proc slack_summary {label} {
 # Timing of the routed database
 # ------------------------------------------------------------------
 
-# One extraction serves both corners. Read back per corner, since the
-# extracted values land on one corner only and the other would be timed
-# without wires.
-proc extract_both_corners {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(WS_FLOW_DIR)/extract.tcl
 
 extract_both_corners [file join $::env(RESULTS_DIR) 5_eco_before.spef]
 set before [slack_summary routed]
 
-set setup_ok [expr {[sta::worst_slack_cmd max] >= 0.0}]
-set hold_ok  [expr {[sta::worst_slack_cmd min] >= 0.0}]
-if {$setup_ok && $hold_ok} {
-  puts "eco: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  return
-}
-
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-# Every cell's master and place before repair, so that the nets of new,
-# resized and moved cells can be found afterwards.
+# Every cell's master and place before any edit, so that the nets of new,
+# resized and moved cells can be found afterwards. Global routing follows
+# the edits from here on.
 array set was {}
 foreach inst [$block getInsts] {
   set was([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
 remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+# clk_cfg delay stage
+# ------------------------------------------------------------------
+
+# The routed trees are faster than the global-route estimate (run F1:
+# clk_core 442 ps estimated, 352 ps routed), so the stage is trimmed again
+# on the extraction (flow/cfg_stage.tcl): whole buffers first, then sizes.
+# A removed buffer's input net loses its extracted parasitics and is timed
+# without wire until it is routed again below.
+source $::env(WS_FLOW_DIR)/cfg_stage.tcl
+cfg_stage::trim {} [file join $::env(REPORTS_DIR) cfg_stage_eco.txt] 1
+
+# Port budgets count from the register nearest the mean arrival, chosen
+# again on the trimmed tree.
+set ::clock_tree_built 1
+source $::env(WS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
 
 # Port buffers go next to their pins. Placement pulls a port's buffer
 # towards its loads, which leaves the pin to drive a long wire that repair
@@ -91,8 +92,9 @@ foreach bterm [$block getBTerms] {
 puts "eco: $moved port buffers moved to their pins"
 detailed_placement
 
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Repair times the extracted parasitics; the resizer estimates only the
+# nets it changes. Slew is repaired 20% under the limit first.
+repair_design -slew_margin 20 -verbose
 repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100 -verbose
 detailed_placement
 
@@ -106,6 +108,10 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net_name $cfg_stage::changed_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} { dict set touched $net_name $net }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -149,3 +155,4 @@ puts $report "eco: [dict size $touched] nets routed again"
 close $report
 
 write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco: wrote 5_route.odb"

@@ -12,3 +12,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # reports time every stage at both corners, minutes each at this size.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Design repair aims 20% under Liberty's 320 ps slew limit. Run F1 left
+# five pins at 333 to 370 ps after routing (long repair and scan nets whose
+# routed wire exceeded the placement estimate).
+export SLEW_MARGIN = 20
