@@ -79,3 +79,41 @@ R2-6    medium    AXI ready changes only on ``clk_cfg`` edges,   The core logic 
                   so a core-side write could complete at the     side grants it, after any accepted core-side   ``clk_cfg`` phases)
                   edge at which the core entered reset.          access has finished.
 ======  ========  =============================================  =============================================  ============================
+
+3 Findings on the grid and clock-stage changes
+==============================================
+
+The power grid of ``doc/floorplan.rst`` Section 5 and the trim of the
+``clk_cfg`` delay stage with the routed repair stage of ``doc/flow.rst``
+Sections 4 and 5 were read against the requirements alone. The table
+below lists the eight findings and how each is met.
+
+======  ========  =============================================  =============================================  ============================
+ID      Severity  Failing case                                   Fix                                            Covered by
+======  ========  =============================================  =============================================  ============================
+R3-1    high      Port budgets taken from the mean arrival       The SDC is read again after each trim, so the  routed repair stage log,
+                  once, on placement parasitics, would be stale  reference register is chosen on the trimmed    sign-off ``clocks`` and
+                  after the trims and after routing.             tree. Port delays count from that register's   ``slack``, run F2
+                                                                 propagated arrival, which follows the
+                                                                 parasitics in use.
+R3-2    high      M8 and M9 straps of 1.6 um could break a       The deck's M8 and M9 maximum width is 2 um     kit deck on the grid of
+                  maximum-width rule, and grid vias above M6     and wide spacing 1 um. The deck's M5 to M9     F2's floorplan (Section 5
+                  are a class a stock block lacks.               rules were run on F2's floorplan grid.         of the F2 record), sign-off
+                                                                                                                ``drc``, run F2
+R3-3    medium    A chain of gates balanced at SS leads a        The FF gap is reported beside the SS one at    trim reports, sign-off
+                  wire-heavy tree at FF, which eats hold         each trim, and hold is repaired at both        ``slack`` at FF, run F2
+                  margin on crossing paths.                      corners.
+R3-4    medium    Fill left in place gives repair buffers no     The routed repair stage removes fill before    routed repair stage log,
+                  legal site.                                    any edit and places it again at the end.       sign-off ``placement``, F2
+R3-5    medium    Nets routed again in the repair stage are      The stage extracts again after routing and     ``5_eco.txt``, sign-off
+                  judged only on the earlier extraction.         reports slack. Sign-off judges the final       ``slack``, ``electrical``,
+                                                                 extraction.                                    run F2
+R3-6    medium    Small buffers in the delay stage could break   ``BUFx2`` is left out of the trim's sizes;     sign-off ``electrical`` and
+                  the clock slew limit.                          the stage's nets are a few microns long.       ``clocks``, run F2
+R3-7    medium    West M6 pins and south M5 pins that line up    The straps end at the core, 1.62 um inside     detailed route and sign-off
+                  with a strap must change layer inside the      the pins, and the router's pin access decides  ``routing`` and ``drc``,
+                  inset.                                         each pin.                                      run F2
+R3-8    low       The 2% drop rests on an estimate, and the      Sign-off computes the drop per rail at the     sign-off ``ir``, run F2
+                  north SRAMs draw more current.                 workload's power with the SRAM figures.
+======  ========  =============================================  =============================================  ============================
+
