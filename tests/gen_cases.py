@@ -97,6 +97,9 @@ def primary_packet(rng, spec):
     streams = []
     for gain in spec["gains"]:
         x = signal * gain * rotation + noise(rng, len(signal), spec["noise"])
+        if "interference" in spec:
+            first, count, sigma = spec["interference"]
+            x[first:first + count] += noise(rng, count, sigma)
         streams.append(quantize(x, 12))
     return list(zip(streams[0], streams[1]))
 
@@ -430,8 +433,8 @@ class Case:
         prefix = "" if packet is None else "P %d " % packet
         self.writer.config.append("%sW %03x %08x" % (prefix, address, data))
 
-    def packet(self, compare_registers=True, certain_wait=False, **spec):
-        packet = build_packet(self.block, self.rng, Packet(**spec))
+    def packet(self, compare_registers=True, certain_wait=False, rng=None, **spec):
+        packet = build_packet(self.block, self.rng if rng is None else rng, Packet(**spec))
         packet.compare_registers = compare_registers
         index = len(self.writer.packets)
         self.writer.packets.append(packet)
@@ -536,6 +539,41 @@ def case_axi(case):
                 symbol_length=32, idle=8, reads=0)
     trace = case.writer.packets[0].outputs["acq_trace"]
     assert trace["start"] == 192, trace["start"]
+
+    # Weak packets (60 LSB over 10 LSB of noise) whose detection sample leaves the first long
+    # training symbol at p = 192, or one past the search at p = 193. A detection one sample early
+    # fails the first, one sample late finds the second. Each packet draws from its own seed,
+    # because its edge depends on the draw.
+    for seed, cfo, detect, position in [(1, -80e3, 0x00002564, 192), (30, -120e3, 0x00002664, 193)]:
+        edge_packet(case, seed, cfo, detect, position)
+
+    # Interference over the first long training symbol, so the scan peaks on the second and the
+    # timing steps back to the first
+    rng = np.random.default_rng(1)
+    first = 150 + 16 * 9 + 32
+    case.configure(0x014, 0x00002064, packet=len(case.writer.packets))
+    spec = primary_spec(rng, -80e3, stf_periods=9, interference=(first, 64, 200))
+    packet = case.packet(rng=rng, primary=spec, training=False, data_symbols=0, symbol_length=32, idle=8,
+                         reads=0)
+    trace = packet.outputs["acq_trace"]
+    assert trace["p1"] == trace["start"] + 64, (trace["p1"], trace["start"])
+    assert trace["scores"][trace["start"]] < trace["scores"][trace["p1"]]
+
+
+def edge_packet(case, seed, cfo, detect, position):
+    rng = np.random.default_rng(seed)
+    case.configure(0x014, detect, packet=len(case.writer.packets))
+    spec = primary_spec(rng, cfo, amplitude=60, noise=10, stf_periods=14)
+    start = case.block.count
+    if position < wm.TIMING_SPAN:
+        packet = case.packet(rng=rng, primary=spec, training=False, data_symbols=0, symbol_length=32, idle=8,
+                             reads=0)
+        assert packet.outputs["acq_trace"]["start"] == position
+    else:
+        packet = case.packet(rng=rng, primary=spec, training=False, data_symbols=0, reads=0, wideband_none=True)
+        assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "fail"]
+    detected = (packet.outputs["acq"][0][1] - start) % (1 << 16)
+    assert spec["lead"] + 16 * 14 + 32 - detected - 1 == position, detected
 
 
 def case_phase(case):
@@ -674,7 +712,7 @@ TITLES = {
     "rst_cfg": "configuration reset alone during packet 0, packet 1 with reset values",
     "stalls": "random gaps on every lane, data bins held across the offset mark",
     "collisions": "reads during pilot reads, writes during a packet",
-    "axi": "register map, reset values, W1C and interrupt",
+    "axi": "register map, reset values, W1C and interrupt, packets at the edges of the timing search",
     "phase": "constant phase error, half-step frequency error, resampler loop in its limits",
     "streams": "one stream zero, and two streams with zero correction",
     "polarity": "pilot polarity sequences with different starts",
