@@ -27,7 +27,7 @@ stands in `signoff/pending`.
 | Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
 | Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F1 sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | passes | F1 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | F1 sign-off `mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` on `14067a4` (`tests/cases/README.rst`, Section 5) |
 | Size | about 50,000 cells | 118,630 synthesized, 127,801 final (TAPS 3) | F1 |
 | Outline | west edge 1.2 times north, 53% | 226.8 x 272.16 um, 53.20% | F1 final report |
 | Setup, `func`, SS | slack at least 0 | -10.3 ps on 4 endpoints (missed) | F1 sign-off `slack` |
