@@ -9,9 +9,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
 
+# Stamps are named from the root, so that a check can run on the results
+# as they stand: make -o build/flow/stamps/base/finish.done scan-shift
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/whipbird_sync/$(FLOW_VARIANT)
-STAMPS    := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+STAMPS    := build/flow/stamps/$(FLOW_VARIANT)
 SIGNOFF   := signoff run signoff/whipbird_sync.toml
 
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset.
@@ -161,7 +163,7 @@ xcheck:
 	scripts/xcheck_reset.sh
 
 scan-shift: $(STAMPS)/finish.done
-	scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.lst
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.lst
 
 final-report: $(STAMPS)/finish.done
 	@mkdir -p $(REPORTS_OUT)

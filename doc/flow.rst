@@ -149,3 +149,10 @@ Script                             Checks                                      S
                                    corner, SRAM clock arrivals
 ``scripts/bump_sites.tcl``         feed points of the bump sites               (generator)
 =================================  ==========================================  ==================================
+
+The first four also have a ``[[fault]]`` entry in
+``signoff/whipbird_sync.toml``, so the ``faults`` check of every whole
+sign-off run plants a damaged input in a copy and sees each check fail.
+The inputs, and where each fault has been seen to fail so far, are in
+``tests/cases/faults/README.rst``. The entries call the make targets with
+``-o`` on the stage stamp, so a copy never runs a flow stage again.

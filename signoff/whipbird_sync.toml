@@ -89,3 +89,38 @@ reason = "responses are OKAY or SLVERR only (doc/interface.rst, AXI4-Lite), so b
 what   = "unread_input"
 names  = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every register write is a full word and wstrb is ignored (doc/interface.rst, AXI4-Lite)"
+
+# ------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------
+
+# Each check runs on the results as they stand. make -o names the stage
+# stamp as current, so a copy never starts the flow again.
+
+[[fault]]
+name    = "floorplan_chain_count"
+patch   = "tests/cases/faults/chain_count.patch"
+command = "make -o build/flow/stamps/base/place.done check-floorplan"
+says    = "no port or net scan_in[16]"
+needs   = ["build/flow/results/asap7/whipbird_sync/base/3_place.odb"]
+
+[[fault]]
+name    = "scan_shift_listing"
+build   = "tests/cases/faults/drop_chain_flop.sh"
+command = "make -o build/flow/stamps/base/finish.done scan-shift"
+says    = "SCAN 1 of 16 chains failed"
+needs   = ["build/flow/results/asap7/whipbird_sync/base/6_final.v",
+           "build/flow/results/asap7/whipbird_sync/base/scan_chains.lst"]
+
+[[fault]]
+name    = "xcheck_pri_ready"
+build   = "cp tests/cases/xcheck/ws_acq.sv rtl/ws_acq.sv"
+command = "make xcheck"
+says    = "XCHECK unknown pri_ready"
+
+[[fault]]
+name    = "final_report_rvt"
+patch   = "tests/cases/faults/rvt_share.patch"
+command = "make -o build/flow/stamps/base/finish.done final-report"
+says    = "at least 100.0%"
+needs   = ["build/flow/results/asap7/whipbird_sync/base/6_final.odb"]
