@@ -41,6 +41,7 @@ PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
 CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_FILES := flow/route.mk flow/post_grt.tcl flow/cfg_stage.tcl
 ECO_FILES   := flow/eco.tcl flow/cfg_stage.tcl flow/extract.tcl
+RECOVER_FILES := flow/vt_recover.tcl flow/extract.tcl
 FINAL_FILES := flow/pre_final.tcl
 
 define write_stamp
@@ -71,6 +72,9 @@ $(STAMPS)/route.sha: FORCE
 $(STAMPS)/eco.sha: FORCE
 	$(call write_stamp,$(ECO_FILES))
 
+$(STAMPS)/recover.sha: FORCE
+	$(call write_stamp,$(RECOVER_FILES))
+
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(FINAL_FILES))
 
@@ -78,7 +82,7 @@ $(STAMPS)/finish.sha: FORCE
 # Flow stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco finish
+.PHONY: synth floorplan place cts grt route eco recover finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -87,6 +91,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+recover: $(STAMPS)/recover.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -123,16 +128,24 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 # Repair on the routed database, timed with its extraction: the clk_cfg
-# delay stage, slew, setup and hold. It rewrites the 5_route.odb that the
-# final stage reads; the route stage's own copy stays as 5_3_fillcell.odb.
+# delay stage, slew, setup and hold. It writes 5_4_eco.odb; the route
+# stage's own result stays as 5_3_fillcell.odb.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q '^eco: wrote 5_route.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
+	grep -q '^eco: wrote 5_4_eco.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
+	touch $@
+
+# Leakage recovery: LVT logic to RVT where slack allows at both corners,
+# on the extraction. It writes the 5_route.odb that the final stage reads.
+$(STAMPS)/recover.done: $(STAMPS)/eco.done $(STAMPS)/recover.sha
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_vt_recover
+	grep -q '^vt_recover: wrote 5_route.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_5_vt_recover.log
 	touch $@
 
 # Fill, final database, DEF, netlist, extraction and reports, then GDS
-$(STAMPS)/finish.done: $(STAMPS)/eco.done $(STAMPS)/finish.sha
+$(STAMPS)/finish.done: $(STAMPS)/recover.done $(STAMPS)/finish.sha
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds

@@ -4,8 +4,8 @@
 
 # Run in the flow's environment (make eco). Reads the filled, routed
 # database, times it with extracted parasitics, repairs setup and hold,
-# and routes again only the nets whose pins changed. Writes 5_route.odb,
-# which the final stage reads; the stock route stage's own copy stays as
+# and routes again only the nets whose pins changed. Writes 5_4_eco.odb,
+# which leakage recovery reads; the stock route stage's own copy stays as
 # 5_3_fillcell.odb, so a second round starts from the same point.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -154,5 +154,6 @@ puts $report $after
 puts $report "eco: [dict size $touched] nets routed again"
 close $report
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco: wrote 5_route.odb"
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+puts "eco: wrote 5_4_eco.odb"
