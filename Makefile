@@ -32,13 +32,14 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 TOOL_FILES  := $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
                $(FLOW_HOME)/platforms/asap7/config.mk
-SYNTH_FILES := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk \
-               flow/post_synth.tcl flow/scan_swap.tcl $(TOOL_FILES)
-FLOOR_FILES := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_FILES := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
-CTS_FILES   := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_FILES := flow/route.mk
-FINAL_FILES := flow/pre_final.tcl
+SYNTH_FILES    := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk \
+                  flow/post_synth.tcl flow/scan_swap.tcl $(TOOL_FILES)
+FLOOR_FILES    := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_GP_FILES := flow/place.mk flow/scan_stitch.tcl
+PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl
+CTS_FILES      := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_FILES    := flow/route.mk
+FINAL_FILES    := flow/pre_final.tcl
 
 define write_stamp
 	@mkdir -p $(@D)
@@ -56,6 +57,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/floorplan.sha: FORCE
 	$(call write_stamp,$(FLOOR_FILES))
 
+$(STAMPS)/place_gp.sha: FORCE
+	$(call write_stamp,$(PLACE_GP_FILES))
+
 $(STAMPS)/place.sha: FORCE
 	$(call write_stamp,$(PLACE_FILES))
 
@@ -72,10 +76,11 @@ $(STAMPS)/finish.sha: FORCE
 # Flow stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish
+.PHONY: synth floorplan place-gp place cts route eco finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
+place-gp: $(STAMPS)/place_gp.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
@@ -92,9 +97,21 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 	touch $@
 
-$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
+# Global placement, with the scan chains stitched after it
+$(STAMPS)/place_gp.done: $(STAMPS)/floorplan.done $(STAMPS)/place_gp.sha
 	rm -f $@
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io
+	$(ORFS) do-3_2_place_iop
+	$(ORFS) do-3_3_place_gp
+	touch $@
+
+# Resizing and detailed placement
+$(STAMPS)/place.done: $(STAMPS)/place_gp.done $(STAMPS)/place.sha
+	rm -f $@
+	$(ORFS) do-3_4_place_resized
+	$(ORFS) do-3_5_place_dp
+	$(ORFS) do-3_place
+	$(ORFS) do-3_place.sdc
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
@@ -128,23 +145,78 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 
 .PHONY: check-floorplan early bench test
 
-check-floorplan: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+# The database that early and check-floorplan read: the detailed placement
+# (CHECK_STAGE=place), or the global placement with the chains stitched
+# (CHECK_STAGE=place_gp), which is where CI stops.
+CHECK_STAGE ?= place
+CHECK_DB_place    := $(RESULTS)/3_place.odb
+CHECK_DB_place_gp := $(RESULTS)/3_3_place_gp.odb
+CHECK_DB          := $(CHECK_DB_$(CHECK_STAGE))
+ifeq ($(CHECK_DB),)
+$(error CHECK_STAGE is '$(CHECK_STAGE)', expected place or place_gp)
+endif
 
-early: $(STAMPS)/place.done
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+# Threads of the early run
+SIGNOFF_CORES ?= 4
+
+check-floorplan: $(STAMPS)/$(CHECK_STAGE).done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) \
+	  CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE)
+
+early: $(STAMPS)/$(CHECK_STAGE).done
+	$(SIGNOFF) --early $(CHECK_DB) -j $(SIGNOFF_CORES) --out build/signoff/early_$(CHECK_STAGE)
 
 bench:
 	scripts/run_bench.sh
 
-# The CI test: every step runs, and the target fails if any of them did.
+# ------------------------------------------------------------------
+# CI test
+# ------------------------------------------------------------------
+
+# CI pins its thread counts, so that its times compare between runs. The
+# flow gets CI_FLOW_CORES and the sign-off checks beside it CI_SIGNOFF_CORES.
+# Synthesis and the floorplan use one thread and global placement about
+# one and a half, whatever it is given.
+CI_FLOW_CORES    ?= 2
+CI_SIGNOFF_CORES ?= 2
+CI_EARLY_CORES   := $(shell echo $$(( $(CI_FLOW_CORES) + $(CI_SIGNOFF_CORES) - 1 )))
+CI_LOGS          := build/ci
+
+# Every step runs, and the target fails if any of them failed or could not
+# start. Each step writes its own log under build/ci, printed at the end.
+# The floorplan check starts as soon as the global placement is written.
+# The early run waits for the sign-off checks and takes their threads, as
+# its timing audits run in parallel but on one thread each. -o keeps the
+# two makes on one database from rewriting its stamps at the same time.
 test:
-	@failed=""; \
-	python3 -m pytest -q tests/test_model.py || failed="$$failed model"; \
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory place || failed="$$failed place"; \
-	$(MAKE) --no-print-directory early || failed="$$failed early"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	step() { \
+	  local name=$$1 begin=$$SECONDS status=0; shift; \
+	  echo "make test: $$name started, log $(CI_LOGS)/$$name.log"; \
+	  "$$@" > $(CI_LOGS)/$$name.log 2>&1 || status=$$?; \
+	  echo "make test: $$name $$([ $$status = 0 ] && echo passed || echo FAILED) in $$((SECONDS - begin)) s" \
+	    | tee -a $(CI_LOGS)/times.txt; \
+	  return $$status; \
+	}; \
+	failed=""; \
+	step signoff $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci & signoff_job=$$!; \
+	step model python3 -m pytest -q tests/test_model.py || failed="$$failed model"; \
+	if step place-gp $(MAKE) --no-print-directory place-gp NUM_CORES=$(CI_FLOW_CORES); then \
+	  step check-floorplan $(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place_gp NUM_CORES=1 \
+	    -o $(STAMPS)/place_gp.done & check_job=$$!; \
+	  wait $$signoff_job || failed="$$failed signoff"; \
+	  step early $(MAKE) --no-print-directory early CHECK_STAGE=place_gp SIGNOFF_CORES=$(CI_EARLY_CORES) \
+	    -o $(STAMPS)/place_gp.done || failed="$$failed early"; \
+	  wait $$check_job || failed="$$failed check-floorplan"; \
+	else \
+	  wait $$signoff_job || failed="$$failed signoff"; \
+	  failed="$$failed place-gp early(not-run) check-floorplan(not-run)"; \
+	fi; \
+	for name in model place-gp check-floorplan early signoff; do \
+	  if [ -f $(CI_LOGS)/$$name.log ]; then echo "==== $$name"; cat $(CI_LOGS)/$$name.log; fi; \
+	done; \
+	cat $(CI_LOGS)/times.txt; \
 	if [ -n "$$failed" ]; then echo "make test: failed:$$failed"; exit 1; fi; \
 	echo "make test: passed"
 

@@ -127,27 +127,42 @@ core reset and clock, configuration clock and reset, AXI4-Lite by channel,
 ========
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the
-placed database in the flow's environment and fails on any miss. Its
-limits are listed below.
+detailed placement in the flow's environment and fails on any miss. CI
+runs the same script on the global placement, on which the chains are
+already stitched (``CHECK_STAGE=place_gp``). Its limits are listed below
+with the database on which each is judged.
 
-=================================  =========================================================
-Item                               Limit
-=================================  =========================================================
-Utilization after placement        49.5 to 52.5%
-Outline                            height / width = 1.2 within 0.002
-SRAMs                              orientation and place as in Section 2, fixed, inside the
+=================================  ==========================================================  ==========
+Item                               Limit                                                       Judged on
+=================================  ==========================================================  ==========
+Utilization after placement        49.5 to 52.5%                                               both
+Outline                            height / width = 1.2 within 0.002                           both
+SRAMs                              orientation and place as in Section 2, fixed, inside the    both
                                    core, on the grid, no overlap; channels 22 um within 0.5
-Keep-outs                          no cell within 2 um of an SRAM or on a hard blockage,
-                                   check_placement clean, one hard and two soft blockages
-Pins                               sides, layers and group order as in Section 4
-Supply                             every supply pin on its net, an M1 rail along both edges
+Blockages                          one hard and two soft, no row within 2 um of an SRAM        both
+Keep-outs                          no cell within 2 um of an SRAM or on a hard blockage,       detailed
+                                   check_placement clean
+Pins                               sides, layers and group order as in Section 4               both
+Supply                             every supply pin on its net, an M1 rail along both edges    both
                                    of every row, the shapes of each net connected
                                    (check_power_grid -floorplanning), grid wires only on
                                    M1, M2, M5, M8 and M9, supply pins on M9
-Routing layers                     MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M7, no signal pin
+Routing layers                     MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M7, no signal pin   both
                                    outside M2 to M7
-Cell density                       at most 60% of the free rows in every region
-=================================  =========================================================
+Cell density                       at most 60% of the free rows in every region                both
+Scan chains                        as in Whipbird-SYNC flow, Section 3                         both
+=================================  ==========================================================  ==========
+
+Global placement leaves cells off the sites, overlapping each other and
+partly inside the SRAM halos, and detailed placement moves them out. The
+keep-out test of the cells and ``check_placement`` are therefore judged
+only on the detailed placement, and on the global placement the script
+prints their figures as ``skip``. The rows are judged on both, and no row
+may reach within 2 um of an SRAM, so legalization finds no site in a halo.
+Global placement already keeps the buffers of its timing-driven repair,
+so one band of utilization serves both databases. The global placement
+of the second clean-checkout CI run of 20 December 2026 had 51.54%, and
+``make place`` continued from it to 51.55%.
 
 The first placement carries 7.0% more cell area than the synthesis. The
 clock tree, hold buffers for the SRAM inputs and the scan chains, and the

@@ -12,8 +12,11 @@ Whipbird-SYNC flow
 The block is built by OpenROAD-flow-scripts on the ASAP7 platform with
 the project's settings and Tcl hooks. ``make synth``, ``make floorplan``,
 ``make place``, ``make cts``, ``make route`` and ``make finish`` run the
-stages, and each reruns only when the content of its inputs changes. The
-table below lists the stages and the files that set them.
+stages, and each reruns only when the content of its inputs changes.
+``make place-gp`` stops after global placement with the chains stitched,
+which is where CI stops, and ``make place`` goes on from there with
+resizing and detailed placement. The table below lists the stages and the
+files that set them.
 
 ==============  ===================================  ============================================
 Stage           Files                                What the project sets
@@ -77,7 +80,9 @@ half and down its east half, so that a chain starts and ends near its
 ports on the south edge. The three stages of each reset synchronizer stay
 together and in order, so that a first stage drives only its second stage
 in shift as in function. Each ``scan_in`` and ``scan_out`` port has a
-buffer. The script writes ``scan_chains.txt`` (reports) and the listing
+buffer. The script then ties the supply pins of every cell added since
+the grid was built (port buffers, the placer's timing repair and its own
+buffers), so that the global placement has no open supply pin. It writes ``scan_chains.txt`` (reports) and the listing
 ``scan_chains.lst`` (results) that the scan shift simulation reads, and it
 fails when the lengths inside a domain differ by more than 10%.
 
@@ -136,8 +141,8 @@ of CI.
 Script                             Checks                                      Seen to fail on
 =================================  ==========================================  ==================================
 ``scripts/check_floorplan.tcl``    placed design against the floorplan,        a moved pin; one SI moved
-                                   chains (``check_chains.tcl``), layers       (chain check)
-                                   and pins (CI)
+                                   chains (``check_chains.tcl``), layers       (chain check); a row inside
+                                   and pins (CI, on the global placement)      an SRAM halo
 ``scripts/xcheck_reset.sh``        four-state Icarus run: no control output    ``tests/cases/xcheck/ws_acq.sv``,
                                    unknown after both resets                   ``pri_ready`` without reset
 ``scripts/scan_shift.sh``          shift of a distinct stream through every    a netlist copy with one SI

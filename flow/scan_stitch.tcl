@@ -278,6 +278,15 @@ foreach entry $chains {
 }
 
 # ------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------
+
+# Port buffers, the placer's timing repair and the chain buffers above all
+# add cells after the grid was built, with their supply pins open. They are
+# tied here, so that the global placement that CI checks is complete.
+global_connect
+
+# ------------------------------------------------------------------
 # Balance and report
 # ------------------------------------------------------------------
 

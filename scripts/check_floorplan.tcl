@@ -4,8 +4,23 @@
 
 # Run in the flow's environment, so that the settings are the flow's own:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run \
-#     RUN_SCRIPT=scripts/check_floorplan.tcl [CHECK_DB=other.odb]
+#     RUN_SCRIPT=scripts/check_floorplan.tcl [CHECK_DB=other.odb] [CHECK_STAGE=place_gp]
 # Exits non-zero on any miss and when it cannot run.
+
+# ------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------
+
+# CHECK_STAGE names the database: place (detailed placement, the default)
+# or place_gp (global placement with the chains stitched, in CI).
+set stage place
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {place place_gp}} {
+  puts "check_floorplan: unknown CHECK_STAGE '$stage', expected place or place_gp"
+  exit 2
+}
 
 # ------------------------------------------------------------------
 # Rules
@@ -40,17 +55,19 @@ proc pass {message} {
   puts "ok    $message"
 }
 
+set default_db(place)    3_place.odb
+set default_db(place_gp) 3_3_place_gp.odb
 if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
   set db_file $::env(CHECK_DB)
 } else {
-  set db_file [file join $::env(RESULTS_DIR) 3_place.odb]
+  set db_file [file join $::env(RESULTS_DIR) $default_db($stage)]
 }
 if {![file exists $db_file]} {
   puts "check_floorplan: no database $db_file"
   exit 2
 }
 read_db $db_file
-puts "check_floorplan: $db_file"
+puts "check_floorplan: $db_file, stage $stage"
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -227,25 +244,52 @@ foreach blockage [$block getBlockages] {
 set line "blockages: $hard hard, $soft soft"
 if {$hard < 1 || $soft < 2} { miss "$line, expected the back-to-back gap and both channel mouths" } else { pass $line }
 
+# Legalization places cells only on rows, so no row may reach into a halo.
+set row_hits 0
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] wx0 wy0 wx1 wy1
+  foreach keepout $keepouts {
+    lassign $keepout label kx0 ky0 kx1 ky1
+    if {[string match "halo*" $label] && $wx0 < $kx1 - 1e-6 && $wx1 > $kx0 + 1e-6 && $wy0 < $ky1 - 1e-6 && $wy1 > $ky0 + 1e-6} {
+      if {$row_hits < 10} { puts "      row [$row getName] reaches into the $label" }
+      incr row_hits
+    }
+  }
+}
+set line "keep-outs: $row_hits rows reach into a halo"
+if {$row_hits} { miss $line } else { pass $line }
+
 set intruders 0
 foreach cell $cells {
   lassign $cell name cx0 cy0 cx1 cy1
   foreach keepout $keepouts {
     lassign $keepout label kx0 ky0 kx1 ky1
     if {$cx0 < $kx1 - 1e-6 && $cx1 > $kx0 + 1e-6 && $cy0 < $ky1 - 1e-6 && $cy1 > $ky0 + 1e-6} {
-      if {$intruders < 10} { puts "      $name lies in the $label" }
+      if {$intruders < 10 && $stage eq "place"} { puts "      $name lies in the $label" }
       incr intruders
     }
   }
 }
 set line "keep-outs: $intruders cells inside a halo or hard blockage"
-if {$intruders} { miss $line } else { pass $line }
+if {$stage ne "place"} {
+  puts "skip  $line, judged only on the detailed placement"
+} elseif {$intruders} {
+  miss $line
+} else {
+  pass $line
+}
 
-set placement_report [file join [file dirname $db_file] check_placement.rpt]
-set violations [check_placement -report_file_name $placement_report]
-if {$violations eq ""} { set violations 0 }
-set line "check_placement: $violations violations"
-if {$violations != 0} { miss "$line (see $placement_report)" } else { pass $line }
+# Global placement leaves cells off the sites, overlapping and partly in
+# the halos, so their legality is judged only on the detailed placement.
+if {$stage eq "place"} {
+  set placement_report [file join [file dirname $db_file] check_placement.rpt]
+  set violations [check_placement -report_file_name $placement_report]
+  if {$violations eq ""} { set violations 0 }
+  set line "check_placement: $violations violations"
+  if {$violations != 0} { miss "$line (see $placement_report)" } else { pass $line }
+} else {
+  puts "skip  check_placement: not judged on a global placement, only on the detailed placement"
+}
 
 # ------------------------------------------------------------------
 # Pins

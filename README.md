@@ -54,14 +54,46 @@ failing test, and coverage is part of CI.
 make test
 ```
 
-It runs the model self-tests (`pytest`), `signoff run
-signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage`, the
-flow through detailed placement with the scan chains stitched, `signoff run
---early` on the placed database, and the floorplan check
-`scripts/check_floorplan.tcl`, which also traces the scan chains. `.ci/run`
-installs the Python packages of `requirements.txt` and calls it. On a clean
-checkout it took 45 minutes on 6 threads while a sign-off run shared the
-machine.
+This is the CI test, which `.ci/run` calls after installing the Python
+packages of `requirements.txt`. The flow goes through global placement
+only, where the scan chains are stitched. The steps are listed below in
+the order in which they start. `signoff` runs in the background from the
+start, `check-floorplan` starts when the global placement is written, and
+`early` when both `place-gp` and `signoff` have ended. The target fails
+when a step fails or cannot start, and names the step. The logs are in
+`build/ci`.
+
+| Step | What it runs | Threads |
+|---|---|---|
+| `signoff` | `signoff run signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage` | 2 (`CI_SIGNOFF_CORES`) |
+| `model` | model self-tests (`pytest`) | 1 |
+| `place-gp` | synthesis, floorplan and global placement (`make place-gp`) | 2 (`CI_FLOW_CORES`) |
+| `check-floorplan` | `scripts/check_floorplan.tcl` on the global placement, chains included | 1 |
+| `early` | `signoff run --early` on the global placement | 3 |
+
+Cell keep-outs and `check_placement` need a legal placement, so only
+`make check-floorplan` on the detailed placement judges them, outside CI.
+
+The table gives two clean-checkout runs of `.ci/run` on 20 December 2026,
+with the 4 threads pinned above. The machine was shared with a place-and-route run and other jobs (load
+average near 17 on 15 cores in the second run), so the times are
+pessimistic. In the first run, the floorplan check found 8,726 open supply
+pins of cells added during global placement, which the flow now ties
+straight after it, and `early` had 2 threads.
+
+| Step | First run (min) | Second run (min) |
+|---|---|---|
+| `signoff` | 18.2 | 19.5 |
+| `place-gp` | 17.5 | 21.4 |
+| `check-floorplan` | 0.5 | 0.5 |
+| `early` | 6.5 | 5.7 |
+| Whole test | 24.1 | 27.2 |
+
+Both runs missed the 20-minute aim. The flow hardly gains from more
+threads, because synthesis runs on one and global placement (9.5 and 12.7
+minutes) kept 1.4 to 1.5 threads busy on average, most of its time going
+to its two timing-driven repair passes. In `signoff`, the mutants take
+almost the whole time.
 
 ## Sign-off
 
