@@ -6,39 +6,262 @@
 Whipbird-SYNC integration notes
 ================================
 
-1 Clocks
+1 Outline and pins
+==================
+
+``whipbird_sync`` is one flat ASAP7 block with its six SRAM macros inside.
+Its outline and layers are given below (Whipbird-SYNC floorplan, Sections
+1 and 5).
+
+==============  ==================================================
+Item            Value
+==============  ==================================================
+Die             226.80 x 272.16 um (61,726 um2)
+Core            223.56 x 268.92 um, inset 1.62 um on every side
+Signal routing  M2 to M7
+Power grid      M1, M2 and M5 to M9, supply pins on M9
+Signal pins     west edge on M4 and M6, south edge on M5
+==============  ==================================================
+
+The pins are placed by ``scripts/pin_order.tcl`` when the floorplan is
+made. The script finds the ports by prefix, places each pin on a track of
+its layer and writes the pin order to ``pin_order.txt`` in the results
+folder. The table below gives the ports of each edge in their order.
+
+=====  ======  ==============================================  ===================================
+Edge   Layer   Ports in order                                  Span
+=====  ======  ==============================================  ===================================
+West   M4, M6  ``wb_``, ``rot_``, ``pri_``, ``acq_``,          from 50 um above the core's south
+               ``bin_``, ``eq_rd_``, ``eq_est_``, ``rsmp_``    edge to 2 um below its north edge
+               inside each bit group, north to south
+South  M5      ``scan_``, ``rst_core_n``, ``clk_core``,        from x = 62 um, east of the sample
+               ``clk_cfg``, ``rst_cfg_n``, ``s_axil_``,        buffers, to 2 um short of the
+               ``irq``, west to east                           south-east corner
+=====  ======  ==============================================  ===================================
+
+The west pins form one group per bit index. Group 0 is at the north end
+and the groups follow north to south by rising bit index. Each group holds
+that bit of every bus and antenna, and the handshakes and other single-bit
+ports sit in group 0. Inside a group the interfaces follow the order of the
+table. Inside an interface the ports without an I or Q part come first by
+name, then the I and Q buses by antenna (and stream), I before Q. Group 0
+is on M4 and the groups alternate between M4 and M6. The pins are spread
+evenly over the span with one empty slot between groups. Run F1's final
+database and run F2's placement both hold 425 west pins in 24 groups
+(``runs/reports/F1_final_report.txt``,
+``runs/reports/F2_check_floorplan.txt``). On the south edge the ports of
+an interface run in order of name, which keeps each AXI4-Lite channel
+together, and each bus starts with bit 0 at its west end.
+
+Each line of the pin-order file gives one pin in the columns below.
+
+=========  ===================================================================
+Column     Content
+=========  ===================================================================
+edge       ``west`` or ``south``
+layer      ``M4``, ``M6`` or ``M5``
+group      bit index of the port, 0 for a single-bit port
+port       port name
+position   centre of the pin in um, y on the west edge and x on the south edge
+=========  ===================================================================
+
+The hand-off copy of the pin-order file is produced by ``make views`` from
+the results of the final database, beside the other views of Section 9.
+Its generator is ``scripts/pin_order.tcl``. ``scripts/report_final.tcl``
+checks the pins of the final database against the same rule
+(``scripts/pin_rules.tcl``) as the floorplan check applies to the
+placement. ``make views`` has not been run yet, so no copy of the file is
+committed.
+
+2 Supply and static drop
+========================
+
+The block's supply pins are the M9 straps of VDD and VSS. They run north
+to south, 1.6 um wide and repeated every 6.4 um for each rail
+(``flow/pdn.tcl``). The grid below them is described in Whipbird-SYNC
+floorplan, Section 5.
+
+The chip feeds the straps from flip-chip bumps. Sign-off models each bump
+as a pad-sized set of feed points on the M9 straps of its rail and
+computes the static drop from those points. The assumption is given
+below (``scripts/bump_sites.tcl``).
+
+===================  ===================================================
+Item                 Assumption
+===================  ===================================================
+Bump sites           50 um grid for each rail, first VDD site at
+                     (25, 25) um
+VSS offset           half a pitch from VDD in x and y
+Pad                  16 um square, centred on its site
+Feed points          5 along the pad's height on every M9 strap of the
+                     rail under the pad
+Empty site           no strap of the rail under the pad, no bump
+===================  ===================================================
+
+``scripts/bump_sites.tcl`` writes the feed points from the final database
+into ``signoff/power_sources.toml``, which sign-off reads as its power
+sources. ``make power-sources`` compares the committed file with one
+written from the final database. The committed file was written from run
+F1's final database by the earlier rule of one strap for each bump (25 VDD
+and 20 VSS bumps, 125 and 100 feed points). The grid and the rule have
+changed since, so the file must be written again from run F2's final
+database before F2's drop is judged. Feeding every M9 strap as an ideal
+source would hide the drop (Whipbird-SYNC design review, DR-11), so the
+chip's bump map must match this assumption, or the drop must be computed
+again from the real map.
+
+The static drop of each rail is given below at the typical corner and the
+workload's power of Section 8, against the limit of the locked limits.
+The limit covers the path from the bumps to the cells only, and the
+chip's drop ahead of the bumps adds to it. Run F1 had a 25 um mesh pitch and the committed feed points
+(``runs/reports/F1_signoff.txt``). The F2 column is filled in from the
+``ir`` check of the whole sign-off run on F2.
+
+===========  =====  ===============================  ================
+Figure       Limit  Run F1                           Run F2
+===========  =====  ===============================  ================
+VDD drop     2%     3.29% (23 mV)                    {F2 VDD drop}
+VSS drop     2%     5.29% (37 mV)                    {F2 VSS drop}
+Worst place  \-     sample buffer SRAM               {F2 worst place}
+                    ``u_acq.u_sbuf0``, south-west
+                    corner, both rails
+===========  =====  ===============================  ================
+
+3 Clocks
 ========
 
 ``clk_cfg`` must be the chip's divide-by-two of ``clk_core``, with rising
 edges aligned at the block's pins. Paths between the two domains are
 timed at one core period inside the block and have no synchronizer, so
 the two clocks must come from one divider with no other relation
-allowed. In scan shift both clocks run at 100 MHz in phase.
+allowed. ``constraints/func.sdc`` derives the ``clk_cfg`` period as twice
+the ``clk_core`` period, since rounded periods would let the edges drift
+apart (Whipbird-SYNC design review, DR-12). Both clocks are defined at
+their pins with no offset between them, so a misalignment of the rising
+edges at the pins is taken from the margin of the paths between the
+domains. The block follows the ``clk_cfg`` phase itself and needs no phase
+signal from the chip (Whipbird-SYNC specification, Section 10.1).
 
-Port budgets count from the mean clock arrival at the block's registers,
-so the chip's clock must reach ``clk_core`` and ``clk_cfg`` that much
-earlier than its own registers. The table gives the insertion delay of
-run F1 (``scripts/report_clocks.tcl`` on the routed database) as a
-starting figure.
+In scan shift both clocks run at 100 MHz in phase, so the chip's divider
+must be bypassed in that mode. The clocks of each mode are given below
+(``constraints/func.sdc``, ``constraints/shift.sdc``).
 
-======  ==================  ==================
-Corner  ``clk_core`` mean   ``clk_cfg`` mean
-======  ==================  ==================
-SS      352.0 ps            416.0 ps
-TT      258.2 ps            307.9 ps
-FF      206.6 ps            243.8 ps
-======  ==================  ==================
+============  ==========  ==========  =============  ============  ==============
+Clock         func (ps)   shift (ps)  Setup uncert.  Hold uncert.  Registers (F1)
+============  ==========  ==========  =============  ============  ==============
+``clk_core``  941.176     10,000      28 ps          8 ps          14,783
+``clk_cfg``   1,882.352   10,000      55 ps          8 ps          335
+============  ==========  ==========  =============  ============  ==============
 
-``clk_cfg`` has a delay stage at its root meant to match the mean of
-``clk_core``. In run F1 it is 64 ps late at SS, which the next pass will
-correct.
+The insertion delay and skew of each clock are given below per corner. The
+mean is the average arrival at the domain's register clock pins, midway
+between early and late, which is the reference of the port budgets in
+Section 4. The skew is the spread from the earliest to the latest of those
+pins. SRAM clock pins are listed apart in the same reports and are not
+counted. The figures come from ``scripts/report_clocks.tcl``
+(``make clock-report``) on the final database and its extracted
+parasitics with the functional constraints. Run F1's are in
+``runs/reports/F1_clocks_SS.txt`` and its TT and FF twins, and run F2's
+are filled in from the F2 reports.
 
-2 Front end
+===  ======  ===================  ===================  ==================  ==================
+Run  Corner  ``clk_core`` mean    ``clk_core`` skew    ``clk_cfg`` mean    ``clk_cfg`` skew
+===  ======  ===================  ===================  ==================  ==================
+F1   SS      352.0 ps             69.5 ps              416.0 ps            6.2 ps
+F1   TT      258.2 ps             53.2 ps              307.9 ps            5.0 ps
+F1   FF      206.6 ps             46.0 ps              243.8 ps            4.5 ps
+F2   SS      {F2 core SS mean}    {F2 core SS skew}    {F2 cfg SS mean}    {F2 cfg SS skew}
+F2   TT      {F2 core TT mean}    {F2 core TT skew}    {F2 cfg TT mean}    {F2 cfg TT skew}
+F2   FF      {F2 core FF mean}    {F2 core FF skew}    {F2 cfg FF mean}    {F2 cfg FF skew}
+===  ======  ===================  ===================  ==================  ==================
+
+``clk_cfg`` reaches far fewer registers than ``clk_core`` and has a much
+shorter tree. A chain of buffers (``clk_cfg_delay_*``) at its root brings
+its mean arrival at SS to that of ``clk_core`` (Whipbird-SYNC flow,
+Section 4). The chain is built after the tree on placement parasitics,
+trimmed on global-route parasitics before the flow's global route, and
+resized again on the extraction in the routed repair stage. Each trim
+reports the gap at SS with the FF gap beside it (``cfg_stage_grt.txt`` and
+``cfg_stage_eco.txt`` in the reports). The chip aligns the two clocks at
+the pins and leaves the balance of the two trees to the block. The gap of
+each run is given below as the ``clk_cfg`` mean less the ``clk_core``
+mean.
+
+=====================  =======  ==========  ==========  =======================================
+Run and step           Buffers  Gap at SS   Gap at FF   Source
+=====================  =======  ==========  ==========  =======================================
+F1, final database     12       +64.0 ps    +37.2 ps    ``runs/reports/F1_clocks_*.txt``
+F2, global-route trim  12       +0.1 ps     +5.5 ps     ``runs/reports/F2_cfg_stage_grt.txt``
+=====================  =======  ==========  ==========  =======================================
+
+In run F1 the chain was sized on placement parasitics only, on which the
+``clk_core`` tree was slower than routed, so ``clk_cfg`` ended 64 ps late
+at SS. In run F2 the trim on global-route parasitics found the chain of
+12 ``BUFx4`` cells within 0.1 ps and left it as built. F2's final gap
+follows from its rows of the insertion-delay table.
+
+4 Port budgets
+==============
+
+A port budget is the time that the chip may spend outside the block,
+counted from the clock edge at the mean arrival of the port's clock at the
+block's registers. ``constraints/func.sdc`` sets each delay against
+``at_mean_arrival`` from sign-off's SDC library (``/opt/signoff/sdc.tcl``).
+Before the clock tree is built this is the clock at its pin. Once the
+tree is built it adds the mean register arrival at each corner. The flow
+reads the SDC again after the tree and after each trim of the ``clk_cfg``
+chain, so the reference follows the tree in use (Whipbird-SYNC design
+review, R3-1). Chip-level timing that reads these SDC files needs the
+same library.
+
+The chip's clock must therefore reach ``clk_core`` and ``clk_cfg`` earlier
+than its own registers by the insertion delay of Section 3. An input may
+then arrive at its pin up to its input budget after that edge, and an
+output leaves its output budget before the next edge for the wire and the
+chip's setup. The minimum delay is 0 ps on every port. The block is thus
+timed for hold with an input that changes at the reference edge, and its
+outputs do not change before that edge plus the hold uncertainty of
+Section 3. Sign-off's ``clocks`` check holds the registers on port paths
+close to the mean at every corner. Every input is timed as driven by a
+``BUFx2_ASAP7_75t_R`` and every output with a 10 fF load.
+
+The budgets of each port group are given below as the SDC files set them.
+The functional budgets of the first five rows are also the locked limits
+(``signoff/whipbird_sync.limits.toml``, in ns), which require the SDC's
+maximum to be at least and its minimum at most these figures. The scan
+budgets in func and the shift budgets are set in the sign-off
+configuration (``signoff/whipbird_sync.toml``) and are not locked.
+
+=========================================  ====================  =========  ==========  =====
+Ports                                      Clock                 Input      Output      Mode
+                                                                 max (ps)   max (ps)
+=========================================  ====================  =========  ==========  =====
+``wb_*``, ``pri_*``, ``rot_*``, ``acq_*``  ``clk_core``          376        376         func
+``bin_*``, ``eq_rd_*``                     ``clk_core``          423        423         func
+``eq_est_*``                               ``clk_core``          \-         376         func
+``rsmp_*``                                 ``clk_core``          \-         470         func
+``s_axil_*``, ``irq``                      ``clk_cfg``           1,035      1,035       func
+``scan_in[14:0]``, ``scan_out[14:0]``      ``clk_core``          376        376         func
+``scan_in[15]``, ``scan_out[15]``          ``clk_cfg``           376        376         func
+every port but the clocks                  ``clk_core`` or       3,000      3,000       shift
+                                           ``clk_cfg``
+=========================================  ====================  =========  ==========  =====
+
+In func the ready outputs of a lane take the budget of its inputs, and
+``scan_en`` and ``scan_mode`` are held at 0 by case analysis, so they must
+be static. In shift the AXI4-Lite ports, ``irq``, ``rst_cfg_n`` and chain
+15 count from ``clk_cfg`` and every other port from ``clk_core``
+(``constraints/shift.sdc``). The reset pins are asynchronous in func. Each
+has an input delay of 0 only as a start point, its path to the first
+synchronizer stage is bounded to one core period from the pin without
+clock latency, and it has no hold check.
+
+5 Front end
 ===========
 
 The front end drains its crossing FIFO into the four lanes in bursts of
 up to one item per cycle. It keeps the rules below, which the block
-relies on for its counted marks.
+relies on for its counted marks (Whipbird-SYNC specification, Section 4).
 
 * The first training mark of a packet is offered only after
   ``acq_timing`` or ``acq_fail``, since the FFT window is placed from
@@ -55,11 +278,160 @@ relies on for its counted marks.
 Software ends a packet that the front end cannot end, such as one that
 waits at a mark for bins that never come, by writing ``CTRL.ABORT``.
 
-3 Power
-=======
+6 Resets
+========
 
-The block's supply pins are its M9 straps. The chip feeds them from
-flip-chip bumps, modelled as pad-sized feed points on the M9 straps at each
-rail's bump sites on a 50 um grid. Sign-off computes the static drop from
-those points. The SRAMs are counted at 3.0 mW per 2048x39 and 1.0 mW per
-256x64.
+Each domain has its own active-low reset, ``rst_core_n`` and
+``rst_cfg_n``, which the chip may assert and release at any time and
+independently of the other. Each enters through a three-stage
+``ws_rstsync`` of plain flops on its clock, so both assertion and release
+are synchronized. The second stage clears the domain's ready outputs and
+the third resets its logic, so the ready outputs fall one edge before the
+logic enters reset (Whipbird-SYNC design review, DR-6 and R2-3). All flops
+reset synchronously, and each clock gate is enabled while its domain is
+in reset, so that gated flops see the reset (DR-4). The core logic enters reset
+only once the AXI side grants it, after any accepted core-side access has
+finished (R2-6). In shift ``scan_mode`` bypasses the synchronizers and
+the grant, and each reset pin drives its domain's logic directly.
+
+What a reset of each domain alone does is given below (Whipbird-SYNC
+specification, Section 10.4, Whipbird-SYNC ports and registers, Section
+4, and Whipbird-SYNC design review, DR-7).
+
+================  ==========================================  ==========================================
+Item              ``rst_core_n`` alone                        ``rst_cfg_n`` alone
+================  ==========================================  ==========================================
+Synchronizer      ``u_rstsync_core`` on ``clk_core``          ``u_rstsync_cfg`` on ``clk_cfg``
+Ready outputs     ``wb_ready``, ``pri_ready``, ``bin_ready``  ``s_axil_arready``, ``s_axil_awready``,
+                  and ``eq_rd_ready`` low from stage 2        ``s_axil_wready`` low from stage 2
+Lanes             every lane stops and any packet ends        the core and any packet run on
+Registers         core-side registers, sticky events and      configuration registers to their reset
+                  pilot table to their reset values,          values, core-side registers, shadows
+                  configuration registers kept                and events kept
+Shadows           take the configuration registers at once    hold, so a running packet keeps its
+                  after the reset                             configuration
+AXI4-Lite         a core-side access waits with its ready     an access in progress is dropped
+                  low until the core has left reset, and      without a response
+                  configuration accesses go on
+``irq``           falls, since the events are cleared         falls, since ``IRQ_ENABLE`` returns to 0
+Release           lane readies rise with the first cycle out  AXI readies rise with the first
+                  of reset, and a transfer offered then is    ``clk_cfg`` cycle out of reset
+                  taken
+================  ==========================================  ==========================================
+
+7 Scan
+======
+
+The block has full scan with 16 chains, each inside one clock domain.
+Flops are swapped to SDFH scan flops after synthesis and stitched on the
+global placement (Whipbird-SYNC flow, Section 3). The scan ports lie at
+the west end of the south edge, and each ``scan_in`` and ``scan_out`` port
+has a buffer. The ports are listed below.
+
+=============  ===  ====  ==================================================
+Port           Dir  Bits  Function
+=============  ===  ====  ==================================================
+``scan_en``    in   1     shift enable, holds every clock gate open
+``scan_mode``  in   1     scan mode, bypasses the reset synchronizers
+``scan_in``    in   16    chain inputs, bit i for chain i
+``scan_out``   out  16    chain outputs, bit i for chain i
+=============  ===  ====  ==================================================
+
+The block is timed and signed off in the two modes below, with the clocks
+of Section 3. A capture cycle (``scan_en`` low with ``scan_mode`` high)
+is not constrained in either, and sign-off does not cover it.
+
+======  ===========  =============  ========================  =========================
+Mode    ``scan_en``  ``scan_mode``  Clock gates               Resets
+======  ===========  =============  ========================  =========================
+func    0            0              follow their enables      through the synchronizers
+shift   1            1              held open                 straight to the logic
+======  ===========  =============  ========================  =========================
+
+The chains of run F2's placement are listed below
+(``runs/reports/F2_check_floorplan.txt``), with the polarity that the
+scan shift simulation found at ``scan_out`` on run F1's final netlist
+(``runs/reports/F1_scan_shift.txt``). An inverted chain gives at
+``scan_out`` the complement of the bits shifted in. The chain lengths of
+the two runs are the same, and all 15,118 scan flops are on the chains.
+
+==========================  ============  =====  =================
+Chains                      Domain        Flops  Polarity (F1)
+==========================  ============  =====  =================
+0, 2, 4, 6, 8, 10, 12, 14   ``clk_core``  986    true
+1, 3, 5, 7, 9, 11, 13       ``clk_core``  985    inverted
+15                          ``clk_cfg``   335    inverted
+==========================  ============  =====  =================
+
+``flow/scan_stitch.tcl`` writes the order of the flops of each chain to
+``scan_chains.lst`` in the results folder, and ``scripts/scan_shift.sh``
+shifts a distinct stream through every chain of the final netlist from
+that listing. The polarity of run F2's chains is taken from the scan
+shift run on F2's final netlist. The budgets of the scan ports are given
+in Section 4.
+
+8 Power and Vt
+==============
+
+The block's power on the testbench's sustained workload is computed by
+sign-off's ``power`` check at the typical corner on the final netlist
+with extracted parasitics, and the static drop of Section 2 is computed at
+that power. The SRAMs are counted at 3.0 mW per 2048x39 and 1.0 mW per
+256x64, the figures of the locked limits. The Vt shares and the TT
+leakage come from ``scripts/report_final.tcl`` (``make final-report``) on
+the final database, with fill, decap and tap cells left out of the
+shares. The leakage recovery stage (``make recover``,
+``flow/vt_recover.tcl``) swaps LVT cells to RVT where slack allows and
+reports the shares before and after its swaps in ``5_vt_recover.txt``.
+Run F1 was built before that stage existed, so its figures are those
+without recovery.
+
+The figures are given below against the limits of the specification. Run
+F1's power is from its sign-off run (``runs/signoff.csv``) and the rest
+from ``runs/reports/F1_final_report.txt``. The F2 column is filled in from
+the F2 reports.
+
+=========================  ============  ========  ============
+Figure                     Limit         Run F1    Run F2
+=========================  ============  ========  ============
+Power on the workload, TT  \-            51.1 mW   {F2 power}
+TT leakage                 \-            0.841 mW  {F2 leakage}
+SLVT share of cells        at most 32%   0.0%      {F2 SLVT}
+LVT share of cells         \-            25.4%     {F2 LVT}
+RVT share of cells         at least 35%  74.6%     {F2 RVT}
+=========================  ============  ========  ============
+
+The SRAMs have an abstract, typical-only model (the fakeram views), so the
+figures below that rest on it are estimates:
+
+* the power on the workload, whose SRAM part (14.0 mW for the six) is the
+  locked figure above and not a measured one,
+* the static drop of each rail in Section 2, which is computed at that
+  power,
+* the SRAMs' part of the TT leakage, which comes from the abstract model's
+  Liberty (0.773 mW of run F1's 0.841 mW),
+* the timing of paths into and out of the SRAMs, whose views are
+  typical-only and are derated by 10% at every corner
+  (``constraints/func.sdc``).
+
+The Vt shares count cells and rest on no SRAM figure.
+
+9 Hand-off views
+================
+
+``make views`` writes the hand-off views of the final database to
+``build/views``, each timing view with its corner loaded alone. It has
+not been run yet. The views are listed below.
+
+=====================  ============================================================
+View                   File
+=====================  ============================================================
+Layout                 ``6_final.gds``
+Abstract               ``whipbird_sync.lef``
+Timing, SS and FF      ``whipbird_sync_slow.lib``, ``whipbird_sync_fast.lib``
+Netlist                ``6_final.v``
+Parasitics             ``6_final.spef``
+Placement and routing  ``6_final.def``
+Constraints            ``func.sdc``, ``shift.sdc``
+Pin order              ``pin_order.txt``
+=====================  ============================================================
