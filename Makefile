@@ -35,7 +35,7 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 TOOL_FILES  := $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
                $(FLOW_HOME)/platforms/asap7/config.mk
 SYNTH_FILES    := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk \
-                  flow/post_synth.tcl flow/scan_swap.tcl $(TOOL_FILES)
+                  flow/post_synth.tcl flow/scan_swap.tcl flow/canonicalize.tcl $(TOOL_FILES)
 FLOOR_FILES    := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_GP_FILES := flow/place.mk flow/scan_stitch.tcl
 PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl

@@ -56,6 +56,10 @@ export ADDER_MAP_FILE         =
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
+# Register arrays become flops per element as soon as the RTL is read,
+# so that each keeps the RTL's name (flow/canonicalize.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
+
 # The largest inferred array is the 256 x 26 sine and cosine table, a
 # constant that maps to logic. Register files above this stay an error.
 export SYNTH_MEMORY_MAX_BITS = 8192
