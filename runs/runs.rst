@@ -46,4 +46,12 @@ F1     (same run)            global     -23.5     -45          +15.0     0      
                              route
 F1     (same run)            detailed   \-        \-           \-        \-        0      16,824.3    53.20%  ``first_full_pass.rst``
                              route
+F2     ``621842e``, grid     placement  -358.2    -27,261      -10.8     \-        \-     15,838.0    51.56%  ``closure_f2.rst``
+       M6/M7, 6.4 um mesh
+F2     (same run)            clock      -25.7     -846         +14.8     \-        \-     \-          \-      ``closure_f2.rst``
+                             tree
+F2     (same run)            global     +5.1      0            +15.0     0         \-     \-          \-      ``closure_f2.rst``
+                             route
+F2     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``closure_f2.rst``
+                             route
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
