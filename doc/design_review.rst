@@ -39,7 +39,8 @@ DR-9    medium    H0 = (Y1+Y2)/2 put stream 0 into SRAM (a,1).   H0 = (Y1-Y2)/2 
                                                                                                                 model self-test
 DR-10   medium    The kit's SRAM models OR each write into the   Own behavioural models in ``tb/models``,       ``sram``
                   old word and give X without ``ce_in``.         named as the macros' models in sign-off.
-DR-11   medium    Feeding every M9 strap hides the drop.         Feed points at the modelled bump sites.        sign-off ``ir``, run F1
+DR-11   medium    Feeding every M9 strap hides the drop.         Feed points at the modelled bump sites.        sign-off ``ir``: run F1
+                                                                                                                missed, run F2 passes
 DR-12   low       Rounded periods drift 0.01 ps a cycle apart.   The SDC derives ``clk_cfg`` as twice           sign-off ``sdc`` and
                                                                  ``clk_core``.                                  ``slack`` in ``func``
 DR-13   low       The estimate output path was understated.      Channel flops are the ``eq_est_`` port         placed and routed timing of
@@ -86,7 +87,9 @@ R2-6    medium    AXI ready changes only on ``clk_cfg`` edges,   The core logic 
 The power grid of ``doc/floorplan.rst`` Section 5 and the trim of the
 ``clk_cfg`` delay stage with the routed repair stage of ``doc/flow.rst``
 Sections 4 and 5 were read against the requirements alone. The table
-below lists the eight findings and how each is met.
+below lists the eight findings and how each is met. In run F2 the routed
+repair stage ran on a copy of the routed database and did not go through
+sign-off, so rows that name it rest on the stage's own log.
 
 ======  ========  =============================================  =============================================  ============================
 ID      Severity  Failing case                                   Fix                                            Covered by

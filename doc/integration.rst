@@ -102,10 +102,9 @@ Empty site           no strap of the rail under the pad, no bump
 into ``signoff/power_sources.toml``, which sign-off reads as its power
 sources. ``make power-sources`` compares the committed file with one
 written from the final database. The committed file was written from run
-F1's final database by the earlier rule of one strap for each bump (25 VDD
-and 20 VSS bumps, 125 and 100 feed points). The grid and the rule have
-changed since, so the file must be written again from run F2's final
-database before F2's drop is judged. Feeding every M9 strap as an ideal
+F2's final database (25 VDD and 20 VSS bumps, 275 feed points each). Run
+F1 fed each bump on the one strap nearest its site (125 and 100 feed
+points). Feeding every M9 strap as an ideal
 source would hide the drop (Whipbird-SYNC design review, DR-11), so the
 chip's bump map must match this assumption, or the drop must be computed
 again from the real map.
@@ -114,15 +113,16 @@ The static drop of each rail is given below at the typical corner and the
 workload's power of Section 8, against the limit of the locked limits.
 The limit covers the path from the bumps to the cells only, and the
 chip's drop ahead of the bumps adds to it. Run F1 had a 25 um mesh pitch and the committed feed points
-(``runs/reports/F1_signoff.txt``). The F2 column is filled in from the
-``ir`` check of the whole sign-off run on F2.
+(``runs/reports/F1_signoff.txt``). Run F2 had the 6.4 um mesh, and its
+column is the ``ir`` check of the whole sign-off run on F2's final
+database (``runs/reports/F2_signoff.txt``).
 
 ===========  =====  ===============================  ================
 Figure       Limit  Run F1                           Run F2
 ===========  =====  ===============================  ================
-VDD drop     2%     3.29% (23 mV)                    {F2 VDD drop}
-VSS drop     2%     5.29% (37 mV)                    {F2 VSS drop}
-Worst place  \-     sample buffer SRAM               {F2 worst place}
+VDD drop     2%     3.29% (23 mV)                    0.63% (4.4 mV)
+VSS drop     2%     5.29% (37 mV)                    1.07% (7.5 mV)
+Worst place  \-     sample buffer SRAM               same SRAM
                     ``u_acq.u_sbuf0``, south-west
                     corner, both rails
 ===========  =====  ===============================  ================
@@ -161,8 +161,9 @@ pins. SRAM clock pins are listed apart in the same reports and are not
 counted. The figures come from ``scripts/report_clocks.tcl``
 (``make clock-report``) on the final database and its extracted
 parasitics with the functional constraints. Run F1's are in
-``runs/reports/F1_clocks_SS.txt`` and its TT and FF twins, and run F2's
-are filled in from the F2 reports.
+``runs/reports/F1_clocks_SS.txt`` and its TT and FF twins, and run F2's,
+taken before the routed repair stage, in ``runs/reports/F2_clocks_SS.txt``
+and its twins.
 
 ===  ======  ===================  ===================  ==================  ==================
 Run  Corner  ``clk_core`` mean    ``clk_core`` skew    ``clk_cfg`` mean    ``clk_cfg`` skew
@@ -170,17 +171,17 @@ Run  Corner  ``clk_core`` mean    ``clk_core`` skew    ``clk_cfg`` mean    ``clk
 F1   SS      352.0 ps             69.5 ps              416.0 ps            6.2 ps
 F1   TT      258.2 ps             53.2 ps              307.9 ps            5.0 ps
 F1   FF      206.6 ps             46.0 ps              243.8 ps            4.5 ps
-F2   SS      {F2 core SS mean}    {F2 core SS skew}    {F2 cfg SS mean}    {F2 cfg SS skew}
-F2   TT      {F2 core TT mean}    {F2 core TT skew}    {F2 cfg TT mean}    {F2 cfg TT skew}
-F2   FF      {F2 core FF mean}    {F2 core FF skew}    {F2 cfg FF mean}    {F2 cfg FF skew}
+F2   SS      363.5 ps             76.4 ps              419.1 ps            5.4 ps
+F2   TT      265.4 ps             64.5 ps              310.3 ps            4.6 ps
+F2   FF      211.7 ps             59.8 ps              245.7 ps            4.2 ps
 ===  ======  ===================  ===================  ==================  ==================
 
 ``clk_cfg`` reaches far fewer registers than ``clk_core`` and has a much
 shorter tree. A chain of buffers (``clk_cfg_delay_*``) at its root brings
 its mean arrival at SS to that of ``clk_core`` (Whipbird-SYNC flow,
 Section 4). The chain is built after the tree on placement parasitics,
-trimmed on global-route parasitics before the flow's global route, and
-resized again on the extraction in the routed repair stage. Each trim
+trimmed on global-route parasitics after the flow's global route, and
+trimmed again on the extraction in the routed repair stage. Each trim
 reports the gap at SS with the FF gap beside it (``cfg_stage_grt.txt`` and
 ``cfg_stage_eco.txt`` in the reports). The chip aligns the two clocks at
 the pins and leaves the balance of the two trees to the block. The gap of
@@ -192,13 +193,18 @@ Run and step           Buffers  Gap at SS   Gap at FF   Source
 =====================  =======  ==========  ==========  =======================================
 F1, final database     12       +64.0 ps    +37.2 ps    ``runs/reports/F1_clocks_*.txt``
 F2, global-route trim  12       +0.1 ps     +5.5 ps     ``runs/reports/F2_cfg_stage_grt.txt``
+F2, routed, extracted  12       +55.6 ps    +34.0 ps    ``runs/reports/F2_clocks_*.txt``
+F2, routed repair      10       -1.9 ps     +1.5 ps     ``runs/reports/F2_cfg_stage_eco.txt``
 =====================  =======  ==========  ==========  =======================================
 
 In run F1 the chain was sized on placement parasitics only, on which the
 ``clk_core`` tree was slower than routed, so ``clk_cfg`` ended 64 ps late
 at SS. In run F2 the trim on global-route parasitics found the chain of
-12 ``BUFx4`` cells within 0.1 ps and left it as built. F2's final gap
-follows from its rows of the insertion-delay table.
+12 ``BUFx4`` cells within 0.1 ps and left it as built, since those
+parasitics give the placement estimate's means. On the extraction of the
+routed database ``clk_cfg`` was 55.6 ps late, and the routed repair stage
+removed two buffers and resized one, which left it 1.9 ps early at SS and
+1.5 ps late at FF.
 
 4 Port budgets
 ==============
@@ -395,10 +401,10 @@ the F2 reports.
 Figure                     Limit         Run F1    Run F2
 =========================  ============  ========  ============
 Power on the workload, TT  \-            51.1 mW   {F2 power}
-TT leakage                 \-            0.841 mW  {F2 leakage}
-SLVT share of cells        at most 32%   0.0%      {F2 SLVT}
-LVT share of cells         \-            25.4%     {F2 LVT}
-RVT share of cells         at least 35%  74.6%     {F2 RVT}
+TT leakage                 \-            0.841 mW  0.842 mW
+SLVT share of cells        at most 32%   0.0%      0.0%
+LVT share of cells         \-            25.4%     26.1%
+RVT share of cells         at least 35%  74.6%     73.9%
 =========================  ============  ========  ============
 
 The SRAMs have an abstract, typical-only model (the fakeram views), so the

@@ -17,7 +17,8 @@ stage's repair, worst over SS and FF. Hold is the worst hold slack.
 Overflow is that of global routing and DRC the detailed router's count.
 Area is the standard-cell area of the stage's database, and utilization
 counts cells, taps and macros over the core. Sign-off figures of the
-routed run F1 are in ``first_full_pass.rst``.
+routed runs are in ``first_full_pass.rst`` (F1) and ``closure_f2.rst``
+(F2).
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -52,6 +53,6 @@ F2     (same run)            clock      -25.7     -846         +14.8     \-     
                              tree
 F2     (same run)            global     +5.1      0            +15.0     0         \-     \-          \-      ``closure_f2.rst``
                              route
-F2     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``closure_f2.rst``
+F2     (same run)            detailed   \-        \-           \-        \-        0      16,819.0    53.19%  ``closure_f2.rst``
                              route
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
