@@ -35,10 +35,11 @@ Clock trees     ``flow/cts.mk``,                     SRAM clock pins off the tre
                 ``flow/pre_cts.tcl``,                register tree, ``clk_cfg`` delay stage, SDC
                 ``flow/post_cts.tcl``                read again, setup and hold repair
 Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed on global-route
-                ``flow/pre_grt.tcl``,                parasitics, M2 to M7, fill
+                ``flow/post_grt.tcl``,               parasitics, M2 to M7, fill
                 ``flow/cfg_stage.tcl``
 Routed repair   ``flow/eco.tcl``                     extraction at both corners, ``clk_cfg``
-                                                     chain resized, slew, setup and hold
+                                                     chain trimmed, slew, setup and hold
+Recovery        ``flow/vt_recover.tcl``              LVT logic to RVT where slack allows
 Final           ``flow/pre_final.tcl``               M8 and M9 resistance for the IR analysis,
                                                      final database, DEF, netlist, SPEF, GDS
 Checks          ``scripts/check_floorplan.tcl``      the placed design against the plan
@@ -111,12 +112,15 @@ hold are repaired with margins of 10 and 15 ps.
 The chain is sized on placement parasitics, on which the trees are
 slower than routed (run F1: ``clk_core`` 442 ps at placement and 352 ps
 after routing, which left ``clk_cfg`` 64 ps late). It is trimmed twice
-more by ``flow/cfg_stage.tcl``. Before the flow's global route,
-``flow/pre_grt.tcl`` routes the block globally once, measures both means
-at SS on those parasitics, removes or adds whole buffers while the gap
-exceeds half a stage, and then resizes the chain's buffers (``BUFx3`` to
-``BUFx6f``) from the tree's end while that narrows the gap. The routed
-repair stage (Section 5) resizes them again on the extraction. Each trim
+more by ``flow/cfg_stage.tcl``. After the flow's global route and repair,
+``flow/post_grt.tcl`` measures both means at SS on the global-route
+parasitics and swaps the chain's buffers between LVT and RVT of the same
+cell, which keeps the footprint and the routing guides, while that
+narrows the gap. Those parasitics give the placement estimate's means
+(run F2: both 450.7 ps), so the real trim is the routed repair stage's
+(Section 5): on the extraction it removes whole buffers while the gap
+exceeds half a stage, then resizes the chain's buffers (``BUFx3`` to
+``BUFx6f``) from the tree's end while that narrows the gap. Each trim
 writes its steps, with the FF gap beside the SS one, to
 ``cfg_stage_grt.txt`` or ``cfg_stage_eco.txt`` in the reports.
 
@@ -139,7 +143,15 @@ moved cells, fills, and writes the ``5_route.odb`` that ``make finish``
 reads. The route stage's own result stays as ``5_3_fillcell.odb``. The
 platform gives M8 and M9 no resistance, which stops the IR analysis of the
 final report, so ``flow/pre_final.tcl`` sets the extraction rules' values.
-``make finish`` writes the final database, DEF, netlist, SPEF and GDS.
+``make recover`` then swaps LVT logic off the clock network to the RVT
+cell of the same footprint and pin shapes (checked per master), wherever
+the slack at both corners on the extraction covers twice the swap's
+measured cost above a 10 ps margin, best TT leakage saved per ps first.
+Paths that then miss the margin give their round's swaps back, and the
+stage reports the Vt shares by count and area and the cells' TT leakage
+before and after (``5_vt_recover.txt``). It has not yet run on a routed
+database. ``make finish`` writes the final database, DEF, netlist, SPEF
+and GDS from its result.
 ``make views`` writes the hand-off views, each timing view in a session
 with its corner alone.
 
