@@ -400,7 +400,7 @@ the F2 reports.
 =========================  ============  ========  ============
 Figure                     Limit         Run F1    Run F2
 =========================  ============  ========  ============
-Power on the workload, TT  \-            51.1 mW   {F2 power}
+Power on the workload, TT  \-            51.1 mW   51.1 mW
 TT leakage                 \-            0.841 mW  0.842 mW
 SLVT share of cells        at most 32%   0.0%      0.0%
 LVT share of cells         \-            25.4%     26.1%

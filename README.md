@@ -12,12 +12,14 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 
 ## Targets and results
 
-The table gives each target of the specification with the measured result
-and the run that gave it. Timing rests on the SRAMs' typical-only views and
-is an estimate. The block is not signed off: the whole `signoff run` on run
-F1 (`runs/first_full_pass.rst`) ends in `SIGNOFF OPEN`, with 24 checks
-passed and `slack`, `electrical`, `ir`, `drc` and `rtl` open. Every miss
-stands in `signoff/pending`.
+The table gives each target of the specification with the measured result,
+the run and the commit that gave it. Timing rests on the SRAMs' typical-only
+views and is an estimate. The block is not signed off. The whole `signoff
+run` on run F2 (`runs/closure_f2.rst`, flow from commits `d094bc4` and
+`f39308e`, RTL `621842e`) ends in `SIGNOFF FAIL` (26 passed; `electrical` failed, since its miss was not yet listed; `rtl` and `slack` open). `drc` and `ir`, open after run
+F1, now pass. `slack`, `electrical` and `rtl` are still open, each with a
+fix committed for the next run (below); every miss stands in
+`signoff/pending`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -25,22 +27,28 @@ stands in `signoff/pending`.
 | Rotator latency | at most 6 cycles | 6 | bench `test=workload` |
 | Read latency | at most 5 cycles | 5 | bench `test=workload` |
 | Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
-| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F1 sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | passes | F1 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` on `14067a4` (`tests/cases/README.rst`, Section 5) |
-| Size | about 50,000 cells | 118,630 synthesized, 127,801 final (TAPS 3) | F1 |
-| Outline | west edge 1.2 times north, 53% | 226.8 x 272.16 um, 53.20% | F1 final report |
-| Setup, `func`, SS | slack at least 0 | -10.3 ps on 4 endpoints (missed) | F1 sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 | -47.3 ps at SS, -38.1 ps at FF, scan inputs only (missed) | F1 sign-off `slack` |
-| Port registers near the mean arrival | sign-off `clocks` | passes | F1 sign-off |
-| Scan | 16 chains, per domain, within 10% | 15 x 985 or 986 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F1 |
-| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers | F1 |
-| DRC | no marker beyond a stock block's | 218 in two rules of the grid's via stacks (missed) | F1 sign-off `drc` |
-| LVS | passes | passes (SRAMs as black boxes) | F1 sign-off `lvs` |
-| Static IR drop | 2% per rail | VSS 5.29%, VDD 3.29% (missed) | F1 sign-off `ir` |
-| Power on the workload | reported | 51.1 mW at TT | F1 sign-off `power` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 74.6% of cells, before any recovery | F1 final report |
-| TT leakage | reported before and after recovery | 0.841 mW (0.773 mW SRAM estimate); no recovery run yet | F1 final report |
+| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F2 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | F2 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F2 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
+| Size | about 50,000 cells | 118,636 synthesized, 127,825 final (TAPS 3) | F2 |
+| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.19% | F2 final report, sign-off `goals` |
+| Setup, every mode and corner | slack at least 0 | +0.3 ps (`func`, SS) | F2 sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | -8.9 ps (`func`, FF, `clk_core` to `clk_cfg`), -19.9 ps (`shift`, FF, reset pins) (missed) | F2 sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | one pin at 355.3 ps against 320 ps (missed) | F2 sign-off `electrical` |
+| Port registers near the mean arrival | sign-off `clocks` | passes | F2 sign-off |
+| Scan | 16 chains, per domain, within 10% | 15 x 985 or 986 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F2 |
+| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers | F2 sign-off `routing` |
+| DRC | no marker beyond a stock block's | none beyond a stock block's on the 129 of 644 windows checked (103,211 markers in 16 stock rules) | F2 sign-off `drc` |
+| LVS | passes | passes (SRAMs as black boxes) | F2 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 1.07%, VDD 0.63% | F2 sign-off `ir` |
+| Power on the workload | reported | 51.1 mW at TT | F2 sign-off `power` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 73.9% of cells, before any recovery | F2 final report |
+| TT leakage | reported before and after recovery | 0.842 mW (0.773 mW SRAM estimate); recovery not run on F2 | F2 final report |
+| `rtl` check | passes | 1,204 of 14,603 registers differ; synthesis named widened array words (fixed in `880436f`, for the next run) (missed) | F2 sign-off `rtl` |
+
+The figures of F2 are those of its final database without the routed
+repair stage, which ran beside the sign-off run on a copy and is reported
+in Section 7 of the record.
 
 ## RTL freeze
 
@@ -101,8 +109,10 @@ almost the whole time.
 make signoff
 ```
 
-It rebuilds every result from the committed files (`make finish`, about
-three hours on 8 threads), runs the whole `signoff run
+It rebuilds every result from the committed files (`make finish`, which
+runs the routed repair and leakage recovery stages before the final views;
+run F2 took about four hours to the final database on 8 threads without
+them), runs the whole `signoff run
 signoff/whipbird_sync.toml`, and then the project's own checks of what the
 command does not measure: the four-state reset run (`make xcheck`), the scan
 shift simulation of the final netlist (`make scan-shift`), utilization,
@@ -144,18 +154,22 @@ flat-timing script.
 
 Every open sign-off item stands in `signoff/pending`. The main ones are:
 
-- Setup misses by 10.3 ps on four `clk_cfg` to `clk_core` paths: the
-  `clk_cfg` delay stage was sized on placement estimates and is 64 ps late
-  on the routed tree.
-- Hold misses by up to 47.3 ps from the `scan_in` ports, which run F1's
-  flow did not yet constrain; the committed `func.sdc` does.
-- Slew is over the limit on five pins, the static IR drop is 5.29% (VSS)
-  and 3.29% (VDD) against 2% at the south-west SRAM, and the grid's via
-  stacks from M5 to M8 break two DRC rules.
-- The `rtl` check pairs 1,204 registers wrongly or not at all, on names
-  of unpacked arrays; `equiv` and `gatesim` pass.
-- The repair stage on the routed database (`make eco`), Vt recovery and
-  `make views` have not been run. The block is about twice the planned
-  size.
-- Run F1 was built before the scan ports got their functional budget and
-  before the stitcher's final order (`runs/first_full_pass.rst`).
+- Hold misses by up to 8.9 ps at FF on ten `clk_core` to `clk_cfg` paths
+  of F2's final database: the routed trees left `clk_cfg` 55.6 ps late at
+  SS. The routed repair stage (`make eco`) trims the delay stage on the
+  extraction and was run on a copy of F2 (gap -1.9 ps at SS, +1.5 ps at
+  FF), but not through sign-off.
+- Hold misses by up to 19.9 ps in `shift` from the reset pins, which the
+  flow's SDC did not constrain for hold; `constraints/flow.sdc` does since
+  commit `41f6b7c`.
+- Slew is 355.3 ps against 320 ps on the net from `pri_i0[0]` to a wire
+  buffer far from the pin; the routed repair stage moves such buffers next
+  to their pins.
+- The `rtl` check cannot pair the registers of arrays that synthesis
+  widened into memory words; `flow/canonicalize.tcl` (commit `880436f`)
+  maps them per element, and the check passes on a synthesis with it.
+- Vt recovery (`make recover`) and `make views` have not been run on a
+  routed database, and no release has been made. The block is about twice
+  the planned size.
+- CI took 24.1 and 27.2 minutes on a shared machine against the 20-minute
+  aim (Test command, above).
