@@ -229,5 +229,8 @@ before the final views.
 
 The next run rebuilds from the committed files, which carry the
 per-element register mapping (``rtl``), the reset hold in the flow's SDC
-and the routed repair and recovery stages in ``make finish``.
+and the routed repair and recovery stages in ``make finish``. The
+committed flow with the first two was run through global placement on a
+clean build (``make place-gp``), where the floorplan and chain check
+passed at 51.37% utilization against F2's 51.54%.
 
