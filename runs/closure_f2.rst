@@ -232,5 +232,6 @@ per-element register mapping (``rtl``), the reset hold in the flow's SDC
 and the routed repair and recovery stages in ``make finish``. The
 committed flow with the first two was run through global placement on a
 clean build (``make place-gp``), where the floorplan and chain check
-passed at 51.37% utilization against F2's 51.54%.
+passed at 51.37% utilization, against 51.54% without them (the second
+clean-checkout CI run of this day).
 
