@@ -144,7 +144,11 @@ this run.
 ::
 
   SIGNOFF FAIL whipbird_sync (not signed off): 26 passed; failed: electrical; open: rtl, slack;
-  not applicable: frozen, antenna, rebuilt, levels, record The table gives each class that was open
+  not applicable: frozen, antenna, rebuilt, levels, record
+
+With the ``electrical`` row listed, a rerun of ``--only electrical,slack``
+ended ``SIGNOFF PARTIAL`` with both open and nothing failed
+(``runs/reports/F2_signoff_rerun.txt``). The table gives each class that was open
 after F1 with its figures before and after.
 
 ============  ======================================  ======================================

@@ -16,7 +16,7 @@ The table gives each target of the specification with the measured result,
 the run and the commit that gave it. Timing rests on the SRAMs' typical-only
 views and is an estimate. The block is not signed off. The whole `signoff
 run` on run F2 (`runs/closure_f2.rst`, flow from commits `d094bc4` and
-`f39308e`, RTL `621842e`) ends in `SIGNOFF FAIL` (26 passed; `electrical` failed, since its miss was not yet listed; `rtl` and `slack` open). `drc` and `ir`, open after run
+`f39308e`, RTL `621842e`) ends in `SIGNOFF FAIL` (26 passed; `electrical` failed, since its miss was not yet listed; `rtl` and `slack` open). With the row listed, a rerun of `--only electrical,slack` ends `SIGNOFF PARTIAL` with both open. `drc` and `ir`, open after run
 F1, now pass. `slack`, `electrical` and `rtl` are still open, each with a
 fix committed for the next run (below); every miss stands in
 `signoff/pending`.
