@@ -342,7 +342,7 @@ VIEW_LOGS    := $(VIEWS)/logs
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/whipbird_sync_$(mode)_$(corner).sdc))
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/whipbird_sync_$(corner).lib)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/whipbird_sync_$(corner).lib $(VIEWS)/whipbird_sync_$(corner)_early.lib)
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/whipbird_sync_$(corner).spef)
 VIEW_COPIES  := $(VIEWS)/whipbird_sync.gds $(VIEWS)/whipbird_sync.def $(VIEWS)/whipbird_sync.v \
                 $(VIEWS)/pin_order.txt $(VIEW_SPEFS)
@@ -385,9 +385,20 @@ $(VIEWS)/whipbird_sync_$(1)_$(2).sdc: $(VIEW_INPUTS) constraints/$(1).sdc script
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(mode),$(corner)))))
 
-# Liberty of each corner in func, in a session with that corner alone
-$(VIEW_LIBS): $(VIEWS)/whipbird_sync_%.lib: $(VIEWS)/whipbird_sync_func_%.sdc $(VIEW_INPUTS) scripts/write_liberty.tcl
-	$(call run_view_session,VIEW_CORNER=$* VIEW_SDC=$< VIEW_LIB=$@.new,scripts/write_liberty.tcl)
+# Liberty of each corner in func, in a session with that corner alone:
+# a late view and an early view, with the block's derates folded in.
+define view_lib_rule
+$(VIEWS)/whipbird_sync_$(1).lib $(VIEWS)/whipbird_sync_$(1)_early.lib &: $(VIEWS)/whipbird_sync_func_$(1).sdc \
+    $(VIEW_INPUTS) scripts/write_liberty.tcl scripts/fold_derates.tcl
+	@mkdir -p $(VIEW_LOGS)
+	$(VIEW_ENV) VIEW_CORNER=$(1) VIEW_SDC=$$< VIEW_LIB=$(VIEWS)/whipbird_sync_$(1).lib.new \
+	  VIEW_LIB_EARLY=$(VIEWS)/whipbird_sync_$(1)_early.lib.new \
+	  openroad -no_init -threads 1 -exit scripts/write_liberty.tcl > $(VIEW_LOGS)/whipbird_sync_$(1).lib.log 2>&1 \
+	  || { tail -n 30 $(VIEW_LOGS)/whipbird_sync_$(1).lib.log; rm -f $(VIEWS)/whipbird_sync_$(1)*.lib.new; exit 1; }
+	mv $(VIEWS)/whipbird_sync_$(1).lib.new $(VIEWS)/whipbird_sync_$(1).lib
+	mv $(VIEWS)/whipbird_sync_$(1)_early.lib.new $(VIEWS)/whipbird_sync_$(1)_early.lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(corner))))
 
 # ------------------------------------------------------------------
 # Integrator's check of the views
@@ -420,7 +431,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rule,netlist,$(mode),$(corner),\
   $(VIEWS)/whipbird_sync.v $(VIEWS)/whipbird_sync_$(corner).spef $(VIEWS)/whipbird_sync_$(mode)_$(corner).sdc,sta))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rule,liberty,func,$(corner),\
-  $(VIEWS)/whipbird_sync_$(corner).lib $(VIEWS)/whipbird_sync_func_$(corner).sdc tests/cases/views/whipbird_sync_wrapper.v,sta)))
+  $(VIEWS)/whipbird_sync_$(corner).lib $(VIEWS)/whipbird_sync_$(corner)_early.lib $(VIEWS)/whipbird_sync_func_$(corner).sdc \
+  tests/cases/views/whipbird_sync_wrapper.v,sta)))
 
 views-check: $(VIEW_FIGURES) scripts/compare_views.tcl
 	tclsh scripts/compare_views.tcl $(VIEW_MARGIN_PS) $(VIEW_CHECK)/report.txt $(VIEW_FIGURES)

@@ -224,9 +224,16 @@ if {[dict size $touched] > 0} {
   error "eco: [wired_nets] nets with wires, $wired_before before the repair"
 }
 
-# Without a new route the first extraction still holds.
+# Without a new route the first extraction still holds, but it is read
+# again: once incremental global routing has ended, the timer's nets held
+# estimated parasitics, and the slack read then was no measurement (run
+# F3: -489.7 ps, against +4.6 ps from the next stage's fresh extraction).
 if {[dict size $touched] > 0} {
   extract_both_corners [file join $::env(RESULTS_DIR) 5_eco_after.spef]
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_eco_before.spef]
+  }
 }
 set after [slack_summary repaired]
 

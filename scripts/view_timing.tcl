@@ -55,16 +55,27 @@ switch $kind {
       puts "view_timing: the Liberty views are written in func only"
       exit 2
     }
+    # Late view for setup, early view for hold
     set liberty [file join $views whipbird_sync_$corner.lib]
+    set early   [file join $views whipbird_sync_${corner}_early.lib]
     set wrapper [file join $script_dir .. tests cases views whipbird_sync_wrapper.v]
-    require_files view_timing [list $liberty $wrapper $handoff_sdc]
-    read_liberty $liberty
+    require_files view_timing [list $liberty $early $wrapper $handoff_sdc]
+    read_liberty -max $liberty
+    read_liberty -min $early
     read_verilog $wrapper
     link_design whipbird_sync_wrapper
 
-    # The derates stay, as in the chip's own constraints. The view's arcs
-    # are built without them, so they apply once.
+    # The derates stay, as in the chip's own constraints, except on the
+    # view's cell, whose arcs hold the block's derates already
+    # (doc/integration.rst).
     read_sdc $handoff_sdc
+    set model_cells [get_lib_cells -quiet */whipbird_sync]
+    if {[llength $model_cells] == 0} {
+      puts "view_timing: no lib cell whipbird_sync"
+      exit 1
+    }
+    set_timing_derate -early 1.0 -cell_delay $model_cells
+    set_timing_derate -late  1.0 -cell_delay $model_cells
   }
   default {
     puts "view_timing: kind $kind is not block, netlist or liberty"

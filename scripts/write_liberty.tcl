@@ -6,54 +6,17 @@
 #   VIEW_DB, VIEW_SPEF  final database and its extraction
 #   VIEW_CORNER         SS, TT or FF, the only corner of the session
 #   VIEW_SDC            hand-off SDC of func at that corner
-#   VIEW_LIB            the Liberty view to write
+#   VIEW_LIB            the Liberty view to write (late)
+#   VIEW_LIB_EARLY      its early twin
+#   VIEW_KEEP_MODEL     if set, the nominal model is kept beside them
 #   PLATFORM_DIR        the ASAP7 platform of the flow
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir corner_libs.tcl]
-require_env write_liberty {VIEW_DB VIEW_SPEF VIEW_CORNER VIEW_SDC VIEW_LIB PLATFORM_DIR}
+require_env write_liberty {VIEW_DB VIEW_SPEF VIEW_CORNER VIEW_SDC VIEW_LIB VIEW_LIB_EARLY PLATFORM_DIR}
+source [file join $script_dir fold_derates.tcl]
 require_files write_liberty [list $::env(VIEW_DB) $::env(VIEW_SPEF) $::env(VIEW_SDC)]
 set corner $::env(VIEW_CORNER)
-
-# ------------------------------------------------------------------
-# Constraints without clock drivers
-# ------------------------------------------------------------------
-
-# write_timing_model counts the clock port's driving cell into every arc,
-# and the chip's tree will drive the clock pins, so the clock ports lose
-# their driving cell here. Every other line is the hand-off SDC's.
-set stream [open $::env(VIEW_SDC) r]
-set lines [split [read $stream] "\n"]
-close $stream
-
-set clock_ports {}
-foreach line $lines {
-  if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
-    lappend clock_ports $port
-  }
-}
-if {[llength $clock_ports] == 0} {
-  puts "write_liberty: no clock port in $::env(VIEW_SDC)"
-  exit 1
-}
-
-set kept {}
-set dropped 0
-foreach line $lines {
-  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
-    incr dropped
-    continue
-  }
-  lappend kept $line
-}
-if {$dropped != [llength $clock_ports]} {
-  puts "write_liberty: $dropped driving cells dropped for [llength $clock_ports] clock ports"
-  exit 1
-}
-set model_sdc [file rootname $::env(VIEW_LIB)]_model.sdc
-set stream [open $model_sdc w]
-puts $stream [join $kept "\n"]
-close $stream
 
 # ------------------------------------------------------------------
 # Block at the corner
@@ -62,7 +25,10 @@ close $stream
 read_corner_libs $::env(PLATFORM_DIR) $corner
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
-read_sdc $model_sdc
+# The hand-off SDC as it stands, driving cells of the clock ports included,
+# so that the tree is timed with the clock slew that the SDC gives. The
+# arcs lose the driving cell's delay again when the derates are folded in.
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
@@ -71,11 +37,16 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model sets the derates aside while it builds the arcs, so
 # they are nominal at the corner, and each output keeps only its late
-# clock-to-output time. The chip's own derates then apply to the arcs.
-write_timing_model -library_name whipbird_sync_$corner -cell_name whipbird_sync $::env(VIEW_LIB)
-if {![file exists $::env(VIEW_LIB)]} {
-  puts "write_liberty: write_timing_model wrote no $::env(VIEW_LIB)"
+# clock-to-output time. The block's derates are then folded into the
+# arcs (scripts/fold_derates.tcl), once into a late view and once into an
+# early one, whose clock-to-output arcs carry the early arrival; the chip
+# reads them with read_liberty -max and -min.
+set model [file rootname $::env(VIEW_LIB)]_nominal.lib
+write_timing_model -library_name whipbird_sync_$corner -cell_name whipbird_sync $model
+if {![file exists $model]} {
+  puts "write_liberty: write_timing_model wrote no $model"
   exit 1
 }
-file delete $model_sdc
-puts "write_liberty: wrote $::env(VIEW_LIB)"
+fold_derates::fold $model $::env(VIEW_LIB) $::env(VIEW_LIB_EARLY) $corner $::env(VIEW_SDC)
+if {![info exists ::env(VIEW_KEEP_MODEL)]} { file delete $model }
+puts "write_liberty: wrote $::env(VIEW_LIB) and $::env(VIEW_LIB_EARLY)"
