@@ -162,13 +162,17 @@ outputs stays over the margin. It adds no buffer, since a detailed route
 with the extraction loaded needs more than the machine's 47 GB (run F3).
 Only after a trim or a port-buffer move are the wires of the changed nets
 destroyed and the design routed again; otherwise the stage checks that
-every net keeps its wires. It writes ``5_4_eco.odb``, and the route
+every net keeps its wires, and reads its extraction again for its last
+slack line, since the timer's nets hold estimated parasitics once
+incremental global routing has ended (run F3's line read -489.7 ps, run
+F4's +4.6 ps). It writes ``5_4_eco.odb``, and the route
 stage's own result stays as ``5_3_fillcell.odb``. This stage and the
 recovery stage extract a copy of the database in an OpenROAD session of
 their own (``flow/extract.tcl``) and only read the SPEF, since
 ``extract_parasitics`` drops the detailed router's patch wires from the
 database that it runs on, and run F3's final database, written after an
-extraction, lost every patch. The
+extraction, lost every patch (run F4, with the extraction in its own
+session, passes ``routing``, ``drc`` and ``lvs``). The
 platform gives M8 and M9 no resistance, which stops the IR analysis of the
 final report, so ``flow/pre_final.tcl`` sets the extraction rules' values.
 ``make recover`` then swaps LVT logic off the clock network to the RVT
@@ -184,7 +188,12 @@ routed database before recovery and then the final one, with the Vt
 shares and TT leakage of both in one table.
 ``make views`` writes the hand-off views from the final database, each
 timing view in a session with its corner alone (Whipbird-SYNC integration
-notes, Section 9).
+notes, Section 9). ``scripts/write_liberty.tcl`` writes the timing model
+of its corner with ``write_timing_model``, whose arcs are nominal and hold
+the delays of the clock and input driving cells, and
+``scripts/fold_derates.tcl`` shifts each arc by the change that the
+SDC's derates make at its pin in the same session and takes the derated
+drive delays out, into a late view and an early view.
 
 The chip feeds the block from flip-chip bumps on a 50 um grid for each
 rail, VSS offset by half a pitch from VDD. ``scripts/bump_sites.tcl``
@@ -219,9 +228,13 @@ Script                             Checks                                      S
                                    corner, SRAM clock arrivals
 ``scripts/bump_sites.tcl``         feed points of the bump sites               (generator)
 ``scripts/view_timing.tcl``,       port slack, setup and clock-to-output       the FF hand-off SDC in place of
-``scripts/compare_views.tcl``      times and clock latency of the netlist      the SS one
-                                   and Liberty views against the block's
-                                   own, within 10 ps (``make views-check``)
+``scripts/compare_views.tcl``      times and clock latency of the netlist      the SS one; run F3's Liberty
+                                   and Liberty views against the block's       views (28 figures over the
+                                   own, within 10 ps (``make views-check``)    margin)
+``scripts/fold_derates.tcl``       every arc of the model has a measured       a drive delay read at the
+                                   figure; drive delays between 0.1 and        port's own pin (0 ps), on run
+                                   300 ps; every SDC input delay line read     F3's database (Section 3 of
+                                                                               ``runs/closure_f4.rst``)
 =================================  ==========================================  ==================================
 
 The first four also have a ``[[fault]]`` entry in

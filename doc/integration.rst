@@ -6,6 +6,13 @@
 Whipbird-SYNC integration notes
 ================================
 
+The candidate for hand-off is run F4: run F3's routed database with the
+stages after detailed routing (routed repair, leakage recovery, final
+views) run again, so that the final database keeps the router's patch
+wires (Run record: stages after routing run again (F4), Section 1). Its
+clock, drop, power, Vt and leakage figures equal F3's, which the tables
+below give under F3's name (Sections 4 and 5 of that record).
+
 1 Outline and pins
 ==================
 
@@ -117,7 +124,9 @@ chip's drop ahead of the bumps adds to it. Run F1 had a 25 um mesh pitch and the
 column is the ``ir`` check of the whole sign-off run on F2's final
 database (``runs/reports/F2_signoff.txt``), and the F3 column that of F3's
 (``runs/reports/F3_signoff.txt``), read from the worst-case drop of each
-rail in the check's logs. The worst place on F3 was not read out.
+rail in the check's logs. F4's run read the same drops, and its drop
+map (``runs/figures/F4_ir_map.png``) puts the worst point on VSS in the
+south-west corner, beside the sample-buffer SRAMs.
 
 ===========  =====  ===============================  ================  ================
 Figure       Limit  Run F1                           Run F2            Run F3
@@ -470,7 +479,9 @@ Parasitics             ``whipbird_sync_SS.spef``, ``_TT``,         finish stage'
 Constraints            ``whipbird_sync_func_SS.sdc`` and the       ``scripts/handoff_sdc.tcl``
                        other five of ``func`` and ``shift`` at
                        SS, TT and FF
-Timing                 ``whipbird_sync_SS.lib``, ``_TT``,          ``scripts/write_liberty.tcl``, ``func``
+Timing, late           ``whipbird_sync_SS.lib``, ``_TT``,          ``scripts/write_liberty.tcl`` and
+                       ``_FF``                                     ``scripts/fold_derates.tcl``, ``func``
+Timing, early          ``whipbird_sync_SS_early.lib``, ``_TT``,    the same session as the late view
                        ``_FF``
 =====================  ==========================================  ==========================================
 
@@ -489,13 +500,28 @@ arrivals, so it reads in a plain OpenSTA session and serves its own
 corner only. Timed with the netlist and SPEF, it gives the block's own
 port slack and clock latency to within 0.03 ps on run F2.
 
-The Liberty views are written in ``func`` from the hand-off SDC without
-the driving cell on the clock ports, since the chip's tree drives them.
-``write_timing_model`` builds the arcs without the derates, keeps one
-late clock-to-output time for each output, and leaves out the RC delay
-of the port wire under the outside load. The chip's own derates must
-therefore apply to the views, and even then they are optimistic by up
-to 41.7 ps on run F2 (Run record: hand-off views of F2, Section 2).
-Chip timing that signs off the ports must read the netlist, SPEF and
-hand-off SDC views. ``make views-check`` times every view in a fresh
-session against the block's own port timing with a 10 ps margin.
+The Liberty views are written in ``func``, one corner per session, from
+the hand-off SDC of that corner. ``write_timing_model`` builds its arcs
+without the derates, counts the clock port's and each input's driving
+cell into them, and keeps one late clock-to-output time for each output.
+``scripts/fold_derates.tcl`` then shifts every arc by the change that the
+block's derates make at its pin, measured in the same session (the port
+timing with the SDC's derates less the same timing with none), and takes
+the driving cells' delays out again, since the chip's timing adds its
+own drive at the model's pins. Each corner has a late view, for setup,
+and an early view, whose clock-to-output arcs carry the early arrival,
+for hold. The chip reads them as a pair and gives the model's cell no
+derate of its own, since the arcs hold the block's derates already::
+
+  read_liberty -max whipbird_sync_SS.lib
+  read_liberty -min whipbird_sync_SS_early.lib
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */whipbird_sync]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */whipbird_sync]
+
+The arcs are scalar for the checks and indexed by load for the
+clock-to-output times, so the views hold at the clock and input drive
+of the hand-off SDC; a chip clock tree with another slew at the pins
+shifts the block's insertion delay with it. ``make views-check`` times
+every view in a fresh session against the block's own port timing with a
+10 ps margin; the figures of the current views are in the README's
+targets table.

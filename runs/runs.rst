@@ -18,8 +18,9 @@ Overflow is that of global routing and DRC the detailed router's count.
 Area is the standard-cell area of the stage's database, and utilization
 counts cells, taps and macros over the core. Sign-off figures of the
 routed runs are in ``first_full_pass.rst`` (F1), ``closure_f2.rst``
-(F2) and ``closure_f3.rst`` (F3), and the hand-off views of F2 with their
-check in ``views_f2.rst``.
+(F2), ``closure_f3.rst`` (F3) and ``closure_f4.rst`` (F4, which also
+holds the hand-off views with their check), and the hand-off views of F2
+with their check in ``views_f2.rst``.
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -66,5 +67,10 @@ F3     (same run)            global     -11.3     -11          +15.0     0      
 F3     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``closure_f3.rst``
                              route
 F3     (same run)            recovered  +4.7      0            -0.5      \-        \-     16,793.2    53.15%  ``closure_f3.rst``
+                             final
+F4     F3's routed           routed     +4.6      0            -0.5      \-        \-     \-          \-      ``closure_f4.rst``
+       database, extraction  repair
+       in its own session
+F4     (same run)            recovered  +4.7      0            -0.5      \-        \-     16,793.2    53.15%  ``closure_f4.rst``
                              final
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

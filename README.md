@@ -13,17 +13,14 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 ## Targets and results
 
 The table gives each target of the specification with the measured result
-and the run that gave it. Run F3 (`runs/closure_f3.rst`) was built from the
-stage inputs of commit `b0623c3` (RTL `621842e`) and judged by one whole
-`signoff run signoff/whipbird_sync.toml --record`, which ended
-`SIGNOFF FAIL` (24 passed; failed: rtl, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, levels, record). The block is not signed off. `slack`, `electrical` and
-`rtl`, open after run F2, pass on F3 (they failed only on their pending
-rows, now removed). `routing`, `drc` and `lvs` fail on F3, all from one
-cause found by that run: the routed repair and recovery stages wrote the
-database after `extract_parasitics`, which drops the detailed router's
-patch wires. The fix (extraction in a session of its own,
-`flow/extract.tcl`) is committed and has not yet been run. Timing rests
-on the SRAMs' typical-only views and is an estimate.
+and the run that gave it. Run F4 (`runs/closure_f4.rst`) is run F3's
+routed database (`runs/closure_f3.rst`, built from RTL `621842e` with the
+stage inputs of commit `b0623c3`) with the stages after detailed routing
+run again from the stage inputs of commit `db3ff81`; every stage's inputs
+are those committed now. Its whole `signoff run signoff/whipbird_sync.toml --record`
+ended `SIGNOFF PASS` (30 passed; not applicable: frozen, antenna, levels,
+record), and the project's own checks passed on it. Timing rests on the
+SRAMs' typical-only views and is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -31,24 +28,24 @@ on the SRAMs' typical-only views and is an estimate.
 | Rotator latency | at most 6 cycles | 6 | bench `test=workload` |
 | Read latency | at most 5 cycles | 5 | bench `test=workload` |
 | Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
-| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F3 sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | passes | F3 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F3 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
-| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | F3 |
-| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.15% | F3 final report, sign-off `goals` |
-| Setup and hold, every mode and corner | slack at least 0 | passes: setup +4.7 ps, hold +0.4 ps, worst over modes and corners | F3 sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | passes | F3 sign-off `electrical` |
-| Port registers near the mean arrival | sign-off `clocks` | passes | F3 sign-off `clocks` |
-| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F3 floorplan check, `make scan-shift` |
-| Routing | M2 to M7, no overflow, no DRC | no overflow and 0 router markers after detailed routing; the final database fails (30,211 Min_Area on M2 and more, patches dropped) | F3 sign-off `routing` |
-| DRC | no marker beyond a stock block's | fails: V1.M2.EN.2 34,908, M3.S.6 1,803, M2.S.6 249, V1.S.3 9 (patches dropped); F2 passed | F3 sign-off `drc` |
-| LVS | passes | fails: 13 database shapes on M2 missing from the GDS (likely the dropped patches); F2 passed | F3 sign-off `lvs` |
-| Static IR drop | 2% per rail | VSS 1.07% (7.5 mV), VDD 1.00% (7.0 mV) | F3 sign-off `ir` |
-| Power on the workload | reported | 51.2 mW at TT | F3 sign-off `power` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells (59.0% of area) after recovery, 72.7% before | F3 final report |
-| TT leakage | reported before and after recovery | 0.843 mW before, 0.835 mW after (standard cells 69.2 to 61.6 uW; 0.773 mW SRAM estimate) | F3 final report |
-| `rtl` check | passes | passes (42 of 47,417 compare points on random cycles) | F3 sign-off `rtl` |
-| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | netlist, SPEF and SDC within 0.04 ps; Liberty optimistic by up to 41.2 ps (open) | F3 `make views-check` |
+| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F4 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | F4 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F4 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
+| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | F3 synthesis, F4 final report |
+| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.15% | F4 final report, sign-off `goals` |
+| Setup and hold, every mode and corner | slack at least 0 | passes: setup +4.7 ps, hold +0.4 ps, worst over modes and corners | F4 sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passes | F4 sign-off `electrical` |
+| Port registers near the mean arrival | sign-off `clocks` | passes | F4 sign-off `clocks` |
+| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F3 floorplan check, F4 `make scan-shift` |
+| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers; passes | F3 global and detailed route, F4 sign-off `routing` |
+| DRC | no marker beyond a stock block's | passes | F4 sign-off `drc` |
+| LVS | passes | passes | F4 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 1.07% (7.5 mV), VDD 1.00% (7.0 mV) | F4 sign-off `ir` (`runs/figures/F4_ir_map.png`) |
+| Power on the workload | reported | 51.2 mW at TT | F4 sign-off `power` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells (59.0% of area) after recovery, 72.7% before | F4 final report |
+| TT leakage | reported before and after recovery | 0.843 mW before, 0.835 mW after (standard cells 69.2 to 61.6 uW; 0.773 mW SRAM estimate) | F4 final report |
+| `rtl` check | passes | passes (42 of 47,417 compare points on random cycles) | F4 sign-off `rtl` |
+| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes: netlist, SPEF and SDC within 0.04 ps, Liberty within 2.98 ps (10 ps margin) | F4 `make views-check` |
 
 ## RTL freeze
 
