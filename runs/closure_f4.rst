@@ -63,7 +63,12 @@ itself. The recovery stage repeated F3's result swap for swap:
   vt_recover: after   cells 127378  SLVT   0.0%  LVT  19.7%  RVT  80.3%  by area SLVT   0.0%  LVT  41.0%  RVT  59.0%  TT leakage of LVT and RVT cells 69.3 uW
 
 The flow's hold figure (-0.5 ps) counts both corners in one session;
-sign-off, one corner at a time, reads +0.4 ps (Section 4).
+sign-off, one corner at a time, reads +0.4 ps (Section 4). Against
+sign-off's figures on the same database, the recovery stage's timing was
+within 0.05 ps in setup (+4.7 against +4.747 ps) and 0.9 ps pessimistic in
+hold. The stage's 10 ps margin covers that difference more than ten
+times over; a smaller margin would give more cells to RVT, which no run
+has tried.
 
 3 Hand-off views
 ================

@@ -95,8 +95,9 @@ straight after it, and `early` had 2 threads.
 | Whole test | 24.1 | 27.2 |
 
 Both runs missed the 20-minute aim. The counts are now 4 and 8 (11 for
-`early`), which leaves 3 of the 15 cores free; no run at these counts has
-been timed here. The flow hardly gains from more
+`early`), which leaves 3 of the 15 cores free. At these counts the CI of
+the landing on 20 December 2026 passed in 1,276 s (21.3 minutes) in all,
+still over the aim; its step times were not kept. The flow hardly gains from more
 threads, because synthesis runs on one and global placement (9.5 and 12.7
 minutes) kept 1.4 to 1.5 threads busy on average, most of its time going
 to its two timing-driven repair passes. In `signoff`, the mutants take
@@ -155,33 +156,25 @@ flat-timing script.
 
 ## Open items
 
-Every open sign-off item stands in `signoff/pending`, and the project's
-own misses in the same file under their own keys. After run F3 they are:
+`signoff/pending` is empty: nothing fails in sign-off or in the project's
+own checks on run F4. What is still open or rests on a limited base:
 
-- `routing`, `drc` and `lvs` fail on F3's final database. The routed
-  repair and recovery stages run `extract_parasitics` and then write the
-  database, and extraction drops the detailed router's patch wires, so
-  every patch is gone (sign-off's own note: no wire has a patch). Run F2,
-  without those stages, passed all three. `flow/extract.tcl` now extracts
-  a copy of the database in a session of its own; the next run must
-  confirm it.
-- The Liberty views that `write_timing_model` writes are optimistic by up
-  to 41.2 ps against the block (`make views-check`, 28 of 42 figures over
-  the 10 ps margin), since the writer sets the derates aside and keeps
-  only the late clock-to-output. Chip timing must use the netlist, SPEF
-  and hand-off SDC views, which match the block within 0.04 ps.
+- CI took 1,276 s (21.3 minutes) on its last landing, at 4 flow and 8
+  sign-off threads, against the 20-minute aim. The flow to global
+  placement dominates it, and most of that goes to the placer's two
+  timing-driven passes (section "Test command" above).
 - The routed repair stage repairs by threshold swaps only, so it cannot
-  add a hold or slew buffer. A repair with buffers needs a detailed route
-  that, with the extraction loaded, ran out of the machine's 47 GB. Its
-  own timing line after the repair is not a measurement (the recovery
-  stage's fresh extraction is).
+  add a hold or slew buffer. A repair with buffers needs a detailed route,
+  which on run F3 ran out of the machine's 47 GB with the extraction
+  loaded in the same session; with the extraction now in a session of its
+  own this has not been tried again.
 - The `clk_cfg` aim rests on two runs' shift (F2 +55.6 ps, F3 +55.9 ps at
   SS), finding R4-2 of the design review.
-- The release run (`signoff run ... --release`) was not made: it compares
-  with the record, which must come from a run of its own, and there was
-  no time for a second whole run after the recording one.
-- CI took 24.1 and 27.2 minutes on a shared machine with 2 and 2 threads
-  against the 20-minute aim; the counts are now 4 and 8, not yet timed.
+- The Liberty views are scalar in their checks and hold at the clock and
+  input drive of the hand-off SDC; a chip tree with another clock slew at
+  the block's pins moves the block's insertion delay with it.
+- Timing, power and leakage of the SRAMs rest on their typical-only
+  abstract views (10% derate at every corner) and are estimates.
 - The block is about twice the planned 50,000 cells.
 
 ## Release notes
