@@ -6,7 +6,7 @@
 Whipbird-SYNC integration notes
 ================================
 
-The candidate for hand-off is run F4: run F3's routed database with the
+Release 1.0 is run F4: run F3's routed database with the
 stages after detailed routing (routed repair, leakage recovery, final
 views) run again, so that the final database keeps the router's patch
 wires (Run record: stages after routing run again (F4), Section 1). Its

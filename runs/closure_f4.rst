@@ -199,3 +199,28 @@ the south-west corner, beside the sample-buffer SRAMs. The routed picture of the
 (``runs/figures/routed.png``) was drawn again from F4's final database.
 
 .. image:: figures/F4_ir_map.png
+
+6 Release run
+=============
+
+After the recording run, ``signoff run signoff/whipbird_sync.toml
+--release`` ran on the same database with its own output folder and
+applied the release bars, the comparison with ``runs/signoff.csv``
+included (``runs/reports/F4_release.txt``):
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS whipbird_sync: 31 passed; not applicable: frozen, antenna, levels
+
+7 What was not run
+==================
+
+``make signoff`` was not called as one target: its parts ran one by one
+on F4's database (``make finish``, ``make views``, the whole sign-off and
+each project check). The stages up to detailed routing are F3's, whose
+inputs equal the committed ones, so a clean checkout hashes them the same
+and ``make finish NUM_CORES=8`` would rebuild them; that rebuild, about
+three and a half hours, was not repeated here. The routed repair stage
+with buffers, now that its extraction no longer loads into the routing
+session, was not tried.

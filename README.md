@@ -179,8 +179,24 @@ own checks on run F4. What is still open or rests on a limited base:
 
 ## Release notes
 
-Version 1.0 is not released. The block is not signed off: run F3's whole
-sign-off ended `SIGNOFF FAIL`, and the release bars need every check
-passed. The candidate is run F3, built from the stage inputs of commit
-`b0623c3` with RTL `621842e`. Its known limitations are the open items
-above.
+### 1.0
+
+Version 1.0 of `whipbird_sync` is run F4 (`runs/closure_f4.rst`): RTL
+`621842e`, every stage built from the stage inputs committed now on 8
+threads. It passed the release bars: `signoff run
+signoff/whipbird_sync.toml --release` ended `SIGNOFF PASS whipbird_sync:
+31 passed; not applicable: frozen, antenna, levels`
+(`runs/reports/F4_release.txt`), after the recording run that wrote
+`runs/signoff.csv` had ended `SIGNOFF PASS` (30 passed). The project's own
+checks (reset, scan shift, final report, clock report, feed points,
+views check) passed on the same database.
+
+The hand-off consists of the views that `make views` writes to
+`build/views` (GDS, LEF abstract, DEF, netlist, SPEF per corner, hand-off
+SDC per mode and corner, Liberty late and early views per corner, pin
+order), of which the LEF abstract and the pin-order file are committed
+under `views/`. `doc/integration.rst` gives what the chip needs: pins,
+supplies and drop, clocks per corner, port budgets, resets, scan, power,
+Vt and leakage, and how to read the Liberty views. Figures that rest on
+the SRAMs' typical-only views are estimates. The known limitations are
+the open items above.
