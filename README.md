@@ -97,7 +97,19 @@ straight after it, and `early` had 2 threads.
 Both runs missed the 20-minute aim. The counts are now 4 and 8 (11 for
 `early`), which leaves 3 of the 15 cores free. At these counts the CI of
 the landing on 20 December 2026 passed in 1,276 s (21.3 minutes) in all,
-still over the aim; its step times were not kept. The flow hardly gains from more
+and a clean clone's `.ci/run` with an empty HOME on this machine, alone,
+on 21 December 2026 in 1,365 s (22.8 minutes), both over the aim. The
+clone's steps:
+
+| Step | Time (s) | Of which |
+|---|---|---|
+| `signoff` (background) | 392 | |
+| `place-gp` | 1,160 | synthesis 406, floorplan 110, global placement 628 (its main step, with the two timing-driven passes, 585) |
+| `check-floorplan` | 28 | |
+| `early` | 198 | |
+| Whole test | 1,365 | |
+
+The flow hardly gains from more
 threads, because synthesis runs on one and global placement (9.5 and 12.7
 minutes) kept 1.4 to 1.5 threads busy on average, most of its time going
 to its two timing-driven repair passes. In `signoff`, the mutants take
@@ -159,8 +171,9 @@ flat-timing script.
 `signoff/pending` is empty: nothing fails in sign-off or in the project's
 own checks on run F4. What is still open or rests on a limited base:
 
-- CI took 1,276 s (21.3 minutes) on its last landing, at 4 flow and 8
-  sign-off threads, against the 20-minute aim. The flow to global
+- CI took 1,276 s (21.3 minutes) on its last landing and 1,365 s (22.8
+  minutes) in a clean clone here, at 4 flow and 8 sign-off threads,
+  against the 20-minute aim. The flow to global
   placement dominates it, and most of that goes to the placer's two
   timing-driven passes (section "Test command" above).
 - The routed repair stage repairs by threshold swaps only, so it cannot
