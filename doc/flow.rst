@@ -163,9 +163,10 @@ with the extraction loaded needs more than the machine's 47 GB (run F3).
 Only after a trim or a port-buffer move are the wires of the changed nets
 destroyed and the design routed again; otherwise the stage checks that
 every net keeps its wires, and reads its extraction again for its last
-slack line, since the timer's nets hold estimated parasitics once
-incremental global routing has ended (run F3's line read -489.7 ps, run
-F4's +4.6 ps). It writes ``5_4_eco.odb``, and the route
+slack line: without it, the line read -489.7 ps on run F3, most likely
+from estimated parasitics left on the timer's nets by incremental global
+routing, and with it +4.6 ps on run F4, as the recovery stage's fresh
+extraction reads. It writes ``5_4_eco.odb``, and the route
 stage's own result stays as ``5_3_fillcell.odb``. This stage and the
 recovery stage extract a copy of the database in an OpenROAD session of
 their own (``flow/extract.tcl``) and only read the SPEF, since

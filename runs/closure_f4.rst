@@ -50,10 +50,12 @@ measurement (``runs/reports/F4_eco.txt``):
   eco: 0 threshold swaps for hold
   eco: repaired setup      4.6 ps (tns        0.0), hold     -0.5 ps (tns       -0.9)
 
-In F3 the same line read -489.7 ps, since the timer's nets held estimated
-parasitics once incremental global routing had ended; the recovery
-stage's fresh extraction then read +4.6 ps, as the repair stage now does
-itself. The recovery stage repeated F3's result swap for swap:
+In F3 the same line read -489.7 ps, and the recovery stage's fresh
+extraction then read +4.6 ps, as the repair stage now does itself once
+it reads its extraction again. The likely cause is that the timer's nets
+held estimated parasitics once incremental global routing had ended;
+that the re-read alone mends the line supports it, and it was not traced
+further. The recovery stage repeated F3's result swap for swap:
 
 ::
 
@@ -189,8 +191,9 @@ sign-off run, and all passed: the feed points against the final grid
 (``runs/reports/F4_scan_shift.txt``), the final report
 (``runs/reports/F4_final_report.txt``), the clock report per corner
 (``runs/reports/F4_clocks_SS.txt`` and twins) and the four-state reset
-run. The final and clock reports equal F3's line for line, since the
-stages after routing change no cell's place or size beyond F3's.
+run. The final and clock reports equal F3's line for line, since F4's
+stages after routing made the same swaps as F3's on the same routed
+database.
 
 The drop map below (``runs/figures/F4_ir_map.png``, VDD left and VSS
 right, blue to red up to the worst 7.5 mV, drawn by ``scripts/ir_map.py``
