@@ -177,8 +177,8 @@ own checks on run F4. What is still open or rests on a limited base:
   placement dominates it, and most of that goes to the placer's two
   timing-driven passes (section "Test command" above).
 - `make signoff` has not been run as one target from a clean checkout.
-  Run F4 resumed from run F3's routed database, whose stages were built
-  from a clean build folder with the stage inputs committed now, and its
+  Run F4 resumed from run F3's routed database, whose stages were all
+  run again from synthesis on with the stage inputs committed now, and its
   parts (`make finish`, `make views`, the whole sign-off, each project
   check) ran one by one (`runs/closure_f4.rst`, Section 7).
 - The routed repair stage repairs by threshold swaps only, so it cannot
