@@ -294,17 +294,29 @@ power-sources: $(STAMPS)/finish.done
 
 # Rebuilds every result from the committed files, then runs the whole
 # sign-off and the project's checks. The views come first, since sign-off
-# compares the committed LEF and pin order with the built ones. Not part
-# of CI.
-signoff: finish views
+# compares the committed LEF and pin order with the built ones. Sign-off
+# then runs in the background (SIGNOFF_ARGS, for example --record -j 10)
+# while the project's checks run one after another; its output goes to
+# build/signoff/make_signoff.log and is printed when it ends. Not part of
+# CI. Each check runs whatever the others gave, and the target fails if
+# any of them failed or could not start.
+SIGNOFF_ARGS ?=
+VIEW_JOBS    ?= 3
+SIGNOFF_LOG  := build/signoff/make_signoff.log
+
+signoff: finish
 	@failed=""; \
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views || failed="$$failed views"; \
+	mkdir -p $(dir $(SIGNOFF_LOG)); \
+	$(SIGNOFF) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(SIGNOFF) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory final-report || failed="$$failed final-report"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views-check || failed="$$failed views-check"; \
+	wait $$signoff_job || failed="$$failed signoff"; \
+	echo "==== signoff"; cat $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
 
