@@ -112,11 +112,15 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 	touch $@
 
-# Global placement, with the scan chains stitched after it
+# Global placement, with the scan chains stitched after it. The floorplan
+# places and fixes every pin (scripts/pin_order.tcl), so the flow's first
+# two placement steps leave the database as it is: its placement without
+# pins skips itself once all pins are placed, and its pin placement wrote
+# a database with the floorplan's checksum in runs F3 and F5. The
+# floorplan database is copied in their place, which saves about 40 s.
 $(STAMPS)/place_gp.done: $(STAMPS)/floorplan.done $(STAMPS)/place_gp.sha
 	rm -f $@
-	$(ORFS) do-3_1_place_gp_skip_io
-	$(ORFS) do-3_2_place_iop
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 	touch $@
 
@@ -207,9 +211,10 @@ bench:
 # CI pins its thread counts, so that its times compare between runs. The
 # flow gets CI_FLOW_CORES and the sign-off checks beside it CI_SIGNOFF_CORES.
 # Synthesis and the floorplan use one thread and global placement about
-# one and a half, whatever it is given.
-CI_FLOW_CORES    ?= 4
-CI_SIGNOFF_CORES ?= 8
+# one and a half to two. The flow's 8 equal the count of the full run
+# (make signoff NUM_CORES=8), so that CI places the same database.
+CI_FLOW_CORES    ?= 8
+CI_SIGNOFF_CORES ?= 6
 CI_EARLY_CORES   := $(shell echo $$(( $(CI_FLOW_CORES) + $(CI_SIGNOFF_CORES) - 1 )))
 CI_LOGS          := build/ci
 
