@@ -214,7 +214,7 @@ bench:
 # one and a half to two. The flow's 8 equal the count of the full run
 # (make signoff NUM_CORES=8), so that CI places the same database.
 CI_FLOW_CORES    ?= 8
-CI_SIGNOFF_CORES ?= 6
+CI_SIGNOFF_CORES ?= 4
 CI_EARLY_CORES   := $(shell echo $$(( $(CI_FLOW_CORES) + $(CI_SIGNOFF_CORES) - 1 )))
 CI_LOGS          := build/ci
 
