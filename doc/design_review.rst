@@ -40,8 +40,8 @@ DR-9    medium    H0 = (Y1+Y2)/2 put stream 0 into SRAM (a,1).   H0 = (Y1-Y2)/2 
 DR-10   medium    The kit's SRAM models OR each write into the   Own behavioural models in ``tb/models``,       ``sram``
                   old word and give X without ``ce_in``.         named as the macros' models in sign-off.
 DR-11   medium    Feeding every M9 strap hides the drop.         Feed points at the modelled bump sites.        sign-off ``ir``: run F1
-                                                                                                                missed, runs F2 and F4
-                                                                                                                pass (F4 signed off)
+                                                                                                                missed, runs F2, F4 and F5
+                                                                                                                pass (F4 and F5 signed off)
 DR-12   low       Rounded periods drift 0.01 ps a cycle apart.   The SDC derives ``clk_cfg`` as twice           sign-off ``sdc`` and
                                                                  ``clk_core``.                                  ``slack`` in ``func``
 DR-13   low       The estimate output path was understated.      Channel flops are the ``eq_est_`` port         placed and routed timing of

@@ -209,8 +209,9 @@ one written from the final database.
 The sign-off command does not measure the items below, so the project
 checks them with its own scripts. Each exits non-zero on a miss and when
 it cannot run. ``make signoff`` rebuilds every result from the committed
-files and runs the whole ``signoff run`` and these scripts. It is not part
-of CI.
+files, writes the views three at a time, and runs the whole ``signoff
+run`` in the background (``SIGNOFF_ARGS``, for example ``--record -j 10``)
+while these scripts run one after another. It is not part of CI.
 
 =================================  ==========================================  ==================================
 Script                             Checks                                      Seen to fail on

@@ -11,7 +11,10 @@ stages after detailed routing (routed repair, leakage recovery, final
 views) run again, so that the final database keeps the router's patch
 wires (Run record: stages after routing run again (F4), Section 1). Its
 clock, drop, power, Vt and leakage figures equal F3's, which the tables
-below give under F3's name (Sections 4 and 5 of that record).
+below give under F3's name (Sections 4 and 5 of that record). Run F5
+rebuilt the block from a clean checkout with one ``make signoff`` to the
+same netlist, DEF and SPEF, and signed it off again (Run record: ``make
+signoff`` from a clean checkout (F5), Sections 2 and 3).
 
 1 Outline and pins
 ==================

@@ -18,8 +18,10 @@ Overflow is that of global routing and DRC the detailed router's count.
 Area is the standard-cell area of the stage's database, and utilization
 counts cells, taps and macros over the core. Sign-off figures of the
 routed runs are in ``first_full_pass.rst`` (F1), ``closure_f2.rst``
-(F2), ``closure_f3.rst`` (F3) and ``closure_f4.rst`` (F4, which also
-holds the hand-off views with their check), and the hand-off views of F2
+(F2), ``closure_f3.rst`` (F3), ``closure_f4.rst`` (F4, which also
+holds the hand-off views with their check) and ``closure_f5.rst`` (F5,
+``make signoff`` from a clean checkout, with the CI time and the
+placement runs G0 to G2), and the hand-off views of F2
 with their check in ``views_f2.rst``.
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
@@ -73,4 +75,23 @@ F4     F3's routed           routed     +4.6      0            -0.5      \-     
        in its own session
 F4     (same run)            recovered  +4.7      0            -0.5      \-        \-     16,793.2    53.15%  ``closure_f4.rst``
                              final
+F5     ``3bef535``, one      placement  -292.8    -22,229      -10.9     \-        \-     15,736.8    51.39%  ``closure_f5.rst``
+       ``make signoff``
+       from a clean
+       checkout
+F5     (same run)            clock      -7.1      -7           +14.8     \-        \-     \-          \-      ``closure_f5.rst``
+                             tree
+F5     (same run)            global     -11.3     -11          +15.0     0         \-     \-          \-      ``closure_f5.rst``
+                             route
+F5     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``closure_f5.rst``
+                             route
+F5     (same run)            routed     +4.6      0            -0.5      \-        \-     \-          \-      ``closure_f5.rst``
+                             repair
+F5     (same run)            recovered  +4.7      0            -0.5      \-        \-     16,793.2    53.15%  ``closure_f5.rst``
+                             final
+G1     F5's floorplan, one   placement  -431.5    -44,477      -10.9     \-        \-     \-          \-      ``closure_f5.rst``
+       timing-driven pass
+G2     F5's floorplan, two   placement  -846.1    -890,934     -10.7     \-        \-     \-          \-      ``closure_f5.rst``
+       passes, repairs
+       not kept
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

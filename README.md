@@ -13,14 +13,16 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 ## Targets and results
 
 The table gives each target of the specification with the measured result
-and the run that gave it. Run F4 (`runs/closure_f4.rst`) is run F3's
-routed database (`runs/closure_f3.rst`, built from RTL `621842e` with the
-stage inputs of commit `b0623c3`) with the stages after detailed routing
-run again from the stage inputs of commit `db3ff81`; every stage's inputs
-are those committed now. Its whole `signoff run signoff/whipbird_sync.toml --record`
-ended `SIGNOFF PASS` (30 passed; not applicable: frozen, antenna, levels,
-record), and the project's own checks passed on it. Timing rests on the
-SRAMs' typical-only views and is an estimate.
+and the run that gave it. Run F5 (`runs/closure_f5.rst`) is one call of
+`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 10"` in a clean
+checkout of commit `3bef535` (RTL `621842e`), `build/` an empty link: it
+rebuilt every result from the committed files, and its whole `signoff run
+signoff/whipbird_sync.toml --record` ended `SIGNOFF PASS` (30 passed; not
+applicable: frozen, antenna, levels, record), with the project's own
+checks passing on the same database. Later commits change only how CI
+and the placement stage call the flow, with the same results
+(`runs/closure_f5.rst`, Section 5). Timing rests on the SRAMs'
+typical-only views and is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -28,24 +30,24 @@ SRAMs' typical-only views and is an estimate.
 | Rotator latency | at most 6 cycles | 6 | bench `test=workload` |
 | Read latency | at most 5 cycles | 5 | bench `test=workload` |
 | Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
-| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F4 sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | passes | F4 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F4 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
-| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | F3 synthesis, F4 final report |
-| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.15% | F4 final report, sign-off `goals` |
-| Setup and hold, every mode and corner | slack at least 0 | passes: setup +4.7 ps, hold +0.4 ps, worst over modes and corners | F4 sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | passes | F4 sign-off `electrical` |
-| Port registers near the mean arrival | sign-off `clocks` | passes | F4 sign-off `clocks` |
-| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F3 floorplan check, F4 `make scan-shift` |
-| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers; passes | F3 global and detailed route, F4 sign-off `routing` |
-| DRC | no marker beyond a stock block's | passes | F4 sign-off `drc` |
-| LVS | passes | passes | F4 sign-off `lvs` |
-| Static IR drop | 2% per rail | VSS 1.07% (7.5 mV), VDD 1.00% (7.0 mV) | F4 sign-off `ir` (`runs/figures/F4_ir_map.png`) |
-| Power on the workload | reported | 51.2 mW at TT | F4 sign-off `power` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells (59.0% of area) after recovery, 72.7% before | F4 final report |
-| TT leakage | reported before and after recovery | 0.843 mW before, 0.835 mW after (standard cells 69.2 to 61.6 uW; 0.773 mW SRAM estimate) | F4 final report |
-| `rtl` check | passes | passes (42 of 47,417 compare points on random cycles) | F4 sign-off `rtl` |
-| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes: netlist, SPEF and SDC within 0.04 ps, Liberty within 2.98 ps (10 ps margin) | F4 `make views-check` |
+| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F5 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | F5 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F5 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
+| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | F5 synthesis and final report |
+| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.15% | F5 final report, sign-off `goals` |
+| Setup and hold, every mode and corner | slack at least 0 | passes: setup +4.7 ps, hold +0.4 ps, worst over modes and corners | F5 sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passes | F5 sign-off `electrical` |
+| Port registers near the mean arrival | sign-off `clocks` | passes | F5 sign-off `clocks` |
+| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F5 placement, `make scan-shift` |
+| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers; passes | F5 global and detailed route, sign-off `routing` |
+| DRC | no marker beyond a stock block's | passes | F5 sign-off `drc` |
+| LVS | passes | passes | F5 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 1.07% (7.5 mV), VDD 1.00% (7.0 mV) | F5 sign-off `ir` (`runs/figures/F5_ir_map.png`) |
+| Power on the workload | reported | 51.2 mW at TT | F5 sign-off `power` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells (59.0% of area) after recovery, 72.7% before | F5 final report |
+| TT leakage | reported before and after recovery | 0.843 mW before, 0.835 mW after (standard cells 69.2 to 61.6 uW; 0.773 mW SRAM estimate) | F5 final report |
+| `rtl` check | passes | passes (42 of 47,417 compare points on random cycles) | F5 sign-off `rtl` |
+| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes: netlist, SPEF and SDC within 0.04 ps, Liberty within 2.98 ps (10 ps margin) | F5 `make views-check` |
 
 ## RTL freeze
 
@@ -70,50 +72,40 @@ when a step fails or cannot start, and names the step. The logs are in
 
 | Step | What it runs | Threads |
 |---|---|---|
-| `signoff` | `signoff run signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage` | 8 (`CI_SIGNOFF_CORES`) |
+| `signoff` | `signoff run signoff/whipbird_sync.toml --only lock,design,bench,mutants,coverage` | 4 (`CI_SIGNOFF_CORES`) |
 | `model` | model self-tests (`pytest`) | 1 |
-| `place-gp` | synthesis, floorplan and global placement (`make place-gp`) | 4 (`CI_FLOW_CORES`) |
+| `place-gp` | synthesis, floorplan and global placement (`make place-gp`) | 8 (`CI_FLOW_CORES`) |
 | `check-floorplan` | `scripts/check_floorplan.tcl` on the global placement, chains included | 1 |
 | `early` | `signoff run --early` on the global placement | 11 |
 
 Cell keep-outs and `check_placement` need a legal placement, so only
 `make check-floorplan` on the detailed placement judges them, outside CI.
 
-The table gives two clean-checkout runs of `.ci/run` on 20 December 2026,
-with 2 threads for the flow and 2 for sign-off (3 for `early`), the counts pinned then. The machine was shared with a place-and-route run and other jobs (load
-average near 17 on 15 cores in the second run), so the times are
-pessimistic. In the first run, the floorplan check found 8,726 open supply
-pins of cells added during global placement, which the flow now ties
-straight after it, and `early` had 2 threads.
+The flow's 8 threads are the count of the full run (`make signoff
+NUM_CORES=8`), so CI places the very database that the signed-off run
+placed: a clean clone's `.ci/run` wrote a global placement with run F5's
+checksum (`runs/closure_f5.rst`, Section 5).
 
-| Step | First run (min) | Second run (min) |
-|---|---|---|
-| `signoff` | 18.2 | 19.5 |
-| `place-gp` | 17.5 | 21.4 |
-| `check-floorplan` | 0.5 | 0.5 |
-| `early` | 6.5 | 5.7 |
-| Whole test | 24.1 | 27.2 |
+CI times, each a clean clone's `.ci/run` with an empty HOME:
 
-Both runs missed the 20-minute aim. The counts are now 4 and 8 (11 for
-`early`), which leaves 3 of the 15 cores free. At these counts the CI of
-the landing on 20 December 2026 passed in 1,276 s (21.3 minutes) in all,
-and a clean clone's `.ci/run` with an empty HOME on this machine, alone,
-on 21 December 2026 in 1,365 s (22.8 minutes), both over the aim. The
-clone's steps:
+| Run | Threads (flow, sign-off) | Machine | `signoff` (s) | `place-gp` (s) | `early` (s) | Whole test (s) |
+|---|---|---|---|---|---|---|
+| landing CI, 20 December 2026 | 4, 8 | CI | | | | 1,276 |
+| landing CI, 21 December 2026 | 4, 8 | CI | | | | 1,391 |
+| clone, 21 December 2026 | 4, 8 | this one, alone | 392 | 1,160 | 198 | 1,365 |
+| clone, 21 December 2026 | 8, 6 | this one, with run F5's global routing beside it (load near 15) | 414 | 1,137 | 189 | 1,330 |
 
-| Step | Time (s) | Of which |
-|---|---|---|
-| `signoff` (background) | 392 | |
-| `place-gp` | 1,160 | synthesis 406, floorplan 110, global placement 628 (its main step, with the two timing-driven passes, 585) |
-| `check-floorplan` | 28 | |
-| `early` | 198 | |
-| Whole test | 1,365 | |
-
-The flow hardly gains from more
-threads, because synthesis runs on one and global placement (9.5 and 12.7
-minutes) kept 1.4 to 1.5 threads busy on average, most of its time going
-to its two timing-driven repair passes. In `signoff`, the mutants take
-almost the whole time.
+All four are over the 20-minute aim. The critical path is synthesis
+(one thread), the floorplan and global placement, then the early run,
+while the sign-off checks beside them end long before. Global placement
+spends most of its time in its two timing-driven passes; with one pass
+the placement's setup miss doubled, and with passes that keep no repair
+it grew to -846 ps and took longer (`runs/closure_f5.rst`, Section 5), so
+the placer's settings stay. Run F5's step times (synthesis 289 s,
+floorplan 90 s, global placement 595 s, with one placement experiment
+beside them) and the early run's 189 s add up to about 1,165 s, under the
+aim by little; the counts of 8 and 4 now set, which load the machine
+less during synthesis and placement, were not timed alone here.
 
 ## Sign-off
 
@@ -122,21 +114,24 @@ make signoff
 ```
 
 It rebuilds every result from the committed files (`make finish`, which
-runs the routed repair and leakage recovery stages before the final views;
-run F3 took about three and a half hours of stage time to the final
-database on 8 threads), builds the views that sign-off compares, runs the
-whole `signoff run
-signoff/whipbird_sync.toml`, and then the project's own checks of what the
-command does not measure: the four-state reset run (`make xcheck`), the scan
+runs the routed repair and leakage recovery stages before the final views),
+builds the views that sign-off compares, runs the whole `signoff run
+signoff/whipbird_sync.toml` (with `SIGNOFF_ARGS`, for example `--record
+-j 10`) in the background, and beside it the project's own checks of what
+the command does not measure: the four-state reset run (`make xcheck`), the scan
 shift simulation of the final netlist (`make scan-shift`), utilization,
 density, Vt shares, TT leakage and pin order of the final database (`make
 final-report`), clock insertion delay and skew per corner (`make
-clock-report`), and the feed points against the final grid (`make
-power-sources`). `make views` writes the hand-off views (GDS, LEF, Liberty
+clock-report`), the feed points against the final grid (`make
+power-sources`) and the views check below (`make views-check`). `make views` writes the hand-off views (GDS, LEF, Liberty
 per corner, netlist, SPEF per corner, DEF, SDC per mode and corner, pin
 order) to `build/views`, and `make views-check` times them as an
 integrator would and holds them to the block's own port timing. Neither
-is part of CI. `doc/flow.rst` describes the stages and the checks.
+is part of CI. `doc/flow.rst` describes the stages and the checks. Run F5,
+`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 10"` in a clean
+checkout, took 4 h 58 min: 3 h 51 min to the final database (2 h 15 min
+of it in detailed routing, which peaked at 41.6 GB), 9 minutes for the
+views and 59 minutes for the sign-off run with the checks beside it.
 
 ## Tools
 
@@ -169,18 +164,15 @@ flat-timing script.
 ## Open items
 
 `signoff/pending` is empty: nothing fails in sign-off or in the project's
-own checks on run F4. What is still open or rests on a limited base:
+own checks on run F5. What is still open or rests on a limited base:
 
-- CI took 1,276 s (21.3 minutes) on its last landing and 1,365 s (22.8
-  minutes) in a clean clone here, at 4 flow and 8 sign-off threads,
-  against the 20-minute aim. The flow to global
-  placement dominates it, and most of that goes to the placer's two
-  timing-driven passes (section "Test command" above).
-- `make signoff` has not been run as one target from a clean checkout.
-  Run F4 resumed from run F3's routed database, whose stages were all
-  run again from synthesis on with the stage inputs committed now, and its
-  parts (`make finish`, `make views`, the whole sign-off, each project
-  check) ran one by one (`runs/closure_f4.rst`, Section 7).
+- CI is over the 20-minute aim: its last two landings took 1,276 s and
+  1,391 s at 4 flow and 8 sign-off threads, and clean clones here 1,365 s
+  (alone) and 1,330 s (8 and 6 threads, beside run F5's global routing).
+  Synthesis and global placement, with its two timing-driven passes,
+  set the time; the counts are now 8 and 4, not yet timed alone, and
+  run F5's step times add up to about 1,165 s (section "Test command"
+  above).
 - The routed repair stage repairs by threshold swaps only, so it cannot
   add a hold or slew buffer. A repair with buffers needs a detailed route,
   which on run F3 ran out of the machine's 47 GB with the extraction
@@ -199,13 +191,16 @@ own checks on run F4. What is still open or rests on a limited base:
 
 ### 1.0
 
-Version 1.0 of `whipbird_sync` is run F4 (`runs/closure_f4.rst`): RTL
+Version 1.0 of `whipbird_sync` is run F4 (`runs/closure_f4.rst`), which
+run F5 (`runs/closure_f5.rst`) rebuilt from a clean checkout with `make
+signoff` to the same netlist, DEF and SPEF: RTL
 `621842e`, every stage built from the stage inputs committed now on 8
 threads. It passed the release bars: `signoff run
 signoff/whipbird_sync.toml --release` ended `SIGNOFF PASS whipbird_sync:
 31 passed; not applicable: frozen, antenna, levels`
-(`runs/reports/F4_release.txt`), after the recording run that wrote
-`runs/signoff.csv` had ended `SIGNOFF PASS` (30 passed). The project's own
+(`runs/reports/F4_release.txt`), after F4's recording run had ended
+`SIGNOFF PASS` (30 passed); `runs/signoff.csv` now comes from F5's
+recording run and holds the same figures. The project's own
 checks (reset, scan shift, final report, clock report, feed points,
 views check) passed on the same database.
 
