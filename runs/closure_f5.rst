@@ -214,14 +214,18 @@ checks beside the flow now get 4 threads, which loads the machine less
 while synthesis and placement, on one or two threads, set the time. F5's
 own step times (synthesis 289 s, floorplan 90 s, global placement 595 s,
 with one of the placements above beside them) and the early run's 189 s
-add up to about 1,165 s; the counts of 8 and 4 were not timed alone
-here.
+add up to about 1,165 s. A clean clone of commit ``065090a`` (8 flow and
+4 sign-off threads, empty HOME), with the end of F5's sign-off run beside
+it for its first 8 minutes, passed in 1,225 s, 25 s over the aim:
+``signoff`` 557 s, ``place-gp`` 1,034 s (Yosys 285 s, global placement
+613 s, checksum ``698f23e8``), ``check-floorplan`` 30 s, ``early``
+185 s.
 
 6 What was not run
 ==================
 
 ``signoff run --release`` was not run on F5; F4's release run stands for
 the same layout (the same netlist, DEF and SPEF). The routed picture was
-not drawn again, since the layout is F4's. CI at 8 flow and 4 sign-off threads was not timed on
-an idle machine. A routed repair with buffers, which needs a detailed
+not drawn again, since the layout is F4's. CI at 8 flow and 4 sign-off
+threads was not timed on an otherwise idle machine. A routed repair with buffers, which needs a detailed
 route after the repair, was not tried.

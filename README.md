@@ -94,18 +94,18 @@ CI times, each a clean clone's `.ci/run` with an empty HOME:
 | landing CI, 21 December 2026 | 4, 8 | CI | | | | 1,391 |
 | clone, 21 December 2026 | 4, 8 | this one, alone | 392 | 1,160 | 198 | 1,365 |
 | clone, 21 December 2026 | 8, 6 | this one, with run F5's global routing beside it (load near 15) | 414 | 1,137 | 189 | 1,330 |
+| clone of `065090a`, 21 December 2026 | 8, 4 | this one, with the end of run F5's sign-off beside it for its first 8 minutes | 557 | 1,034 | 185 | 1,225 |
 
-All four are over the 20-minute aim. The critical path is synthesis
+All five are over the 20-minute aim, the last by 25 s. The critical path is synthesis
 (one thread), the floorplan and global placement, then the early run,
 while the sign-off checks beside them end long before. Global placement
 spends most of its time in its two timing-driven passes; with one pass
 the placement's setup miss doubled, and with passes that keep no repair
 it grew to -846 ps and took longer (`runs/closure_f5.rst`, Section 5), so
-the placer's settings stay. Run F5's step times (synthesis 289 s,
-floorplan 90 s, global placement 595 s, with one placement experiment
-beside them) and the early run's 189 s add up to about 1,165 s, under the
-aim by little; the counts of 8 and 4 now set, which load the machine
-less during synthesis and placement, were not timed alone here.
+the placer's settings stay. In the last run, Yosys took 285 s (252 s in
+run F5, where nothing ran beside synthesis but one placement) and global
+placement 613 s; both wrote F5's results (global placement checksum
+`698f23e8`).
 
 ## Sign-off
 
@@ -166,13 +166,11 @@ flat-timing script.
 `signoff/pending` is empty: nothing fails in sign-off or in the project's
 own checks on run F5. What is still open or rests on a limited base:
 
-- CI is over the 20-minute aim: its last two landings took 1,276 s and
-  1,391 s at 4 flow and 8 sign-off threads, and clean clones here 1,365 s
-  (alone) and 1,330 s (8 and 6 threads, beside run F5's global routing).
-  Synthesis and global placement, with its two timing-driven passes,
-  set the time; the counts are now 8 and 4, not yet timed alone, and
-  run F5's step times add up to about 1,165 s (section "Test command"
-  above).
+- CI is over the 20-minute aim: a clean clone of the current CI setup
+  (8 flow and 4 sign-off threads) took 1,225 s here, with another check
+  beside it for its first 8 minutes; earlier setups took 1,276 s to
+  1,391 s. Synthesis and global placement, with its two timing-driven
+  passes, set the time (section "Test command" above).
 - The routed repair stage repairs by threshold swaps only, so it cannot
   add a hold or slew buffer. A repair with buffers needs a detailed route,
   which on run F3 ran out of the machine's 47 GB with the extraction
