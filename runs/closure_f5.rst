@@ -188,8 +188,8 @@ G2     two passes, repairs not kept            662         -846.1 / -890,934  -1
        (``GPL_KEEP_OVERFLOW = 0``)
 =====  ======================================  ==========  =================  ===================
 
-The second pass halves the placement's setup miss, and virtual passes
-save no time, so the placer settings stay as they are. G0 shows what
+The second pass takes the placement's setup WNS from -431.5 to -292.8 ps
+and halves its TNS, and virtual passes save no time, so the placer settings stay as they are. G0 shows what
 the passes cost (about 470 s); its placement was not timed.
 
 Two changes to the CI steps keep the flow's results:

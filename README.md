@@ -100,7 +100,7 @@ All five are over the 20-minute aim, the last by 25 s. The critical path is synt
 (one thread), the floorplan and global placement, then the early run,
 while the sign-off checks beside them end long before. Global placement
 spends most of its time in its two timing-driven passes; with one pass
-the placement's setup miss doubled, and with passes that keep no repair
+the placement's setup WNS went from -293 to -432 ps and its TNS doubled, and with passes that keep no repair
 it grew to -846 ps and took longer (`runs/closure_f5.rst`, Section 5), so
 the placer's settings stay. In the last run, Yosys took 285 s (252 s in
 run F5, where nothing ran beside synthesis but one placement) and global
