@@ -113,6 +113,8 @@ module ws_acq (
 
   ws_sbuf u_sbuf0 (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (in_write),
     .wr_index  (in_index),
     .wr_sample (in_sample[23:0]),
@@ -123,6 +125,8 @@ module ws_acq (
 
   ws_sbuf u_sbuf1 (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (in_write),
     .wr_index  (in_index),
     .wr_sample (in_sample[47:24]),

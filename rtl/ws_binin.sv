@@ -6,6 +6,7 @@ module ws_binin (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_early_n,
+  input  logic        scan_en,
   input  logic        bin_valid,
   output logic        bin_ready,
   input  logic        bin_first,

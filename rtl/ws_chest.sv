@@ -329,7 +329,9 @@ module ws_chest #(
   end
 
   ws_sram_2048x39 u_sram0 (
-    .clk     (clk),
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
     .ce_in   (ce_q[0]),
     .we_in   (we_q),
     .addr_in (addr_q),
@@ -338,7 +340,9 @@ module ws_chest #(
   );
 
   ws_sram_2048x39 u_sram1 (
-    .clk     (clk),
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
     .ce_in   (ce_q[1]),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -10,6 +10,7 @@ module ws_eqrd (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_early_n,
+  input  logic         scan_en,
   input  logic         eq_rd_valid,
   output logic         eq_rd_ready,
   input  logic [10:0]  eq_rd_addr,

@@ -13,6 +13,7 @@ module ws_regs (
   input  logic         core_rst_n,
   input  logic         core_rst_early_n,
   output logic         core_reset_grant,
+  input  logic         scan_en,
 
   // AXI4-Lite slave
   input  logic         s_axil_awvalid,

@@ -4,6 +4,8 @@
 
 module ws_sbuf (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [8:0]  wr_index,
   input  logic [23:0] wr_sample,
@@ -35,7 +37,9 @@ module ws_sbuf (
   assign address = wr_valid ? wr_index[8:1] : rd_index[8:1];
 
   ws_sram_256x64 u_sram (
-    .clk     (clk),
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
     .ce_in   (wr_valid | rd_valid),
     .we_in   (wr_valid),
     .addr_in (address),

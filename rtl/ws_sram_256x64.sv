@@ -4,6 +4,8 @@
 
 module ws_sram_256x64 (
   input  logic        clk,
+  input  logic        in_reset,
+  input  logic        test_en,
   input  logic        ce_in,
   input  logic        we_in,
   input  logic [7:0]  addr_in,
@@ -11,12 +13,24 @@ module ws_sram_256x64 (
   output logic [63:0] rd_out
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in cycles that access it, since its
+  // clock pin draws the same energy with ce_in low.
+  ws_clkgate u_gate (
+    .clk      (clk),
+    .en       (ce_in),
+    .in_reset (in_reset),
+    .test_en  (test_en),
+    .gclk     (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (rd_out),
     .addr_in (addr_in),
     .we_in   (we_in),
     .wd_in   (wd_in),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in)
   );
 
