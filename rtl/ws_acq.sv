@@ -75,19 +75,39 @@ module ws_acq (
   logic        in_tested;
   logic [8:0]  in_index;
   logic [47:0] in_sample;
+  logic        metric_on;
+  logic        input_clk;
 
   assign accept = pri_valid & pri_ready;
 
+  // Samples reach the metric only in search and coarse. Capture, fine and
+  // locked discard it, and search starts again from cleared sums.
+  assign metric_on = state == SEARCH || state == COARSE;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_write <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      in_write <= accept;
+      in_valid <= accept & ~restart & metric_on;
+    end
+  end
+
+  ws_clkgate u_input_gate (
+    .clk      (clk),
+    .en       (accept | restart),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (!rst_n) begin
       sample_count <= '0;
       search_count <= '0;
-      in_write     <= 1'b0;
-      in_valid     <= 1'b0;
     end else begin
       sample_count <= sample_count + 16'(accept);
-      in_write     <= accept;
-      in_valid     <= accept & ~restart;
       if (restart) begin
         search_count <= '0;
       end else if (accept && search_count != 6'd32) begin
@@ -96,7 +116,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     in_sample <= {pri_q1, pri_i1, pri_q0, pri_i0};
     in_index  <= sample_count[8:0];
     in_early  <= search_count < 6'd16;
@@ -209,12 +229,24 @@ module ws_acq (
   logic [15:0] det_count;
   logic        tested_now;
   logic        meet_now;
+  logic        search_clk;
 
   assign tested_now = det_valid && det_tested && state == SEARCH;
   assign meet_now   = det_meet && det_en;
   assign detect_now = tested_now && meet_now && ({1'b0, run} + 9'd1 >= {1'b0, cfg_length}) && !packet_end;
 
-  always_ff @(posedge clk) begin
+  // The decision, the capture window and the coarse count load only on a
+  // metric result or a restart. Detection is too deep a cone for a gate
+  // enable, so it stays a load condition behind this gate.
+  ws_clkgate u_search_gate (
+    .clk      (clk),
+    .en       (det_valid | restart),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       run <= '0;
     end else if (restart) begin
@@ -225,12 +257,12 @@ module ws_acq (
   end
 
   // index of the next sample to leave the metric pipeline
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       det_count <= '0;
     end else if (restart) begin
       det_count <= accept ? sample_count + 16'd1 : sample_count;
-    end else if (det_valid) begin
+    end else begin
       det_count <= det_count + 16'd1;
     end
   end
@@ -248,7 +280,7 @@ module ws_acq (
 
   assign stop_take = accept && at_stop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (detect_now) begin
       start_index <= det_count + 16'd1;
       stop_index  <= det_count + 16'd320;
@@ -363,7 +395,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     seq_lag    <= step == STEP_LAG;
     seq_second <= slot[0];
     seq_last   <= issue_last;
@@ -409,7 +441,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     tag_lag       <= {tag_lag[4:0], seq_lag};
     tag_second    <= {tag_second[4:0], seq_second};
     tag_last      <= {tag_last[4:0], seq_last};
@@ -467,7 +499,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     score_last <= {score_last[2:0], tag_last[5]};
     score_p[0] <= 8'(tag_offset[5] - 9'd63);
     for (int i = 1; i < 4; i++) begin
@@ -484,7 +516,7 @@ module ws_acq (
 
   assign scan_score = score_valid[3] && (step == STEP_SCAN || step == STEP_SCAN_WAIT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     if (!rst_n) begin
       have_best <= 1'b0;
     end else if (step == STEP_SETTLE) begin
@@ -494,7 +526,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     if (scan_score && (!have_best || score > best_score)) begin
       best_score <= score;
       p_first    <= score_p[3];
@@ -517,6 +549,7 @@ module ws_acq (
   logic signed [35:0] addend_r;
   logic signed [35:0] addend_i;
   logic               lag_start;
+  logic               sum_clk;
 
   assign coarse_take = det_valid && state == COARSE;
   assign lag_take    = prod_valid && state == FINE;
@@ -524,7 +557,16 @@ module ws_acq (
   assign addend_r    = (state == COARSE) ? 36'(det_corr_r) : 36'(prod_r);
   assign addend_i    = (state == COARSE) ? 36'(det_corr_i) : 36'(prod_i);
 
-  always_ff @(posedge clk) begin
+  // cleared at detection and at timing, both inside this enable
+  ws_clkgate u_sum_gate (
+    .clk      (clk),
+    .en       (det_valid | prod_valid | lag_start),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (detect_now || lag_start) begin
       sum_r <= '0;
       sum_i <= '0;
@@ -534,7 +576,7 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       coarse_count <= '0;
     end else if (detect_now) begin
@@ -556,6 +598,8 @@ module ws_acq (
   logic               request;
   logic signed [36:0] rounded_r;
   logic signed [36:0] rounded_i;
+  logic               request_clk;
+  logic               angle_clk;
 
   assign request = want && !cordic_valid && !wait_result && !discard;
 
@@ -563,15 +607,21 @@ module ws_acq (
   assign rounded_r = 37'(sum_r) + ((state == FINE) ? 37'sd128 : 37'sd2048);
   assign rounded_i = 37'(sum_i) + ((state == FINE) ? 37'sd128 : 37'sd2048);
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      if (state == FINE) begin
-        cordic_x <= saturate24(29'(rounded_r >>> 8));
-        cordic_y <= saturate24(29'(rounded_i >>> 8));
-      end else begin
-        cordic_x <= saturate24(29'(rounded_r >>> 12));
-        cordic_y <= saturate24(29'(rounded_i >>> 12));
-      end
+  ws_clkgate u_request_gate (
+    .clk      (clk),
+    .en       (request),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (state == FINE) begin
+      cordic_x <= saturate24(29'(rounded_r >>> 8));
+      cordic_y <= saturate24(29'(rounded_i >>> 8));
+    end else begin
+      cordic_x <= saturate24(29'(rounded_r >>> 12));
+      cordic_y <= saturate24(29'(rounded_i >>> 12));
     end
   end
 
@@ -613,10 +663,16 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cordic_res_valid) begin
-      result_angle <= cordic_res_angle;
-    end
+  ws_clkgate u_angle_gate (
+    .clk      (clk),
+    .en       (cordic_res_valid),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    result_angle <= cordic_res_angle;
   end
 
   // ------------------------------------------------------------------
@@ -628,6 +684,7 @@ module ws_acq (
   logic signed [14:0] fine;
   logic               coarse_ready;
   logic signed [17:0] total;
+  logic               coarse_clk;
 
   assign angle_coarse = 21'($signed(result_angle)) + 21'sd8;
   assign angle_fine   = 21'($signed(result_angle)) + 21'sd32;
@@ -643,16 +700,25 @@ module ws_acq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && state == CAPTURE) begin
-      coarse <= 17'(angle_coarse >>> 4);
-    end
+  ws_clkgate u_coarse_gate (
+    .clk      (clk),
+    .en       (result_valid && state == CAPTURE),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
+    coarse <= 17'(angle_coarse >>> 4);
+  end
+
+  always_ff @(posedge fine_clk) begin
     if (result_valid && step == STEP_ANGLE) begin
       fine <= 15'(angle_fine >>> 6);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     if (!rst_n) begin
       freq_word <= '0;
     end else if (lock_now) begin
@@ -672,7 +738,7 @@ module ws_acq (
 
   // The shadowed cfg_timing_min holds through the packet, so the score
   // is compared in the pick cycle, ahead of the check that uses it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fine_clk) begin
     if (step == STEP_PICK) begin
       if (p_first >= 8'd64 && back_weight >= best_weight) begin
         p_star   <= p_first - 8'd64;
@@ -690,6 +756,8 @@ module ws_acq (
   assign lag_start  = timing_now;
   assign restart    = packet_end || fail_now;
 
+  // acq_index is a port, so it stays on the free-running clock and takes
+  // its reset in every state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acq_index <= '0;
@@ -704,25 +772,12 @@ module ws_acq (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= SEARCH;
-      step       <= STEP_IDLE;
-      pass_count <= '0;
-      slot       <= '0;
-      pass_base  <= '0;
+      state <= SEARCH;
+      step  <= STEP_IDLE;
     end else if (restart) begin
-      state      <= SEARCH;
-      step       <= STEP_IDLE;
-      pass_count <= '0;
-      slot       <= '0;
+      state <= SEARCH;
+      step  <= STEP_IDLE;
     end else begin
-      if (step == STEP_LAG) begin
-        slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-        if (slot == 2'd2) begin
-          pass_count <= issue_end ? 8'd0 : pass_count + 8'd1;
-        end
-      end else if (issue) begin
-        pass_count <= issue_end ? 8'd0 : pass_count + 8'd1;
-      end
       case (state)
         SEARCH: begin
           if (detect_now) begin
@@ -743,8 +798,7 @@ module ws_acq (
         FINE: begin
           case (step)
             STEP_SETTLE: begin
-              step      <= STEP_SCAN;
-              pass_base <= '0;
+              step <= STEP_SCAN;
             end
             STEP_SCAN: begin
               if (issue_end) begin
@@ -753,8 +807,7 @@ module ws_acq (
             end
             STEP_SCAN_WAIT: begin
               if (scan_done) begin
-                step      <= (p_first >= 8'd64) ? STEP_BACK : STEP_PICK;
-                pass_base <= 9'(p_first) - 9'd64;
+                step <= (p_first >= 8'd64) ? STEP_BACK : STEP_PICK;
               end
             end
             STEP_BACK: begin
@@ -771,8 +824,7 @@ module ws_acq (
               step <= STEP_CHECK;
             end
             STEP_CHECK: begin
-              step      <= STEP_LAG;
-              pass_base <= 9'(p_star);
+              step <= STEP_LAG;
             end
             STEP_LAG: begin
               if (issue_end) begin
@@ -798,6 +850,44 @@ module ws_acq (
         end
         default: begin
           state <= state;
+        end
+      endcase
+    end
+  end
+
+  // The pass counters move only in fine, and every pass leaves them at
+  // zero, so a restart outside fine finds them cleared already.
+  always_ff @(posedge fine_clk) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+      slot       <= '0;
+      pass_base  <= '0;
+    end else if (restart) begin
+      pass_count <= '0;
+      slot       <= '0;
+    end else begin
+      if (step == STEP_LAG) begin
+        slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+        if (slot == 2'd2) begin
+          pass_count <= issue_end ? 8'd0 : pass_count + 8'd1;
+        end
+      end else if (issue) begin
+        pass_count <= issue_end ? 8'd0 : pass_count + 8'd1;
+      end
+      case (step)
+        STEP_SETTLE: begin
+          pass_base <= '0;
+        end
+        STEP_SCAN_WAIT: begin
+          if (scan_done) begin
+            pass_base <= 9'(p_first) - 9'd64;
+          end
+        end
+        STEP_CHECK: begin
+          pass_base <= 9'(p_star);
+        end
+        default: begin
+          pass_base <= pass_base;
         end
       endcase
     end

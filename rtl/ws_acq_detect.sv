@@ -93,6 +93,8 @@ module ws_acq_detect (
   end
 
   // registered here so that the multiply stage holds no multiplexer
+  logic               load1;
+  logic               stage1_clk;
   logic               valid1;
   logic               fine1;
   logic               last1;
@@ -113,7 +115,18 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // any of the three users
+  assign load1 = in_valid | rot_valid | lag_valid;
+
+  ws_clkgate u_stage1_gate (
+    .clk      (clk),
+    .en       (load1),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     last1   <= lag_last;
     early1  <= in_early;
     tested1 <= in_tested;
@@ -131,6 +144,7 @@ module ws_acq_detect (
   // Stage 2: partial products
   // ------------------------------------------------------------------
 
+  logic               stage2_clk;
   logic               valid2;
   logic               fine2;
   logic               last2;
@@ -157,7 +171,27 @@ module ws_acq_detect (
     end
   end
 
+  // Stages 1 to 4 carry the rotation of the fine pass too, which has no
+  // valid flag here, so their gates follow a chain of their own.
+  logic [3:1] busy;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= {busy[2:1], load1};
+    end
+  end
+
+  ws_clkgate u_stage2_gate (
+    .clk      (clk),
+    .en       (busy[1]),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     last2   <= last1;
     early2  <= early1;
     tested2 <= tested1;
@@ -166,7 +200,7 @@ module ws_acq_detect (
   // Each 12x14 product is kept as two 12x7 partial products, on the
   // signed upper and the unsigned lower seven operand bits. A whole
   // product and its carry chain do not fit in one cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int a = 0; a < 2; a++) begin
       high_ii[a] <= late_i[a] * $signed(operand_i[a][13:7]);
       high_qq[a] <= late_q[a] * $signed(operand_q[a][13:7]);
@@ -186,6 +220,7 @@ module ws_acq_detect (
   // ------------------------------------------------------------------
 
   // x*conj(y) per antenna; for the ROT the same sums give xi*c + xq*s and xq*c - xi*s
+  logic               stage3_clk;
   logic               valid3;
   logic               fine3;
   logic               last3;
@@ -205,7 +240,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage3_gate (
+    .clk      (clk),
+    .en       (busy[2]),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     last3   <= last2;
     early3  <= early2;
     tested3 <= tested2;
@@ -220,6 +263,7 @@ module ws_acq_detect (
   // Stage 4: antenna combining, and rounding of the ROT
   // ------------------------------------------------------------------
 
+  logic               stage4_clk;
   logic               valid4;
   logic               early4;
   logic               tested4;
@@ -246,8 +290,16 @@ module ws_acq_detect (
     end
   end
 
+  ws_clkgate u_stage4_gate (
+    .clk      (clk),
+    .en       (busy[3]),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage4_clk)
+  );
+
   // antenna sums are exact in 26 bits for 12-bit operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     prod_last <= last3;
     early4    <= early3;
     tested4   <= tested3;
@@ -288,6 +340,7 @@ module ws_acq_detect (
 
   assign term_oldest = early4 ? 77'd0 : term_history[15];
 
+  logic               stage5_clk;
   logic               valid5;
   logic               tested5;
   logic signed [26:0] step_r;
@@ -302,7 +355,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage5_gate (
+    .clk      (clk),
+    .en       (valid4),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
     tested5 <= tested4;
     step_r  <= 27'(term_r) - 27'($signed(term_oldest[25:0]));
     step_i  <= 27'(term_i) - 27'($signed(term_oldest[51:26]));
@@ -313,6 +374,7 @@ module ws_acq_detect (
   // Stage 6: running sums
   // ------------------------------------------------------------------
 
+  logic               stage6_clk;
   logic               valid6;
   logic               tested6;
   logic signed [29:0] sum_r;
@@ -322,25 +384,38 @@ module ws_acq_detect (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid6 <= 1'b0;
-      sum_r  <= '0;
-      sum_i  <= '0;
-      sum_p  <= '0;
     end else if (flush) begin
       valid6 <= 1'b0;
-      sum_r  <= '0;
-      sum_i  <= '0;
-      sum_p  <= '0;
     end else begin
       valid6 <= valid5;
-      if (valid5) begin
-        sum_r <= sum_r + 30'(step_r);
-        sum_i <= sum_i + 30'(step_i);
-        sum_p <= sum_p + 29'(step_p);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage6_gate (
+    .clk      (clk),
+    .en       (valid5 | flush),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    if (!rst_n) begin
+      sum_r <= '0;
+      sum_i <= '0;
+      sum_p <= '0;
+    end else if (flush) begin
+      sum_r <= '0;
+      sum_i <= '0;
+      sum_p <= '0;
+    end else begin
+      sum_r <= sum_r + 30'(step_r);
+      sum_i <= sum_i + 30'(step_i);
+      sum_p <= sum_p + 29'(step_p);
+    end
+  end
+
+  always_ff @(posedge stage6_clk) begin
     tested6 <= tested5;
   end
 
@@ -356,6 +431,7 @@ module ws_acq_detect (
   assign round_c = 18'((31'(sum_i) + 31'sd2048) >>> 12);
   assign round_p = 17'((30'(sum_p) + 30'd2048) >> 12);
 
+  logic               stage7_clk;
   logic               valid7;
   logic               tested7;
   logic signed [16:0] scaled_r;
@@ -372,7 +448,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage7_gate (
+    .clk      (clk),
+    .en       (valid6),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
     tested7  <= tested6;
     scaled_r <= saturate17(round_r);
     scaled_i <= saturate17(round_c);
@@ -387,6 +471,7 @@ module ws_acq_detect (
 
   // v^2 = high^2 * 2^18 + high*low * 2^10 + low^2, with v = high * 2^9 + low,
   // so that no stage holds a full 17-bit square
+  logic               stage8_clk;
   logic               valid8;
   logic               tested8;
   logic               power8;
@@ -410,7 +495,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage8_gate (
+    .clk      (clk),
+    .en       (valid7),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
     tested8 <= tested7;
     power8  <= scaled_p >= {1'b0, cfg_power_min};
     high_r  <= $signed(scaled_r[16:9]) * $signed(scaled_r[16:9]);
@@ -430,6 +523,7 @@ module ws_acq_detect (
   // Stage 9: squares
   // ------------------------------------------------------------------
 
+  logic               stage9_clk;
   logic               valid9;
   logic               tested9;
   logic               power9;
@@ -447,8 +541,16 @@ module ws_acq_detect (
     end
   end
 
+  ws_clkgate u_stage9_gate (
+    .clk      (clk),
+    .en       (valid8),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage9_clk)
+  );
+
   // each sum is the exact square, so it is never negative
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage9_clk) begin
     tested9  <= tested8;
     power9   <= power8;
     square_r <= 33'({high_r, 18'd0} + 34'($signed({cross_r, 10'd0})) + 34'(low_r));
@@ -463,6 +565,7 @@ module ws_acq_detect (
   // ------------------------------------------------------------------
 
   // THRESHOLD * Ps^2 in two parts, added in the compare stage
+  logic               stage10_clk;
   logic               valid10;
   logic               tested10;
   logic               power10;
@@ -480,7 +583,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage10_gate (
+    .clk      (clk),
+    .en       (valid9),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk) begin
     tested10   <= tested9;
     power10    <= power9;
     magnitude  <= 34'(square_r) + 34'(square_i);
@@ -494,6 +605,8 @@ module ws_acq_detect (
   // Stage 11: compare
   // ------------------------------------------------------------------
 
+  logic stage11_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
@@ -502,7 +615,15 @@ module ws_acq_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_stage11_gate (
+    .clk      (clk),
+    .en       (valid10),
+    .in_reset (~rst_n),
+    .test_en  (scan_en),
+    .gclk     (stage11_clk)
+  );
+
+  always_ff @(posedge stage11_clk) begin
     det_tested <= tested10;
     det_meet   <= power10 && ({magnitude, 8'd0} > {1'b0, limit_high, 17'd0} + 42'(limit_low));
     det_corr_r <= corr10_r;

@@ -21,12 +21,21 @@ module ws_sbuf (
   logic [63:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        read_odd;
+  logic        read_done;
+  logic        even_clk;
+  logic        read_clk;
+
+  ws_clkgate u_even_gate (
+    .clk      (clk),
+    .en       (wr_valid & ~wr_index[0]),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (even_clk)
+  );
 
   // word n/2 holds sample n in [23:0] when n is even, [47:24] when odd
-  always_ff @(posedge clk) begin
-    if (wr_valid && !wr_index[0]) begin
-      even_sample <= wr_sample;
-    end
+  always_ff @(posedge even_clk) begin
+    even_sample <= wr_sample;
   end
 
   // An even sample is written at once with the odd half zero, so that the
@@ -47,12 +56,30 @@ module ws_sbuf (
     .rd_out  (read_word)
   );
 
-  // read half select, registered at the macro output
+  // read data at the macro output
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= rd_valid;
+    end
+  end
+
+  // The half select loads with the read and the sample one cycle later,
+  // when the macro output holds the word. Both sit behind one gate.
+  ws_clkgate u_read_gate (
+    .clk      (clk),
+    .en       (rd_valid | read_done),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_odd <= rd_index[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rd_sample <= read_odd ? read_word[47:24] : read_word[23:0];
   end
 
