@@ -94,6 +94,8 @@ module ws_regs (
   logic [31:0] reg_loop_gain;
   logic [2:0]  reg_drift_shift;
   logic        abort_request;
+  logic        config_changed;
+  logic [13:4] reg_clk;
 
   // ------------------------------------------------------------------
   // Core interface
@@ -128,12 +130,18 @@ module ws_regs (
   logic        w_full_next;
   logic        ar_core;
   logic        aw_core;
+  logic        ar_clk;
+  logic        aw_clk;
+  logic        w_clk;
+  logic        request_clk;
+  logic        response_clk;
   logic        arvalid_cfg;
   logic        awvalid_cfg;
   logic        idle;
   logic        start_read;
   logic        start_write;
   logic        cfg_write;
+  logic        read_done;
   logic [31:0] cfg_rdata;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -157,8 +165,6 @@ module ws_regs (
     is_core_word = (word == 10'd2) || (word == 10'd3) || (word >= 10'd16 && word <= 10'd19) || (word[9:6] == 4'd4);
   endfunction
 
-  assign ar_core     = is_core_word(ar_addr);
-  assign aw_core     = is_core_word(aw_addr);
   assign arvalid_cfg = s_axil_arvalid & ~is_core_word(word_of(s_axil_araddr));
   assign awvalid_cfg = s_axil_awvalid & ~is_core_word(word_of(s_axil_awaddr));
 
@@ -211,16 +217,44 @@ module ws_regs (
     w_full  <= w_full_next;
   end
 
-  always_ff @(posedge clk_cfg) begin
-    if (s_axil_arvalid && s_axil_arready) begin
-      ar_addr <= word_of(s_axil_araddr);
-    end
-    if (s_axil_awvalid && s_axil_awready) begin
-      aw_addr <= word_of(s_axil_awaddr);
-    end
-    if (s_axil_wvalid && s_axil_wready) begin
-      w_data <= s_axil_wdata;
-    end
+  // The side of an address is decoded on capture, so that the core reset
+  // grant and the access start see a flop instead of a compare.
+  ws_clkgate u_ar_gate (
+    .clk      (clk_cfg),
+    .en       (s_axil_arvalid & s_axil_arready),
+    .in_reset (!cfg_rst_n),
+    .test_en  (scan_en),
+    .gclk     (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_addr <= word_of(s_axil_araddr);
+    ar_core <= is_core_word(word_of(s_axil_araddr));
+  end
+
+  ws_clkgate u_aw_gate (
+    .clk      (clk_cfg),
+    .en       (s_axil_awvalid & s_axil_awready),
+    .in_reset (!cfg_rst_n),
+    .test_en  (scan_en),
+    .gclk     (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_addr <= word_of(s_axil_awaddr);
+    aw_core <= is_core_word(word_of(s_axil_awaddr));
+  end
+
+  ws_clkgate u_w_gate (
+    .clk      (clk_cfg),
+    .en       (s_axil_wvalid & s_axil_wready),
+    .in_reset (!cfg_rst_n),
+    .test_en  (scan_en),
+    .gclk     (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_data <= s_axil_wdata;
   end
 
   // ------------------------------------------------------------------
@@ -256,7 +290,16 @@ module ws_regs (
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
+  ws_clkgate u_request_gate (
+    .clk      (clk_cfg),
+    .en       (start_read | start_write),
+    .in_reset (!cfg_rst_n),
+    .test_en  (scan_en),
+    .gclk     (request_clk)
+  );
+
+  // the write data of a read request is never used
+  always_ff @(posedge request_clk) begin
     if (!cfg_rst_n) begin
       request_write    <= 1'b0;
       request_addr     <= '0;
@@ -268,7 +311,8 @@ module ws_regs (
       request_addr     <= ar_addr;
       request_entry_hi <= 8'd1 << ar_addr[5:3];
       request_entry_lo <= 8'd1 << ar_addr[2:0];
-    end else if (start_write) begin
+      request_wdata    <= {w_data[16], w_data[10:0]};
+    end else begin
       request_write    <= 1'b1;
       request_addr     <= aw_addr;
       request_entry_hi <= 8'd1 << aw_addr[5:3];
@@ -281,21 +325,36 @@ module ws_regs (
   // Responses
   // ------------------------------------------------------------------
 
+  assign read_done = (start_read & ~ar_core) | (request_valid & ~request_write);
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       s_axil_rvalid <= 1'b0;
-      s_axil_rdata  <= '0;
-      s_axil_rresp  <= OKAY;
-    end else if (start_read && !ar_core) begin
+    end else if (read_done) begin
       s_axil_rvalid <= 1'b1;
-      s_axil_rdata  <= cfg_rdata;
-      s_axil_rresp  <= OKAY;
-    end else if (request_valid && !request_write) begin
-      s_axil_rvalid <= 1'b1;
-      s_axil_rdata  <= response_rdata;
-      s_axil_rresp  <= response_error ? SLVERR : OKAY;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  ws_clkgate u_response_gate (
+    .clk      (clk_cfg),
+    .en       (read_done),
+    .in_reset (!cfg_rst_n),
+    .test_en  (scan_en),
+    .gclk     (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!cfg_rst_n) begin
+      s_axil_rdata <= '0;
+      s_axil_rresp <= OKAY;
+    end else if (start_read && !ar_core) begin
+      s_axil_rdata <= cfg_rdata;
+      s_axil_rresp <= OKAY;
+    end else begin
+      s_axil_rdata <= response_rdata;
+      s_axil_rresp <= response_error ? SLVERR : OKAY;
     end
   end
 
@@ -318,71 +377,132 @@ module ws_regs (
   // cfg-side registers
   // ------------------------------------------------------------------
 
+  // One gate per register word from IRQ_ENABLE to LOOP_GAIN, opened by a
+  // write to that word. CTRL.DET_EN and DRIFT are too narrow to pay for one.
+  for (genvar k = 4; k <= 13; k++) begin : g_reg_gate
+    ws_clkgate u_gate (
+      .clk      (clk_cfg),
+      .en       (cfg_write & (aw_addr == 10'(k))),
+      .in_reset (!cfg_rst_n),
+      .test_en  (scan_en),
+      .gclk     (reg_clk[k])
+    );
+  end
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
-      reg_det_en      <= 1'b1;
-      reg_irq_enable  <= 8'h00;
-      reg_threshold   <= 8'h64;
-      reg_length      <= 8'h20;
-      reg_power_min   <= 16'd16;
-      reg_timing_min  <= 10'd192;
-      reg_coef0       <= 10'h1FE;
-      reg_coef1       <= 10'h101;
-      reg_coef2       <= 10'h000;
-      reg_coef3       <= 10'h000;
-      reg_band_lo     <= 11'h006;
-      reg_band_hi     <= 11'h7FA;
-      reg_dc_lo       <= 11'h3FE;
-      reg_dc_hi       <= 11'h402;
+      reg_det_en <= 1'b1;
+    end else if (cfg_write && aw_addr == 10'd1) begin
+      reg_det_en <= w_data[0];
+    end
+  end
+
+  always_ff @(posedge reg_clk[4]) begin
+    if (!cfg_rst_n) begin
+      reg_irq_enable <= 8'h00;
+    end else begin
+      reg_irq_enable <= w_data[7:0];
+    end
+  end
+
+  always_ff @(posedge reg_clk[5]) begin
+    if (!cfg_rst_n) begin
+      reg_threshold <= 8'h64;
+      reg_length    <= 8'h20;
+    end else begin
+      reg_threshold <= w_data[7:0];
+      reg_length    <= w_data[15:8];
+    end
+  end
+
+  always_ff @(posedge reg_clk[6]) begin
+    if (!cfg_rst_n) begin
+      reg_power_min <= 16'd16;
+    end else begin
+      reg_power_min <= w_data[15:0];
+    end
+  end
+
+  always_ff @(posedge reg_clk[7]) begin
+    if (!cfg_rst_n) begin
+      reg_timing_min <= 10'd192;
+    end else begin
+      reg_timing_min <= w_data[9:0];
+    end
+  end
+
+  always_ff @(posedge reg_clk[8]) begin
+    if (!cfg_rst_n) begin
+      reg_coef0 <= 10'h1FE;
+      reg_coef1 <= 10'h101;
+    end else begin
+      reg_coef0 <= w_data[9:0];
+      reg_coef1 <= w_data[25:16];
+    end
+  end
+
+  always_ff @(posedge reg_clk[9]) begin
+    if (!cfg_rst_n) begin
+      reg_coef2 <= 10'h000;
+      reg_coef3 <= 10'h000;
+    end else begin
+      reg_coef2 <= w_data[9:0];
+      reg_coef3 <= w_data[25:16];
+    end
+  end
+
+  always_ff @(posedge reg_clk[10]) begin
+    if (!cfg_rst_n) begin
+      reg_band_lo <= 11'h006;
+      reg_band_hi <= 11'h7FA;
+    end else begin
+      reg_band_lo <= w_data[10:0];
+      reg_band_hi <= w_data[26:16];
+    end
+  end
+
+  always_ff @(posedge reg_clk[11]) begin
+    if (!cfg_rst_n) begin
+      reg_dc_lo <= 11'h3FE;
+      reg_dc_hi <= 11'h402;
+    end else begin
+      reg_dc_lo <= w_data[10:0];
+      reg_dc_hi <= w_data[26:16];
+    end
+  end
+
+  always_ff @(posedge reg_clk[12]) begin
+    if (!cfg_rst_n) begin
       reg_pilot_recip <= 24'd196656;
-      reg_loop_gain   <= 32'h0040_0400;
+    end else begin
+      reg_pilot_recip <= w_data[23:0];
+    end
+  end
+
+  always_ff @(posedge reg_clk[13]) begin
+    if (!cfg_rst_n) begin
+      reg_loop_gain <= 32'h0040_0400;
+    end else begin
+      reg_loop_gain <= w_data;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
       reg_drift_shift <= 3'd2;
-    end else if (cfg_write) begin
-      case (aw_addr)
-        10'd1: begin
-          reg_det_en <= w_data[0];
-        end
-        10'd4: begin
-          reg_irq_enable <= w_data[7:0];
-        end
-        10'd5: begin
-          reg_threshold <= w_data[7:0];
-          reg_length    <= w_data[15:8];
-        end
-        10'd6: begin
-          reg_power_min <= w_data[15:0];
-        end
-        10'd7: begin
-          reg_timing_min <= w_data[9:0];
-        end
-        10'd8: begin
-          reg_coef0 <= w_data[9:0];
-          reg_coef1 <= w_data[25:16];
-        end
-        10'd9: begin
-          reg_coef2 <= w_data[9:0];
-          reg_coef3 <= w_data[25:16];
-        end
-        10'd10: begin
-          reg_band_lo <= w_data[10:0];
-          reg_band_hi <= w_data[26:16];
-        end
-        10'd11: begin
-          reg_dc_lo <= w_data[10:0];
-          reg_dc_hi <= w_data[26:16];
-        end
-        10'd12: begin
-          reg_pilot_recip <= w_data[23:0];
-        end
-        10'd13: begin
-          reg_loop_gain <= w_data;
-        end
-        10'd14: begin
-          reg_drift_shift <= w_data[2:0];
-        end
-        default: begin
-        end
-      endcase
+    end else if (cfg_write && aw_addr == 10'd14) begin
+      reg_drift_shift <= w_data[2:0];
+    end
+  end
+
+  // The core-side shadows load only after this flag, which is set on every
+  // clk_cfg edge that can change DETECT to DRIFT: a write to one of them,
+  // or the clk_cfg reset.
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      config_changed <= 1'b1;
+    end else begin
+      config_changed <= cfg_write & (aw_addr >= 10'd5) & (aw_addr <= 10'd14);
     end
   end
 
@@ -439,6 +559,7 @@ module ws_regs (
   ws_regs_core u_core (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg_toggle      (cfg_toggle),
     .request_valid   (request_valid),
     .request_write   (request_write),
@@ -465,6 +586,7 @@ module ws_regs (
     .reg_pilot_recip (reg_pilot_recip),
     .reg_loop_gain   (reg_loop_gain),
     .reg_drift_shift (reg_drift_shift),
+    .config_changed  (config_changed),
     .cfg_threshold   (cfg_threshold),
     .cfg_length      (cfg_length),
     .cfg_power_min   (cfg_power_min),

@@ -5,6 +5,7 @@
 module ws_regs_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // requests from clk_cfg
   input  logic         cfg_toggle,
@@ -35,6 +36,7 @@ module ws_regs_core (
   input  logic [23:0]  reg_pilot_recip,
   input  logic [31:0]  reg_loop_gain,
   input  logic [2:0]   reg_drift_shift,
+  input  logic         config_changed,
 
   // shadows
   output logic [7:0]   cfg_threshold,
@@ -177,19 +179,37 @@ module ws_regs_core (
 
   logic [19:0] acq_freq;
   logic [15:0] acq_timing_index;
+  logic        freq_clk;
+  logic        timing_clk;
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_freq_gate (
+    .clk      (clk),
+    .en       (acq_state == ACQ_LOCKED),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk) begin
     if (!rst_n) begin
       acq_freq <= 20'd0;
-    end else if (acq_state == ACQ_LOCKED) begin
+    end else begin
       acq_freq <= freq_word;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_timing_gate (
+    .clk      (clk),
+    .en       (acq_timing),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (timing_clk)
+  );
+
+  always_ff @(posedge timing_clk) begin
     if (!rst_n) begin
       acq_timing_index <= 16'd0;
-    end else if (acq_timing) begin
+    end else begin
       acq_timing_index <= acq_index;
     end
   end
@@ -198,26 +218,48 @@ module ws_regs_core (
   // Shadows
   // ------------------------------------------------------------------
 
-  // Shadows follow the registers in reset too, so the first packet after a
-  // core reset already runs on the current configuration.
+  // An idle edge loads the shadows only while a register may differ from
+  // them, from a clk_cfg edge that can change one (config_changed) until an
+  // idle edge has taken it. The gate is open in reset, so the first packet
+  // after a core reset runs on the current registers.
+  logic shadow_pending;
+  logic shadow_stale;
+  logic shadow_clk;
+
+  assign shadow_stale = config_changed | shadow_pending;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !hold) begin
-      cfg_threshold  <= reg_threshold;
-      cfg_length     <= reg_length;
-      cfg_power_min  <= reg_power_min;
-      cfg_timing_min <= reg_timing_min;
-      coef0          <= reg_coef0;
-      coef1          <= reg_coef1;
-      coef2          <= reg_coef2;
-      coef3          <= reg_coef3;
-      band_lo        <= reg_band_lo;
-      band_hi        <= reg_band_hi;
-      dc_lo          <= reg_dc_lo;
-      dc_hi          <= reg_dc_hi;
-      pilot_recip    <= reg_pilot_recip;
-      loop_gain      <= reg_loop_gain;
-      drift_shift    <= reg_drift_shift;
+    if (!rst_n) begin
+      shadow_pending <= 1'b0;
+    end else begin
+      shadow_pending <= shadow_stale & hold;
     end
+  end
+
+  ws_clkgate u_shadow_gate (
+    .clk      (clk),
+    .en       (shadow_stale & ~hold),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    cfg_threshold  <= reg_threshold;
+    cfg_length     <= reg_length;
+    cfg_power_min  <= reg_power_min;
+    cfg_timing_min <= reg_timing_min;
+    coef0          <= reg_coef0;
+    coef1          <= reg_coef1;
+    coef2          <= reg_coef2;
+    coef3          <= reg_coef3;
+    band_lo        <= reg_band_lo;
+    band_hi        <= reg_band_hi;
+    dc_lo          <= reg_dc_lo;
+    dc_hi          <= reg_dc_hi;
+    pilot_recip    <= reg_pilot_recip;
+    loop_gain      <= reg_loop_gain;
+    drift_shift    <= reg_drift_shift;
   end
 
   // ------------------------------------------------------------------
@@ -232,13 +274,26 @@ module ws_regs_core (
 
   // entry j: [10:0] tone word, reset 16 + 32j; [11] sign, reset 0
   for (genvar j = 0; j < 64; j++) begin : g_pilot
-    always_ff @(posedge clk) begin
+    logic        entry_clk;
+    logic [11:0] entry;
+
+    ws_clkgate u_gate (
+      .clk      (clk),
+      .en       (pilot_write & pilot_select[j]),
+      .in_reset (!rst_n),
+      .test_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        pilot_table[12*j +: 12] <= {1'b0, 11'(16 + 32 * j)};
-      end else if (pilot_write && pilot_select[j]) begin
-        pilot_table[12*j +: 12] <= request_wdata;
+        entry <= {1'b0, 11'(16 + 32 * j)};
+      end else begin
+        entry <= request_wdata;
       end
     end
+
+    assign pilot_table[12*j +: 12] = entry;
   end
 
   // ------------------------------------------------------------------
@@ -272,11 +327,21 @@ module ws_regs_core (
   end
 
   // the clk_cfg side takes the response on its next edge
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  ws_clkgate u_response_gate (
+    .clk      (clk),
+    .en       (access),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       response_rdata <= 32'd0;
       response_error <= 1'b0;
-    end else if (access) begin
+    end else begin
       response_rdata <= request_write ? 32'd0 : read_data;
       response_error <= write & pilot_word & hold;
     end
