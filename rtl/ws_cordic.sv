@@ -107,10 +107,12 @@ module ws_cordic (
   // Valid pipeline and clock gate
   // ------------------------------------------------------------------
 
-  logic valid [0:LAST+1];
-  logic tag   [0:LAST+1];
-  logic busy;
-  logic gclk;
+  // packed, because synthesis leaves a register array written on two
+  // clocks as a memory
+  logic [LAST+1:0] valid;
+  logic [LAST+1:0] tag;
+  logic            busy;
+  logic            gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,14 +124,30 @@ module ws_cordic (
     end
   end
 
+  // Stages 1 to LAST shift on the gated clock, which is open in every
+  // cycle in which one of them holds or takes a request. The result stage
+  // is cleared after the gate has closed, so it stays on the free-running
+  // clock.
   for (genvar k = 1; k <= LAST + 1; k++) begin : g_valid
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid[k] <= 1'b0;
-        tag[k]   <= 1'b0;
-      end else begin
-        valid[k] <= valid[k-1];
-        tag[k]   <= tag[k-1];
+    if (k <= LAST) begin : g_gated
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          valid[k] <= 1'b0;
+          tag[k]   <= 1'b0;
+        end else begin
+          valid[k] <= valid[k-1];
+          tag[k]   <= tag[k-1];
+        end
+      end
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid[k] <= 1'b0;
+          tag[k]   <= 1'b0;
+        end else begin
+          valid[k] <= valid[k-1];
+          tag[k]   <= tag[k-1];
+        end
       end
     end
   end
@@ -161,8 +179,9 @@ module ws_cordic (
   // Pre-rotation into the right half plane
   // ------------------------------------------------------------------
 
-  // The input register stays on the free-running clock because the
-  // gate is closed when a request arrives at an idle pipeline.
+  // The input register has a gate of its own, opened by the request,
+  // because the stage gate is closed when a request arrives at an idle
+  // pipeline.
   logic [25:0] start_x;
   logic [26:0] start_y;
   logic [26:0] start_y_next;
@@ -171,17 +190,24 @@ module ws_cordic (
   logic        start_down;
   logic        start_up_free;
   logic        start_down_free;
+  logic        start_clk;
 
   assign start_y_next = in_x[23] ? -27'(in_y) : 27'(in_y);
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      start_x    <= in_x[23] ? -26'(in_x) : 26'(in_x);
-      start_y    <= start_y_next;
-      start_neg  <= in_x[23];
-      start_up   <= !start_y_next[26];
-      start_down <= start_y_next[26];
-    end
+  ws_clkgate u_start_gate (
+    .clk      (clk),
+    .en       (request),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_x    <= in_x[23] ? -26'(in_x) : 26'(in_x);
+    start_y    <= start_y_next;
+    start_neg  <= in_x[23];
+    start_up   <= !start_y_next[26];
+    start_down <= start_y_next[26];
   end
 
   always_ff @(posedge clk) begin
@@ -198,12 +224,23 @@ module ws_cordic (
   // The sign of y is kept in four flops, one per half of each adder,
   // because a single sign flop drove both 27-bit adders through a deep
   // buffer tree. The copies differ in polarity or clock so that
-  // synthesis cannot merge them. The free-running copies may change
-  // while the gate is closed, when no stage holds a request.
+  // synthesis cannot merge them. The up_free and down_free copies of the
+  // stages therefore sit behind a second gate with the same enable, and
+  // the input copies stay on the free-running clock, where the request
+  // gate would merge them with start_up and start_down.
   logic [LAST-1:1]       up;
   logic [LAST-1:1]       down;
   logic [LAST-1:1]       up_free;
   logic [LAST-1:1]       down_free;
+  logic                  copy_clk;
+
+  ws_clkgate u_copy_gate (
+    .clk      (clk),
+    .en       (busy),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (copy_clk)
+  );
 
   // ------------------------------------------------------------------
   // Iterations, one per stage
@@ -278,7 +315,7 @@ module ws_cordic (
         down[k] <= y_next[W-1];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge copy_clk) begin
         up_free[k]   <= !y_next[W-1];
         down_free[k] <= y_next[W-1];
       end

@@ -59,7 +59,6 @@ module ws_pilot (
 
   logic        take;
   logic [6:0]  next_index;
-  logic [6:0]  next_index_next;
   logic [5:0]  index;
   logic        polarity;
   logic        symbol_polarity;
@@ -76,27 +75,27 @@ module ws_pilot (
   assign incoming = {take_i0, take_q0, take_i1, take_q1, entry[10:0], entry[11] ^ symbol_polarity,
                      index == 6'd0, index == 6'd63};
 
-  always_comb begin
-    if (packet_end) begin
-      next_index_next = 7'd0;
-    end else if (take) begin
-      next_index_next = {1'b0, index} + 7'd1;
-    end else begin
-      next_index_next = next_index;
-    end
-  end
+  // intake counters
+  logic intake_load;
+  logic intake_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  assign intake_load = take || packet_end;
+
+  ws_clkgate u_intake_gate (
+    .clk      (clk),
+    .en       (intake_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    if (!rst_n || packet_end) begin
       next_index <= 7'd0;
       polarity   <= 1'b0;
     end else begin
-      next_index <= next_index_next;
-      if (packet_end) begin
-        polarity <= 1'b0;
-      end else if (take) begin
-        polarity <= symbol_polarity;
-      end
+      next_index <= {1'b0, index} + 7'd1;
+      polarity   <= symbol_polarity;
     end
   end
 
@@ -104,22 +103,24 @@ module ws_pilot (
   // Bin queue: taken, read issued, estimates returned
   // ------------------------------------------------------------------
 
-  logic [BIN_BITS-1:0] bin_queue [0:BIN_DEPTH-1];
+  // The queues are packed arrays, because synthesis leaves a register
+  // array whose entries load on clocks of their own as a memory.
+  logic [BIN_DEPTH-1:0][BIN_BITS-1:0] bin_queue;
   // verilator lint_off UNUSEDSIGNAL
-  logic [BIN_BITS-1:0] issue_entry;
-  logic [BIN_BITS-1:0] head_entry;
+  logic [BIN_BITS-1:0]                issue_entry;
+  logic [BIN_BITS-1:0]                head_entry;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0]          bin_write;
-  logic [3:0]          bin_issue;
-  logic [3:0]          bin_read;
-  logic [3:0]          bin_count;
-  logic                issue;
-  logic                read_keep;
-  logic [10:0]         issue_word;
-  logic                issue_first;
-  logic                issue_last;
-  logic [63:0]         head_bin;
-  logic                head_negate;
+  logic [3:0]                         bin_write;
+  logic [3:0]                         bin_issue;
+  logic [3:0]                         bin_read;
+  logic [3:0]                         bin_count;
+  logic                               issue;
+  logic                               read_keep;
+  logic [10:0]                        issue_word;
+  logic                               issue_first;
+  logic                               issue_last;
+  logic [63:0]                        head_bin;
+  logic                               head_negate;
 
   assign bin_count      = bin_write - bin_read;
   assign issue_entry    = bin_queue[bin_issue[2:0]];
@@ -130,19 +131,40 @@ module ws_pilot (
   assign head_bin       = head_entry[77:14];
   assign head_negate    = head_entry[2];
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      bin_queue[bin_write[2:0]] <= incoming;
+  // one gate per entry, opened by a take into it
+  for (genvar e = 0; e < BIN_DEPTH; e++) begin : g_bin_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = take && bin_write[2:0] == 3'(e);
+
+    ws_clkgate u_gate (
+      .clk      (clk),
+      .en       (entry_load),
+      .in_reset (!rst_n),
+      .test_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bin_queue[e] <= incoming;
+    end
+  end
+
+  // write pointer, on the intake gate
+  always_ff @(posedge intake_clk) begin
+    if (!rst_n || packet_end) begin
+      bin_write <= 4'd0;
+    end else begin
+      bin_write <= bin_write + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || packet_end) begin
-      bin_write <= 4'd0;
       bin_issue <= 4'd0;
       bin_read  <= 4'd0;
     end else begin
-      bin_write <= bin_write + {3'd0, take};
       bin_issue <= bin_issue + {3'd0, issue};
       bin_read  <= bin_read + {3'd0, read_keep};
     end
@@ -253,7 +275,11 @@ module ws_pilot (
     .gclk     (gclk)
   );
 
-  always_ff @(posedge clk) begin
+  // The stage flags are all terms of the enable, and a read or result
+  // enters them only while reads_out or results_out holds it, so they
+  // shift on the gated clock. A packet end finds them clear when the
+  // gate is closed.
+  always_ff @(posedge gclk) begin
     if (!rst_n || packet_end) begin
       ret_first   <= 1'b0;
       ret_second  <= 1'b0;
@@ -499,18 +525,31 @@ module ws_pilot (
   // Tone positions, from read issue to CORDIC result
   // ------------------------------------------------------------------
 
-  logic [TONE_BITS-1:0] tones [0:X_DEPTH-1];
-  logic [TONE_BITS-1:0] tone_head;
-  logic [3:0]           tone_write;
-  logic [3:0]           tone_read;
-  logic                 result_keep;
+  logic [X_DEPTH-1:0][TONE_BITS-1:0] tones;
+  logic [TONE_BITS-1:0]              tone_head;
+  logic [3:0]                        tone_write;
+  logic [3:0]                        tone_read;
+  logic                              result_keep;
 
   assign tone_head = tones[tone_read];
 
   // pushed one cycle after the issue, from the read request registers
-  always_ff @(posedge clk) begin
-    if (pilot_rd_valid) begin
-      tones[tone_write] <= {!pilot_rd_addr[10], pilot_rd_addr[9:0], issue_first_r, issue_last_r};
+  for (genvar e = 0; e < X_DEPTH; e++) begin : g_tone_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = pilot_rd_valid && tone_write == 4'(e);
+
+    ws_clkgate u_gate (
+      .clk      (clk),
+      .en       (entry_load),
+      .in_reset (!rst_n),
+      .test_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tones[e] <= {!pilot_rd_addr[10], pilot_rd_addr[9:0], issue_first_r, issue_last_r};
     end
   end
 
@@ -623,7 +662,7 @@ module ws_pilot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || packet_end) begin
       diff_valid      <= 1'b0;
       unwrap_valid    <= 1'b0;
@@ -720,25 +759,42 @@ module ws_pilot (
   // read multiplexer in the path. The queue is deep enough for a
   // packet's offsets, because a testbench may offer all bins long
   // before the wideband lane reaches the marks that take them.
-  logic [19:0] ofs_head;
-  logic        ofs_head_valid;
-  logic [19:0] ofs_store [0:OFS_DEPTH-2];
-  logic [3:0]  store_write;
-  logic [3:0]  store_read;
-  logic [4:0]  store_count;
-  logic [4:0]  ofs_count;
-  logic        ofs_pop;
-  logic        store_push;
-  logic        store_pop;
+  logic [19:0]                ofs_head;
+  logic                       ofs_head_valid;
+  logic [OFS_DEPTH-2:0][19:0] ofs_store;
+  logic [3:0]                 store_write;
+  logic [3:0]                 store_read;
+  logic [4:0]                 store_count;
+  logic [4:0]                 ofs_count;
+  logic                       ofs_pop;
+  logic                       store_push;
+  logic                       store_pop;
 
   assign ofs_pop    = ofs_take && ofs_head_valid;
   assign store_pop  = ofs_pop && store_count != 5'd0;
   assign store_push = ofs_push && ofs_head_valid && !(ofs_pop && store_count == 5'd0);
   assign ofs_count  = store_count + {4'd0, ofs_head_valid};
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      ofs_store[store_write] <= ofs_word;
+  // An entry is written on every push, also one that goes to the head.
+  // Such a push finds the store empty, so the entry written is free and
+  // the next store push overwrites it, and the enable needs no term of
+  // the rotator's take.
+  for (genvar e = 0; e < OFS_DEPTH - 1; e++) begin : g_store_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = ofs_push && store_write == 4'(e);
+
+    ws_clkgate u_gate (
+      .clk      (clk),
+      .en       (entry_load),
+      .in_reset (!rst_n),
+      .test_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ofs_store[e] <= ofs_word;
     end
   end
 

@@ -312,23 +312,50 @@ module ws_pilot_fit (
   assign ofs_push = loop_step && step == 4'd5;
   assign ofs_word = phase_r + {drift[18:0], 1'b0};
 
-  always_ff @(posedge clk) begin
+  // loop state, clocked by its own updates and by a packet end
+  logic drift_load;
+  logic drift_clk;
+  logic offset_load;
+  logic offset_clk;
+
+  assign drift_load  = (loop_step && step == 4'd4 && !first_symbol) || packet_end;
+  assign offset_load = ofs_push || packet_end;
+
+  ws_clkgate u_drift_gate (
+    .clk      (clk),
+    .en       (drift_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (drift_clk)
+  );
+
+  ws_clkgate u_offset_gate (
+    .clk      (clk),
+    .en       (offset_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (offset_clk)
+  );
+
+  always_ff @(posedge drift_clk) begin
+    if (!rst_n || packet_end) begin
+      drift <= 20'd0;
+    end else begin
+      drift <= drift + shifted_r + {19'd0, half_r};
+    end
+  end
+
+  always_ff @(posedge offset_clk) begin
     if (!rst_n || packet_end) begin
       offset_now   <= 20'd0;
       offset_next  <= 20'd0;
       phase_prev   <= 20'd0;
-      drift        <= 20'd0;
       first_symbol <= 1'b1;
     end else begin
-      if (loop_step && step == 4'd4 && !first_symbol) begin
-        drift <= drift + shifted_r + {19'd0, half_r};
-      end
-      if (ofs_push) begin
-        offset_now   <= offset_next;
-        offset_next  <= ofs_word;
-        phase_prev   <= phase_r;
-        first_symbol <= 1'b0;
-      end
+      offset_now   <= offset_next;
+      offset_next  <= ofs_word;
+      phase_prev   <= phase_r;
+      first_symbol <= 1'b0;
     end
   end
 
@@ -336,10 +363,26 @@ module ws_pilot_fit (
   // Resampler loop and published results
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic integral_load;
+  logic integral_clk;
+  logic publish;
+  logic publish_clk;
+
+  assign integral_load = phase == FINISH || packet_end;
+  assign publish       = phase == MUL_K1 && step == 4'd0;
+
+  ws_clkgate u_integral_gate (
+    .clk      (clk),
+    .en       (integral_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (integral_clk)
+  );
+
+  always_ff @(posedge integral_clk) begin
     if (!rst_n || packet_end) begin
       integral <= 24'sd0;
-    end else if (phase == FINISH) begin
+    end else begin
       integral <= acc_sat24;
     end
   end
@@ -347,16 +390,29 @@ module ws_pilot_fit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsmp_valid <= 1'b0;
+    end else begin
+      rsmp_valid <= publish && !packet_end;
+    end
+  end
+
+  // published results, which hold through a packet end
+  ws_clkgate u_publish_gate (
+    .clk      (clk),
+    .en       (publish),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk) begin
+    if (!rst_n) begin
       rsmp_word  <= 24'd0;
       last_phase <= 20'd0;
       last_slope <= 32'd0;
     end else begin
-      rsmp_valid <= phase == MUL_K1 && step == 4'd0 && !packet_end;
-      if (phase == MUL_K1 && step == 4'd0) begin
-        rsmp_word  <= acc_sat24;
-        last_phase <= intercept_r;
-        last_slope <= slope_r;
-      end
+      rsmp_word  <= acc_sat24;
+      last_phase <= intercept_r;
+      last_slope <= slope_r;
     end
   end
 
