@@ -60,7 +60,6 @@ module ws_binin (
 
   // Bins are registered as they arrive, and the order check works on the
   // copy in the next cycle, so the ports see no logic beyond an enable.
-  // The copy loads in every ready cycle and counts only with held_valid.
   logic        accept;
   logic        held_valid;
   logic        held_first;
@@ -70,6 +69,7 @@ module ws_binin (
   logic [15:0] held_q0;
   logic [15:0] held_i1;
   logic [15:0] held_q1;
+  logic        held_clk;
 
   // a bin taken in the cycle of packet_end belongs to the packet that ends
   assign accept = bin_valid && bin_ready;
@@ -82,16 +82,22 @@ module ws_binin (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bin_ready) begin
-      held_first <= bin_first;
-      held_kind  <= bin_kind;
-      held_pol   <= bin_pol;
-      held_i0    <= bin_i0;
-      held_q0    <= bin_q0;
-      held_i1    <= bin_i1;
-      held_q1    <= bin_q1;
-    end
+  ws_clkgate u_held_gate (
+    .clk      (clk),
+    .en       (accept),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_first <= bin_first;
+    held_kind  <= bin_kind;
+    held_pol   <= bin_pol;
+    held_i0    <= bin_i0;
+    held_q0    <= bin_q0;
+    held_i1    <= bin_i1;
+    held_q1    <= bin_q1;
   end
 
   // ------------------------------------------------------------------
@@ -225,6 +231,10 @@ module ws_binin (
   logic   pilot_ready_q;
   logic   pop;
   logic   head_free;
+  logic   head_load;
+  logic   spare_load;
+  logic   head_clk;
+  logic   spare_clk;
 
   assign incoming.train = fits_train;
   assign incoming.first = held_first;
@@ -262,18 +272,37 @@ module ws_binin (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
+  // The head also takes a held bin that is then dropped, and head_valid
+  // falls with it. This keeps the order decode out of the gate enable.
+  assign head_load  = head_free && (spare_valid || keep);
+  assign spare_load = push && (spare_valid || !head_free);
+
+  ws_clkgate u_head_gate (
+    .clk      (clk),
+    .en       (head_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (spare_valid) begin
       head <= spare;
-    end else if (head_free && push) begin
+    end else begin
       head <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (spare_valid || !head_free)) begin
-      spare <= incoming;
-    end
+  ws_clkgate u_spare_gate (
+    .clk      (clk),
+    .en       (spare_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   assign train_take = head_valid && head.train;

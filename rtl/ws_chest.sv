@@ -64,16 +64,25 @@ module ws_chest #(
   logic signed [17:0] bin_i;
   logic signed [17:0] bin_q;
   logic        [35:0] train_data;
+  logic               train_clk;
 
   assign word_next     = take_first ? 11'd0 : train_word + 11'd1;
   assign scrambler_now = take_first ? 7'h7f : scrambler;
   assign negate        = scrambler_now[6] ^ scrambler_now[3];
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_train_gate (
+    .clk      (clk),
+    .en       (train_take),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (train_clk)
+  );
+
+  always_ff @(posedge train_clk) begin
     if (!rst_n) begin
       train_word <= '0;
       scrambler  <= 7'h7f;
-    end else if (train_take) begin
+    end else begin
       train_word <= word_next;
       scrambler  <= {scrambler_now[5:0], negate};
     end
@@ -92,6 +101,9 @@ module ws_chest #(
 
   logic [11:0] slot;
   logic        phase;
+  logic        pass_exit;
+  logic        pass_load;
+  logic        pass_clk;
 
   assign smoothing = state == SMOOTH;
   assign pass_last = smoothing && phase && slot == SLOT_LAST;
@@ -120,19 +132,34 @@ module ws_chest #(
 
   assign est_state = state;
 
-  // slot counter, phase 0 reads and phase 1 writes
+  // phase 0 reads and phase 1 writes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot  <= '0;
-      phase <= 1'b0;
-    end else if (!smoothing) begin
-      slot  <= '0;
+    if (!rst_n || !smoothing) begin
       phase <= 1'b0;
     end else begin
       phase <= !phase;
-      if (phase) begin
-        slot <= slot + 12'd1;
-      end
+    end
+  end
+
+  // The slot and window counters step in phase 1 and are cleared on the
+  // edge that leaves the pass, not outside it, so their gate stays shut
+  // between passes. pass_exit follows the state's own priority.
+  assign pass_exit = packet_end || train_start || (pass_last && !train_last);
+  assign pass_load = smoothing && (phase || packet_end || train_start);
+
+  ws_clkgate u_pass_gate (
+    .clk      (clk),
+    .en       (pass_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n || pass_exit) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 12'd1;
     end
   end
 
@@ -151,11 +178,11 @@ module ws_chest #(
   logic               bypass;
 
   // window ends counted beside the slot, so the compares start at a flop
-  always_ff @(posedge clk) begin
-    if (!rst_n || !smoothing) begin
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n || pass_exit) begin
       window_lo <= -13'sd1 - 13'(2 * HALF);
       window_hi <= -13'sd1;
-    end else if (phase) begin
+    end else begin
       window_lo <= window_lo + 13'sd1;
       window_hi <= window_hi + 13'sd1;
     end
@@ -275,34 +302,50 @@ module ws_chest #(
   logic [1:0]  ce_next;
   logic        we_next;
   logic [10:0] write_word;
+  logic        address_load;
+  logic        write_load;
+  logic        address_clk;
+  logic        write_clk;
 
   assign write_word = slot[10:0] - WRITE_FIRST[10:0];
 
   // training write, then the pass; reads take any cycle left free
   always_comb begin
-    addr_next = addr_q;
-    ce_next   = 2'b00;
-    we_next   = 1'b0;
+    ce_next = 2'b00;
+    we_next = 1'b0;
     if (train_take) begin
-      addr_next = word_next;
-      ce_next   = {take_kind == 2'd1, take_kind == 2'd0};
-      we_next   = 1'b1;
+      ce_next = {take_kind == 2'd1, take_kind == 2'd0};
+      we_next = 1'b1;
     end else if (smoothing && !phase) begin
       if (slot <= 12'd2047) begin
-        addr_next = slot[10:0];
-        ce_next   = 2'b11;
+        ce_next = 2'b11;
       end
     end else if (smoothing) begin
       if (slot >= WRITE_FIRST) begin
-        addr_next = write_word;
-        ce_next   = 2'b11;
-        we_next   = 1'b1;
+        ce_next = 2'b11;
+        we_next = 1'b1;
       end
     end else if (rd_valid) begin
-      addr_next = rd_addr;
-      ce_next   = 2'b11;
+      ce_next = 2'b11;
     end
   end
+
+  // The address also loads in the pass slots that leave the SRAMs idle,
+  // where the macro sees no clock, so the slot compares stay off the enable.
+  always_comb begin
+    if (train_take) begin
+      addr_next = word_next;
+    end else if (smoothing && !phase) begin
+      addr_next = slot[10:0];
+    end else if (smoothing) begin
+      addr_next = write_word;
+    end else begin
+      addr_next = rd_addr;
+    end
+  end
+
+  assign address_load = train_take || smoothing || rd_valid;
+  assign write_load   = (smoothing && phase) || train_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,15 +357,31 @@ module ws_chest #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_address_gate (
+    .clk      (clk),
+    .en       (address_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     addr_q <= addr_next;
   end
 
-  always_ff @(posedge clk) begin
+  ws_clkgate u_write_gate (
+    .clk      (clk),
+    .en       (write_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (smoothing && phase) begin
       wd0_q <= {smooth0_q, smooth0_i};
       wd1_q <= {smooth1_q, smooth1_i};
-    end else if (train_take) begin
+    end else begin
       wd0_q <= train_data;
       wd1_q <= train_data;
     end

@@ -76,18 +76,41 @@ module ws_eqrd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
+  // address banks, each behind its own gate
+  logic head_load;
+  logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+
+  assign head_load  = head_free && (spare_valid || accept);
+  assign spare_load = accept && (spare_valid || !head_free);
+
+  ws_clkgate u_head_gate (
+    .clk      (clk),
+    .en       (head_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (spare_valid) begin
       head_addr <= spare_addr;
-    end else if (head_free && accept) begin
+    end else begin
       head_addr <= eq_rd_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && (spare_valid || !head_free)) begin
-      spare_addr <= eq_rd_addr;
-    end
+  ws_clkgate u_spare_gate (
+    .clk      (clk),
+    .en       (spare_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_addr <= eq_rd_addr;
   end
 
   // ready follows est_state, so it falls one cycle after data ends
@@ -115,10 +138,23 @@ module ws_eqrd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic channel_load;
+  logic channel_clk;
+
+  assign channel_load = pilot_rd_valid || head_valid;
+
+  ws_clkgate u_channel_gate (
+    .clk      (clk),
+    .en       (channel_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
     if (pilot_rd_valid) begin
       ch_rd_addr <= pilot_rd_addr;
-    end else if (head_valid) begin
+    end else begin
       ch_rd_addr <= head_addr;
     end
   end
@@ -162,7 +198,21 @@ module ws_eqrd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic est_clk;
+  logic pilot_clk;
+
+  ws_clkgate u_est_gate (
+    .clk      (clk),
+    .en       (read_eq),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (est_clk)
+  );
+
+  // The gate is open during a core reset, while the SRAMs still show their
+  // last read, which may be a pilot read. The estimates therefore keep
+  // their load condition so that the pins hold through the reset.
+  always_ff @(posedge est_clk) begin
     if (read_eq) begin
       eq_est_i00 <= ch0_h0[17:0];
       eq_est_q00 <= ch0_h0[35:18];
@@ -175,10 +225,16 @@ module ws_eqrd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pilot) begin
-      pilot_rd_data <= {ch1_h1, ch1_h0, ch0_h1, ch0_h0};
-    end
+  ws_clkgate u_pilot_gate (
+    .clk      (clk),
+    .en       (read_pilot),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk) begin
+    pilot_rd_data <= {ch1_h1, ch1_h0, ch0_h1, ch0_h0};
   end
 
 endmodule

@@ -56,6 +56,10 @@ module ws_rot (
   logic        head_kind;
   logic        head_last;
   logic [47:0] head_x;
+  logic        head_load;
+  logic        skid_load;
+  logic        head_clk;
+  logic        skid_clk;
 
   assign incoming  = {wb_sym, wb_kind, wb_end, wb_i0, wb_q0, wb_i1, wb_q1};
   assign accept    = wb_valid && wb_ready;
@@ -81,18 +85,38 @@ module ws_rot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && skid_valid) begin
+  // wb_ready is low while the skid is full, so an accepted sample always
+  // finds it empty. The skid also loads when the head moves on in the same
+  // cycle, and then stays empty, which keeps the stall decode off its enable.
+  assign head_load = head_free && (skid_valid || accept);
+  assign skid_load = accept && head_valid;
+
+  ws_clkgate u_head_gate (
+    .clk      (clk),
+    .en       (head_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
       head <= skid;
-    end else if (head_free && accept) begin
+    end else begin
       head <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && (skid_valid || !head_free)) begin
-      skid <= incoming;
-    end
+  ws_clkgate u_skid_gate (
+    .clk      (clk),
+    .en       (skid_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
   end
 
   // ------------------------------------------------------------------
@@ -109,6 +133,8 @@ module ws_rot (
   logic [19:0] theta_r;
   logic [19:0] theta_ahead;
   logic [19:0] phase_r;
+  logic        nco_load;
+  logic        nco_clk;
 
   // ------------------------------------------------------------------
   // Mark decode
@@ -153,22 +179,33 @@ module ws_rot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort || (advance && head_last)) begin
+  // an abort stalls the head, so it never meets an advance
+  assign nco_load = advance || abort;
+
+  ws_clkgate u_nco_gate (
+    .clk      (clk),
+    .en       (nco_load),
+    .in_reset (!rst_n),
+    .test_en  (scan_en),
+    .gclk     (nco_clk)
+  );
+
+  always_ff @(posedge nco_clk) begin
+    if (!rst_n || abort || head_last) begin
       active      <= 1'b0;
       data_marks  <= 2'd0;
       freq        <= 20'd0;
       theta_r     <= HALF_STEP;
       theta_ahead <= HALF_STEP;
       phase_r     <= HALF_STEP;
-    end else if (advance && train_start) begin
+    end else if (train_start) begin
       active      <= 1'b1;
       data_marks  <= 2'd0;
       freq        <= freq_load;
       theta_r     <= HALF_STEP + freq_load;
       theta_ahead <= HALF_STEP + {freq_load[18:0], 1'b0};
       phase_r     <= HALF_STEP + freq_load;
-    end else if (advance) begin
+    end else begin
       theta_r     <= theta_ahead;
       theta_ahead <= theta_ahead + freq;
       phase_r     <= offset_mark ? offset_ahead : phase_r + freq;
