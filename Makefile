@@ -38,7 +38,7 @@ SYNTH_FILES    := $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc flo
                   flow/post_synth.tcl flow/scan_swap.tcl flow/canonicalize.tcl $(TOOL_FILES)
 FLOOR_FILES    := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_GP_FILES := flow/place.mk flow/scan_stitch.tcl
-PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl flow/pre_detail_place.tcl \
+PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl flow/pre_detail_place.tcl flow/gate_place.tcl \
                   flow/port_buffers.tcl
 CTS_FILES      := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_FILES    := flow/route.mk flow/post_grt.tcl flow/cfg_stage.tcl

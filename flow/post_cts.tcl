@@ -9,8 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
 
-# Each SRAM takes the leaf net of its clock's tree whose driver is nearest
-# its clock pin. Gated branches are not entered.
+# Each SRAM, or the gate in front of it, takes the leaf net of its clock's
+# tree whose driver is nearest its clock pin. A leaf drives registers or
+# clock gates, and gated branches are not entered.
 proc leaf_nets {net} {
   set leaves {}
   set queue [list $net]
@@ -21,7 +22,7 @@ proc leaf_nets {net} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
-      if {[string match SDFH* $name]} {
+      if {[regexp {^(SDFH|ICG)} $name]} {
         set has_flop 1
       } elseif {[regexp {^(BUF|CLKBUF)} $name]} {
         set out [[$iterm getInst] findITerm Y]
@@ -41,13 +42,14 @@ proc net_driver {net} {
 }
 
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  if {[$iterm getNet] ne "NULL"} continue
   set property [odb::dbStringProperty_find $inst clock_net]
-  if {$property eq "NULL"} {
-    error "post_cts: [$inst getName] has no clock and no recorded clock net"
+  if {$property eq "NULL"} continue
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+  } else {
+    set iterm [$inst findITerm CLK]
   }
+  if {[$iterm getNet] ne "NULL"} continue
   set inst_name [$inst getName]
   set net_name  [$property getValue]
   set root  [$block findNet $net_name]
@@ -70,6 +72,13 @@ foreach inst [$block getInsts] {
   $iterm connect $best
   puts [format "post_cts: %s clock on %s, driver %.1f um away" $inst_name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst findITerm clk] getNet] eq "NULL"} {
+    error "post_cts: [$inst getName] has no clock"
+  }
 }
 
 # ------------------------------------------------------------------
