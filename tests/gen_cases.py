@@ -60,6 +60,11 @@ def noise(rng, count, sigma):
     return sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
 
 
+def noise_samples(rng, count, sigma):
+    streams = [quantize(noise(rng, count, sigma), 12) for _ in range(2)]
+    return list(zip(streams[0], streams[1]))
+
+
 def quantize(x, bits):
     limit = 1 << (bits - 1)
     re = np.clip(np.floor(x.real + 0.5), -limit, limit - 1).astype(int)
@@ -168,7 +173,8 @@ def pilot_bins(rng, response, config, polarity, phase, slope, sigma):
 def wideband_samples(rng, spec, frequency):
     """Idle samples, two training symbols and the data symbols, with marks."""
     length = spec["symbol_length"]
-    total = spec["idle"] + (2 + spec["data_symbols"]) * length
+    symbols = spec["data_symbols"] if spec["wideband_symbols"] is None else spec["wideband_symbols"]
+    total = spec["idle"] + (2 + symbols) * length
     if spec["wait_at_mark"] is not None:
         total = spec["idle"] + (2 + spec["wait_at_mark"]) * length + 1
     data = noise(rng, total, spec["wb_amplitude"]) * carrier(total, frequency)
@@ -229,6 +235,9 @@ DEFAULT_PACKET = {
     "wait_at_mark": None,
     "during": (),
     "wideband_none": False,
+    "samples": None,
+    "last_pilots": None,
+    "wideband_symbols": None,
 }
 
 
@@ -249,7 +258,10 @@ def build_packet(block, rng, packet):
     primary = []
     frequency = 0.0
     if spec["primary"] is not None:
-        primary = primary_packet(rng, spec["primary"])
+        if spec["samples"] is not None:
+            primary = list(spec["samples"])
+        else:
+            primary = primary_packet(rng, spec["primary"])
         frequency = steps_per_sample(spec["primary"]["cfo_hz"], WIDEBAND_RATE)
         for samples in primary:
             probe.push_primary(samples)
@@ -291,6 +303,8 @@ def build_packet(block, rng, packet):
             else:
                 slope = spec["slope"][0] + spec["slope"][1] * m
             symbol = pilot_bins(rng, response, config, polarities[m], phase, slope, spec["pilot_noise"])
+            if m == spec["data_symbols"] - 1 and spec["last_pilots"] is not None:
+                symbol = symbol[:spec["last_pilots"]]
             for position, flags in sorted(spec["stray"].get(m, []), reverse=True):
                 symbol.insert(position, (flags, STRAY_BIN))
             for flags, values in symbol:
@@ -481,6 +495,14 @@ def case_rst_core(case):
     case.block.core_reset()
     case.packet(primary=primary_spec(rng, -60e3))
 
+    # Cut inside data symbol 1, with the NCO running and the wideband lane held at a mark, so the NCO
+    # and pilot tracking hold state that only the reset clears.
+    case.packet(primary=primary_spec(rng, 95e3), compare_registers=False)
+    case.key("reset_core_at_bin", "2 %d" % (2 * wm.WORDS + wm.PILOTS + 20))
+    case.key("compare_prefix", "2")
+    case.block.core_reset()
+    case.packet(primary=primary_spec(rng, -110e3))
+
 
 def case_rst_cfg(case):
     rng = case.rng
@@ -493,6 +515,21 @@ def case_rst_cfg(case):
     case.packet(primary=spec, during=[("cfg_reset",)])
     case.key("reset_cfg_at_data_symbol", "0 2")
     case.packet(primary=primary_spec(rng, -85e3))
+
+    # Every register away from its reset value, detection disabled, so the packet starts at its first
+    # training bin (NO_LOCK). The reset comes while no AXI write is open, and packet 3 must then run
+    # on reset values with detection enabled again.
+    changed = [(0x004, 0), (0x010, 0x7E), (0x014, 0x00001A70), (0x018, 40), (0x01C, 150), (0x020, 0x00E00180),
+               (0x024, 0x03F00020), (0x028, 0x07E80020), (0x02C, 0x041003F0), (0x030, 196000),
+               (0x034, 0x01000200), (0x038, 1)]
+    for address, data in changed:
+        assert data != wm.REGISTERS[address][3]
+        case.configure(address, data, packet=2)
+    case.packet(primary=primary_spec(rng, 65e3), during=[("cfg_reset",)])
+    assert case.writer.packets[2].outputs["acq"] == []
+    assert case.writer.packets[2].events >> wm.EVENT_BITS["NO_LOCK"] & 1
+    case.key("reset_cfg_at_data_symbol", "2 3")
+    case.packet(primary=primary_spec(rng, 120e3))
 
 
 def case_stalls(case):
@@ -558,6 +595,69 @@ def case_axi(case):
     trace = packet.outputs["acq_trace"]
     assert trace["p1"] == trace["start"] + 64, (trace["p1"], trace["start"])
     assert trace["scores"][trace["start"]] < trace["scores"][trace["p1"]]
+
+    detection_disabled(case)
+    full_scale_packet(case)
+
+    # FW one step of ff below a rounding edge. The seed was picked with a copy of the model whose
+    # acquisition table has bit 1 of every cosine inverted, which moves this packet's FW by one.
+    rng = np.random.default_rng(44)
+    packet = case.packet(rng=rng, primary=primary_spec(rng, 110e3), training=False, data_symbols=0,
+                         symbol_length=32, idle=8, reads=0)
+    trace = packet.outputs["acq_trace"]
+    assert (trace["fc"] + trace["ff"]) % 16 == 7, trace
+
+
+def detection_disabled(case):
+    """CTRL.DET_EN at 0 through a whole packet and the start of the next training field."""
+    rng = np.random.default_rng(7)
+    ended = primary_packet(rng, primary_spec(rng, 60e3, lead=100, tail=60))
+    spec = primary_spec(rng, 40e3, lead=0)
+    following = primary_packet(rng, spec)
+    cut = 112
+
+    # with detection enabled the first packet would be found
+    probe = copy.deepcopy(case.block)
+    assert any(kind == "detect" for samples in ended for kind, _ in probe.push_primary(samples))
+
+    first = len(case.writer.packets)
+    case.configure(0x004, 0, packet=first)
+    packet = case.packet(primary=spec, samples=ended + following[:cut], training=False, data_symbols=0, reads=0,
+                         wideband_none=True)
+    assert packet.outputs["acq"] == []
+    assert case.block.acquisition.state == wm.ACQ_SEARCH
+
+    # The sums ran on, so the packet is detected on its 32nd sample. A search started at the packet
+    # would see only 48 samples of the training field and find nothing.
+    probe = copy.deepcopy(case.block)
+    probe.acquisition.restart()
+    assert not any(probe.push_primary(samples) for samples in following[cut:])
+    case.configure(0x004, 1, packet=first + 1)
+    start = case.block.count
+    packet = case.packet(primary=spec, samples=following[cut:], training=False, data_symbols=0, symbol_length=32,
+                         idle=8, reads=0)
+    detected = packet.outputs["acq"][0][1]
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+    assert detected - start == 31, detected - start
+
+
+def full_scale_packet(case):
+    """Clipped samples whose coarse-corrected values saturate in the fine pass."""
+    rng = np.random.default_rng(12)
+    spec = primary_spec(rng, 90e3, amplitude=2000)
+    start = case.block.count
+    packet = case.packet(rng=rng, primary=spec, training=False, data_symbols=0, symbol_length=32, idle=8,
+                         reads=0)
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+    trace = packet.outputs["acq_trace"]
+    detected = packet.outputs["acq"][0][1] - start
+    captured = packet.inputs["pri"][detected + 1:detected + 1 + wm.CAPTURE]
+    over = 0
+    for k, samples in enumerate(captured):
+        c, s = wm.rot_coefficients(trace["fc"] * k)
+        for xi, xq in samples:
+            over += max(wm.rnd(xi * c + xq * s, 13), wm.rnd(xq * c - xi * s, 13)) > 2047
+    assert over > 0, over
 
 
 def edge_packet(case, seed, cfo, detect, position):
@@ -695,6 +795,11 @@ def case_abort(case):
     assert [kind for kind, _ in case.writer.packets[2].outputs["acq"]] == ["detect", "timing"]
     assert case.writer.packets[2].events >> wm.EVENT_BITS["BIN_ORDER"] & 1
 
+    # The packet ends inside its last data symbol after 62 pilots, while the reads of its first pilots
+    # are still in the pilot pipeline. Its fit never starts, so no offset comes for a later mark.
+    packet = case.packet(data_symbols=3, wideband_symbols=3, last_pilots=62, reads=0)
+    assert len(packet.outputs["rsmp"]) == 2
+
 
 def case_reset_axi(case):
     rng = case.rng
@@ -705,20 +810,52 @@ def case_reset_axi(case):
     case.packet(primary=primary_spec(rng, -100e3), training=False, data_symbols=0, symbol_length=32,
                 idle=8, reads=0)
 
+    # every configuration register but CTRL, and the pilot table, away from its reset value
+    table = irregular_pilots()
+    changed = [(0x010, 0x85), (0x014, 0x00001C50), (0x018, 24), (0x01C, 200), (0x020, 0x00C001C0),
+               (0x024, 0x00000060), (0x028, 0x07F00010), (0x02C, 0x040403FC), (0x030, wm.pilot_recip(table)),
+               (0x034, 0x00200800), (0x038, 3)]
+    for address, data in changed:
+        case.configure(address, data, packet=2)
+    for j, entry in enumerate(table):
+        case.configure(wm.PILOT_BASE + 4 * j, entry, packet=2)
+    case.packet(primary=primary_spec(rng, 85e3))
+    status = dict(case.writer.packets[2].registers)
+    assert all(status[wm.ADDRESS[name]] != 0 for name in ["ACQ_FREQ", "ACQ_TIMING", "PHASE", "SLOPE"])
+
+    # Core resets with the lanes idle. Packet 3 reads the status registers at their reset values and
+    # leaves the search running, so that packet 4 needs the search cleared by the reset.
+    case.key("reset_core_after_packet", "2")
+    case.block.core_reset()
+    case.packet(primary=primary_spec(rng, 0.0), samples=noise_samples(rng, 200, 20), training=False,
+                data_symbols=0, reads=0, wideband_none=True)
+    assert case.writer.packets[3].outputs["acq"] == []
+    assert all(value == 0 for _, value in case.writer.packets[3].registers)
+
+    # The default pilot table is back. The training field starts at the first sample of the search,
+    # and LENGTH 33 puts the first long training symbol at p = 192 as in axi.
+    case.key("reset_core_after_packet", "3")
+    case.block.core_reset()
+    case.configure(0x014, 0x00002164, packet=4)
+    case.configure(0x030, wm.REGISTERS[0x030][3], packet=4)
+    case.packet(primary=primary_spec(rng, -70e3, lead=0, stf_periods=14))
+    trace = case.writer.packets[4].outputs["acq_trace"]
+    assert trace["start"] == 192, trace["start"]
+
 
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
-    "rst_core": "core reset alone during packet 0, packet 1 complete",
-    "rst_cfg": "configuration reset alone during packet 0, packet 1 with reset values",
+    "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
+    "rst_cfg": "configuration reset alone during packets 0 and 2, packets 1 and 3 with reset values",
     "stalls": "random gaps on every lane, data bins held across the offset mark",
     "collisions": "reads during pilot reads, writes during a packet",
-    "axi": "register map, reset values, W1C and interrupt, packets at the edges of the timing search",
+    "axi": "register map, reset values, W1C and interrupt, packets at the edges of the acquisition",
     "phase": "constant phase error, half-step frequency error, resampler loop in its limits",
     "streams": "one stream zero, and two streams with zero correction",
     "polarity": "pilot polarity sequences with different starts",
     "sram": "two packets with different channels on the same words",
-    "abort": "false detection, abort at a waiting mark, then a full packet with stray bins",
-    "reset_axi": "AXI access around a core reset between packets",
+    "abort": "false detection, abort at a waiting mark, stray bins, a packet ended inside a data symbol",
+    "reset_axi": "AXI access around idle core resets, after configuration and pilot table changes",
 }
 
 

@@ -59,6 +59,13 @@ def angle_bound():
     return sum(abs(a - e) for a, e in zip(wm.ATAN_TABLE, exact)) + exact[19] + 0.25
 
 
+def test_rot_saturates_full_scale():
+    # |x| is 2895 at 1/8 turn, beyond the 12-bit range
+    assert wm.rot(2047, 2047, 1 << 17) == (2047, 0)
+    assert wm.rot(-2048, -2048, 1 << 17) == (-2048, 0)
+    assert wm.rot(-2047, 2047, 3 << 17) == (2047, 0)
+
+
 def test_angle_accuracy():
     bound = angle_bound()
     assert bound < 6
@@ -247,6 +254,35 @@ def test_acquisition_clean_packet():
     expected_word = cfo / 320e6 * wm.TURN
     assert abs(wm.wrap20(block.acquisition.frequency_word) - expected_word) <= 2
     assert block.acquisition.state == wm.ACQ_LOCKED
+
+
+def test_detection_disabled_keeps_sums():
+    generator = np.random.default_rng(4)
+    spec = gen_cases.primary_spec(generator, 50e3, lead=60)
+    # the lead and 100 samples of the short training field, and one more
+    stream = gen_cases.primary_packet(generator, spec)
+    samples = stream[:160]
+    block = wm.Block()
+    block.write_register(wm.ADDRESS["CTRL"], 0)
+    assert not any(block.push_primary(x) for x in samples)
+
+    # the sums of the last 16 lags, as written in the specification
+    corr = [0, 0]
+    power = 0
+    for n in range(len(samples) - 16, len(samples)):
+        for a in range(2):
+            x = samples[n][a]
+            y = samples[n - 16][a]
+            corr[0] += x[0] * y[0] + x[1] * y[1]
+            corr[1] += x[1] * y[0] - x[0] * y[1]
+            power += x[0] * x[0] + x[1] * x[1]
+    assert block.acquisition.corr == tuple(corr)
+    assert block.acquisition.power == power
+
+    # the next sample is still in the training field and detects at once with LENGTH 1
+    block.write_register(wm.ADDRESS["CTRL"], 1)
+    block.write_register(wm.ADDRESS["DETECT"], 0x0164)
+    assert [kind for kind, _ in block.push_primary(stream[160])] == ["detect"]
 
 
 def test_training_signs_are_scrambler_sequence():
