@@ -72,6 +72,19 @@ foreach inst [$block getInsts] {
   $iterm connect $best
   puts [format "post_cts: %s clock on %s, driver %.1f um away" $inst_name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
+
+  # An SRAM's gate drives the macro's clock pin alone, outside the tree
+  # builder's repair. ICGx1 gave it 390 ps of slew against the 320 ps
+  # limit at global route, so the gate takes the x4 size of its flavour.
+  set master [$inst getMaster]
+  if {[regsub {^ICGx[0-9]+_} [$master getName] ICGx4_ strong_name]} {
+    set strong [[ord::get_db] findMaster $strong_name]
+    if {$strong eq "NULL"} {
+      error "post_cts: no master $strong_name for $inst_name"
+    }
+    $inst swapMaster $strong
+    puts "post_cts: $inst_name sized to $strong_name"
+  }
 }
 
 foreach inst [$block getInsts] {
