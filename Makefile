@@ -260,13 +260,18 @@ test:
 # Sign-off and the project's own checks of the final database
 # ------------------------------------------------------------------
 
-.PHONY: signoff xcheck scan-shift final-report clock-report power-sources
+.PHONY: signoff xcheck lockstep scan-shift final-report clock-report gate-report power-sources
 
 REPORTS_OUT := $(CURDIR)/build/reports
 CLOCK_CORNERS := SS TT FF
 
 xcheck:
 	scripts/xcheck_reset.sh
+
+# Release 1.0's RTL and this RTL side by side, every output port compared
+# in every cycle
+lockstep:
+	tests/lockstep/run_lockstep.sh
 
 scan-shift: $(STAMPS)/finish.done
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.lst
@@ -289,6 +294,15 @@ clock-report: $(STAMPS)/finish.done
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_FILE=$(REPORTS_OUT)/clocks_$$corner.txt \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/report_clocks.tcl || exit 1; \
 	done
+
+# Flops by unit, free-running or gated, on the synthesized netlist, and
+# each clock gate with its registers and their spread on the final database
+gate-report: $(STAMPS)/finish.done
+	@mkdir -p $(REPORTS_OUT)
+	FLOPS_DB=$(RESULTS)/1_synth.odb REPORT_FILE=$(REPORTS_OUT)/flop_clocks.txt \
+	  openroad -no_init -exit scripts/report_flop_clocks.tcl
+	GATES_DB=$(RESULTS)/6_final.odb REPORT_FILE=$(REPORTS_OUT)/gates.txt \
+	  openroad -no_init -exit scripts/report_gates.tcl
 
 # The committed feed points must match those of the final grid.
 power-sources: $(STAMPS)/finish.done
@@ -316,9 +330,11 @@ signoff: finish
 	$(SIGNOFF) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory lockstep || failed="$$failed lockstep"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory final-report || failed="$$failed final-report"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory gate-report || failed="$$failed gate-report"; \
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views-check || failed="$$failed views-check"; \
 	wait $$signoff_job || failed="$$failed signoff"; \
 	echo "==== signoff"; cat $(SIGNOFF_LOG); \

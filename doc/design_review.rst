@@ -167,3 +167,35 @@ R4-8    low       The routed repair's own repair almost always   Threshold swaps
                   a swap counted as unchanged by name alone      match (``flow/same_layout.tcl``). Whether the  ``routing`` and ``lvs``,
                   may not keep its routing.                      route ran is in the stage's report.            run F3
 ======  ========  =============================================  =============================================  ============================
+
+5 Findings on the power recovery of release 1.1
+===============================================
+
+Release 1.1 lowers the workload power of release 1.0 by finer clock
+gating and by clocking each SRAM only in the cycles that access it
+(``doc/spec.rst`` Section 10.5). The plan was read against the
+requirements, the plan and the released design. The table below lists the
+four findings and the test or run that covers each.
+
+======  ========  =============================================  =============================================  ============================
+ID      Severity  Failing case                                   Fix or status                                  Covered by
+======  ========  =============================================  =============================================  ============================
+PR-1    high      Every new gate adds mutant sites such as its   The testbench and the workload case are        sign-off ``mutants``, default
+                  reset-forcing input. At 1.0 the score was 27   locked. Other cases gain stimulus only:        draw and ``--seed 1``
+                  of 30 against a bar of 26, and three of the    resets of each domain while the gates are      (``tests/cases/README.rst``
+                  six survivors were of that kind, so 1.1        closed, after configuration away from reset    Section 5), and CI on every
+                  could miss the bar and stay open.              values (``rst_core``, ``rst_cfg``,             landing
+                                                                 ``reset_axi``). No gating change lands with
+                                                                 either score under its bar.
+PR-2    high      Holding the detector while ``DET_EN`` is 0     Operands are held only where the               ``axi`` packets 4 and 5, which
+                  freezes the delay-correlation sums, so the     specification discards and restarts the        fail on three planted ways of
+                  detection sample, its index and the            result (capture, fine and locked). The sums    holding the detector
+                  frequency word would differ from the model.    run through search whatever ``DET_EN`` is.
+PR-3    high      A longer smoothing pass or a ready dropped     The target is on the workload's energy as      sign-off ``power`` and the
+                  for a cycle per burst stays within every       well as its power, and ``bench_cycles`` and    bench figures of 1.0 and 1.1
+                  limit but lengthens the workload, so its       ``workload_ns`` must equal 1.0's. Every port    side by side; ``make
+                  average power falls at the same energy.        is compared with 1.0's in every cycle.         lockstep``
+PR-4    low       Every CI time of 1.0 is over 20 minutes, and   CI must be no slower than 1.0's clean-clone    a clean clone's ``.ci/run``,
+                  the gates add cells to synthesis and           time of 1,225 s on the same setup.             timed
+                  placement.
+======  ========  =============================================  =============================================  ============================

@@ -404,6 +404,31 @@ AXI access, and leaves the core running.
 In ``shift`` the synchronizers are bypassed, ``scan_en`` holds every clock
 gate open, and both clocks run at 100 MHz in phase.
 
+10.5 Clock gating
+-----------------
+
+Every register bank that loads under a condition is clocked through a
+``ws_clkgate`` whose enable is that condition, so the bank has no hold
+multiplexer and its flops see an edge only in the cycles that load it.
+The gates follow the rules below.
+
+* A gate is enabled while its domain is in reset, so its flops see their
+  synchronous reset.
+* ``scan_en`` holds every gate open in ``shift``.
+* An enable comes from flops or from a few gates of local logic, because
+  the gate checks its enable at the clock edge ahead of its flops.
+* Each SRAM is clocked through a gate of its own whose enable is the
+  SRAM's ``ce_in``, so the macro sees an edge only in a cycle that
+  accesses it. Read data are held until the next read, as before.
+* A bank is gated only where its flops outweigh the gate's own clock
+  pin. An ICG clock pin loads the tree about as much as four flops.
+
+A gated bank holds its value between loads exactly as a hold multiplexer
+would, so no port sees a difference in any cycle. Operands of a datapath
+are held only where its result is discarded and restarted. The detector's
+sums run through the whole search whatever ``DET_EN`` is (Section 5.1),
+and the sample count runs in every state.
+
 11 Floorplan
 ============
 
