@@ -30,12 +30,13 @@ Floorplan       ``flow/floorplan.mk``,               outline, pins by the pin or
                 ``flow/pdn.tcl``
 Placement       ``flow/place.mk``,                   density, scan chains stitched after global
                 ``flow/scan_stitch.tcl``,            placement, port buffers back at their pins
-                ``flow/pre_detail_place.tcl``,       before legalization, supply pins of added
-                ``flow/port_buffers.tcl``,           cells, a timing summary
+                ``flow/pre_detail_place.tcl``,       and clock gates at their registers before
+                ``flow/port_buffers.tcl``,           legalization, supply pins of added cells,
+                ``flow/gate_place.tcl``,             a timing summary
                 ``flow/post_place.tcl``
-Clock trees     ``flow/cts.mk``,                     SRAM clock pins off the tree and back on the
-                ``flow/pre_cts.tcl``,                register tree, ``clk_cfg`` delay stage, SDC
-                ``flow/post_cts.tcl``                read again, setup and hold repair
+Clock trees     ``flow/cts.mk``,                     SRAM gates off the tree and back on the
+                ``flow/pre_cts.tcl``,                register tree at x4 size, ``clk_cfg`` delay
+                ``flow/post_cts.tcl``                stage, SDC read again, setup and hold repair
 Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed on global-route
                 ``flow/post_grt.tcl``,               parasitics, M2 to M7, fill
                 ``flow/cfg_stage.tcl``
@@ -99,11 +100,25 @@ fails when the lengths inside a domain differ by more than 10%.
 
 Before the tree, ``flow/pre_cts.tcl`` takes the six SRAM clock pins off
 their net, since the tree builder would give the macros a tree of their
-own that clocks them well ahead of their flops. The clock wire estimate is
-set to M5, on which the tree is routed. The tree uses ``BUFx12`` LVT.
+own that clocks them well ahead of their flops. From release 1.1 on, each
+SRAM is clocked through a gate of its own (``ws_sram_*``), so the gate's
+clock pin leaves the net instead and the SRAM stays on the gate. The clock
+wire estimate is set to M5, on which the tree is routed. The tree uses
+``BUFx12`` LVT.
 
-After the tree, ``flow/post_cts.tcl`` connects each SRAM clock pin to the
-leaf net of the register tree whose driver is nearest the pin. ``clk_cfg``
+Before legalization, ``flow/gate_place.tcl`` moves each clock gate to the
+median point of its registers, where the tree builder starts the gated
+branch. Global placement had pulled gates towards their enable logic as
+well (run F6 of release 1.0: ``u_cordic.u_gate`` 126 um from the centre of its
+flops, 8.5 um after the tree stage's own legalization and repair).
+
+After the tree, ``flow/post_cts.tcl`` connects each SRAM clock pin, or the
+clock pin of the SRAM's gate, to the leaf net of the register tree whose
+driver is nearest the pin. A leaf is a net that drives registers or clock
+gates, since most registers of release 1.1 sit behind gates. The SRAM's
+gate then takes the x4 size of its flavour, because ``ICGx1`` drove the
+macro's clock pin with 390 ps of slew against the 320 ps limit at global
+route (run H1). ``clk_cfg``
 reaches about 320 registers and has a much shorter tree than ``clk_core``,
 so a chain of ``BUFx4`` at its root brings its mean arrival at SS to that
 of ``clk_core``, less the shift that routing is expected to bring. The
@@ -228,6 +243,14 @@ Script                             Checks                                      S
                                    shares, TT leakage, pin order               moved pin
 ``scripts/report_clocks.tcl``      insertion delay and skew per clock and      (report only)
                                    corner, SRAM clock arrivals
+``scripts/report_gates.tcl``,      each clock gate with its registers and      (report only)
+``scripts/report_flop_clocks.tcl`` their spread, flops by unit free-running
+                                   or gated (``make gate-report``)
+``tests/lockstep/run_lockstep.sh`` release 1.0's RTL beside this RTL, every    a copy with bit 4 of ``rot_q1``
+                                   output port in every cycle, on case         inverted (cycle 74), with
+                                   stimulus, random traffic and resets         ``bin_ready`` inverted, and
+                                   (``make lockstep``)                         with every gate's enable
+                                                                               stuck or its reset input lost
 ``scripts/bump_sites.tcl``         feed points of the bump sites               (generator)
 ``scripts/view_timing.tcl``,       port slack, setup and clock-to-output       the FF hand-off SDC in place of
 ``scripts/compare_views.tcl``      times and clock latency of the netlist      the SS one; run F3's Liberty

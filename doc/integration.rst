@@ -447,8 +447,8 @@ third full pass (F3), Section 5).
 The SRAMs have an abstract, typical-only model (the fakeram views), so the
 figures below that rest on it are estimates:
 
-* the power on the workload, whose SRAM part (14.0 mW for the six) is the
-  locked figure above and not a measured one,
+* the power on the workload, whose SRAM part is the locked 14.0 mW for
+  the six plus what their abstract Liberty charges (Section 8.1),
 * the static drop of each rail in Section 2, which is computed at that
   power,
 * the SRAMs' part of the TT leakage, which comes from the abstract model's
@@ -458,6 +458,38 @@ figures below that rest on it are estimates:
   (``constraints/func.sdc``).
 
 The Vt shares count cells and rest on no SRAM figure.
+
+8.1 Power by part
+-----------------
+
+Sign-off's ``power`` check adds the locked figures of the SRAMs to what
+their abstract Liberty states, and that view charges 2.69 pJ on every
+rising edge at ``clk``, whether ``ce_in`` is set or not. In release 1.0
+every SRAM was clocked in every cycle, so its Liberty part was 2.98 mW
+and the six drew 31.93 mW, not 14.0 mW. The breakdown of release 1.0 on
+the workload at TT is given below (run F6, ``runs/power_f6.rst``, equal
+to run F5's sign-off).
+
+==========================  =========  ==================================================
+Part                        1.0 (mW)   Main contributors
+==========================  =========  ==================================================
+Clock                       9.18       free-running ``clk_core`` tree, 8.40 mW
+Sequential                  8.90       6,357 free-running flops, 7.98 mW
+Combinational               1.16       \-
+Standard cells together     19.24      \-
+SRAMs                       31.93      14.00 locked, 17.93 from the abstract Liberty
+Total                       51.16      5,955.8 nJ over the 116,408 ns workload
+==========================  =========  ==================================================
+
+Release 1.1 clocks each register bank only in the cycles that load it,
+and each SRAM only in the cycles that access it (``doc/spec.rst``
+Section 10.5). Its power has not yet been measured by sign-off on a
+routed database. An estimate at the clock tree stage (run T2,
+``runs/gating_h1.rst``) gives 5.7 mW for the standard cells and 16.8 mW
+for the SRAMs, 22.6 mW in all. The SRAMs' saving there rests on the
+abstract view, which has no internal clock gating. A compiled SRAM gates
+its own clock internally, so the real saving from the SRAM gates is
+smaller than the abstract view shows.
 
 9 Hand-off views
 ================

@@ -22,7 +22,9 @@ routed runs are in ``first_full_pass.rst`` (F1), ``closure_f2.rst``
 holds the hand-off views with their check) and ``closure_f5.rst`` (F5,
 ``make signoff`` from a clean checkout, with the CI time and the
 placement runs G0 to G2), and the hand-off views of F2
-with their check in ``views_f2.rst``.
+with their check in ``views_f2.rst``. Release 1.0 rebuilt for its power
+by part and unit is run F6 (``power_f6.rst``), and release 1.1's first
+runs are T2 and H1 (``gating_h1.rst``).
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -94,4 +96,15 @@ G1     F5's floorplan, one   placement  -431.5    -44,477      -10.9     \-     
 G2     F5's floorplan, two   placement  -846.1    -890,934     -10.7     \-        \-     \-          \-      ``closure_f5.rst``
        passes, repairs
        not kept
+F6     ``870276a``           recovered  +4.7      0            -0.5      \-        \-     16,793.2    53.15%  ``power_f6.rst``
+       (release 1.0)         final
+       rebuilt for its
+       power
+T2     1.1 RTL, 4 threads,   clock      +9.9      0            +14.6     \-        \-     16,646.7    52.56%  ``gating_h1.rst``
+       SRAM gates on one     tree
+       leaf
+H1     ``c157646``           clock      +9.9      0            +14.5     \-        \-     16,561.8    52.42%  ``gating_h1.rst``
+       (release 1.1 RTL)     tree
+H1     (same run)            global     -4.7      -6           +15.0     0         \-     \-          \-      ``gating_h1.rst``
+                             route
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

@@ -1,0 +1,164 @@
+# ------------------------------------------------------------------
+# power_by_unit.tcl  sign-off power grouped by clock and unit
+# ------------------------------------------------------------------
+
+# openroad -no_init -exit scripts/power_by_unit.tcl, with
+#   POWER_DB     the final database that sign-off judged
+#   POWER_TSV    sign-off's power/instances.tsv of that database
+#   REPORT_FILE  where the report goes
+# Flops and clock buffers are free-running when their clock comes from a
+# clock port through buffers alone, and gated when a clock gate drives it.
+# Logic cells lose their unit's name in synthesis and are counted apart.
+# Fails on a missing input, an unread line or an instance not in the database.
+
+foreach key {POWER_DB POWER_TSV REPORT_FILE} {
+  if {![info exists ::env($key)] || $::env($key) eq ""} {
+    puts "power_by_unit: $key not set"
+    exit 2
+  }
+}
+foreach file [list $::env(POWER_DB) $::env(POWER_TSV)] {
+  if {![file exists $file]} {
+    puts "power_by_unit: no file $file"
+    exit 2
+  }
+}
+read_db $::env(POWER_DB)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Clock source of a net
+# ------------------------------------------------------------------
+
+# Walks back through buffers and inverters. Gives "free PORT" for a clock
+# port, "gated GATE" for a clock gate and "" for anything else.
+set source_of [dict create]
+proc clock_source {net} {
+  global source_of
+  set walked {}
+  set found ""
+  for {set depth 0} {$depth < 128} {incr depth} {
+    if {$net eq "NULL"} break
+    set name [$net getName]
+    if {[dict exists $source_of $name]} {
+      set found [dict get $source_of $name]
+      break
+    }
+    lappend walked $name
+    set next "NULL"
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk_core clk_cfg}} { set found "free [$bterm getName]" }
+    }
+    if {$found ne ""} break
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set found "gated [$inst getName]"
+      } elseif {[regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { set next [$input getNet] }
+        }
+      }
+    }
+    if {$found ne "" || $next eq "NULL"} break
+    set net $next
+  }
+  foreach name $walked { dict set source_of $name $found }
+  return $found
+}
+
+proc unit_of {name} {
+  set unit [lindex [split $name .] 0]
+  if {![string match u_* $unit]} { return top }
+  return $unit
+}
+
+# ------------------------------------------------------------------
+# Instances
+# ------------------------------------------------------------------
+
+set stream [open $::env(POWER_TSV) r]
+set header [gets $stream]
+if {[lrange [split $header \t] 0 1] ne {instance cell} || [lindex [split $header \t] end] ne "total_w"} {
+  puts "power_by_unit: unexpected header '$header'"
+  exit 1
+}
+set power [dict create]
+set count [dict create]
+set lines 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+    puts "power_by_unit: unread line '$line'"
+    exit 1
+  }
+  lassign $fields name cell internal switching leakage total
+  # the database escapes the brackets of bus bits
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    puts "power_by_unit: $name is not in the database"
+    exit 1
+  }
+  incr lines
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set key [list macro [unit_of $name]]
+  } elseif {[string match ICG* $cell]} {
+    set key [list "clock gate" [unit_of $name]]
+  } elseif {[regexp {^(SDFH|DFF|SDFL)} $cell]} {
+    lassign [clock_source [[$inst findITerm CLK] getNet]] kind where
+    if {$kind eq ""} {
+      puts "power_by_unit: $name has no port or gate on its clock"
+      exit 1
+    }
+    set key [list "$kind flop" [unit_of $name]]
+  } else {
+    set kind ""
+    if {[regexp {^(BUF|CLKBUF|INV|HB)} $cell]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lassign [clock_source [$input getNet]] kind where }
+      }
+    }
+    if {$kind eq "free"} {
+      set key [list "free tree" $where]
+    } elseif {$kind eq "gated"} {
+      set key [list "gated tree" [unit_of $where]]
+    } else {
+      set key [list logic all]
+    }
+  }
+  dict set power $key [expr {[expr {[dict exists $power $key] ? [dict get $power $key] : 0.0}] + $total}]
+  dict incr count $key
+}
+close $stream
+if {$lines == 0} {
+  puts "power_by_unit: no instances in $::env(POWER_TSV)"
+  exit 1
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set out [open $::env(REPORT_FILE) w]
+puts $out "# Generated by scripts/power_by_unit.tcl from [file tail $::env(POWER_DB)] and sign-off's instances.tsv."
+puts $out [format "%-12s %-12s %8s %10s" part unit cells mW]
+set sums [dict create]
+foreach key [lsort [dict keys $power]] {
+  lassign $key part unit
+  set milliwatts [expr {[dict get $power $key] * 1000.0}]
+  puts $out [format "%-12s %-12s %8d %10.3f" $part $unit [dict get $count $key] $milliwatts]
+  dict set sums $part [expr {([dict exists $sums $part] ? [dict get $sums $part] : 0.0) + $milliwatts}]
+}
+puts $out "# totals by part"
+set all 0.0
+foreach part [lsort [dict keys $sums]] {
+  puts $out [format "%-25s %10.3f" $part [dict get $sums $part]]
+  set all [expr {$all + [dict get $sums $part]}]
+}
+puts $out [format "%-25s %10.3f" total $all]
+close $out
+puts [format "power_by_unit: %d instances, %.3f mW" $lines $all]

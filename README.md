@@ -10,6 +10,40 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 
 ![routed layout](runs/figures/routed.png)
 
+## Release 1.1 in progress
+
+The current commit carries the RTL of release 1.1, which lowers the
+workload power by clock gating: every register bank that loads under a
+condition, and each SRAM, is clocked only in the cycles that use it
+(`doc/spec.rst` Section 10.5). Release 1.1 is not signed off. Its first
+full run (H2) was in detailed routing when this was written, so the table
+of targets further below still gives release 1.0, commit `870276a`,
+which stays buildable from that commit. `signoff/pending` lists the
+targets of 1.1 not yet shown. The table gives what 1.1 has measured so
+far, each figure with its run.
+
+| Figure | 1.0 | 1.1 so far | Run |
+|---|---|---|---|
+| Free-running `clk_core` flops | 6,022 | 314 | F6 and H1 synthesis (`runs/reports/H1_flop_clocks.txt`) |
+| Clock gates | 9 | 186 | F6 and H1 synthesis |
+| Power on the workload, TT | 51.16 mW (sign-off) | 22.56 mW (estimate, clock tree stage) | F6 sign-off `power`; T2 (`runs/gating_h1.rst`, Section 4) |
+| Standard cells | 19.24 mW (sign-off) | 5.72 mW (estimate) | F6; T2 |
+| SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; T2 |
+| Workload energy | 5,955.8 nJ | 2,626 nJ (estimate) | F6; T2 |
+| `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on RTL, `d69286a` |
+| Every output port against 1.0 in every cycle | \- | equal, 4 seeds of 500,000 cycles | `make lockstep` on the RTL of `376250f` |
+| Coverage, lines and branches | passes | 98.9% and 98.0% | sign-off `coverage`, `d69286a` |
+| Mutants, default draw | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, `d69286a` |
+| Mutants, `--seed 1` | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | sign-off `mutants --seed 1`, `d69286a` |
+| Setup and hold at global route | -12.5 and +15.0 ps | -4.7 and +15.0 ps | F6 and H1, `scripts/report_stage_paths.tcl` |
+| Global route overflow | 0 | 0 | F6 and H1 |
+
+The power of 1.1 is an estimate by `scripts/power_estimate.sh` before
+routing, which read 51.78 mW on release 1.0's global route against
+sign-off's 51.16 mW. The SRAMs' part rests on their abstract views, and a
+compiled SRAM gates its clock internally, so the real saving there is
+smaller (`doc/integration.rst` Section 8.1).
+
 ## Targets and results
 
 The table gives each target of the specification with the measured result
@@ -152,10 +186,10 @@ flat-timing script.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, reset and scan shift benches, SRAM and clock-gate models |
 | `model/` | bit-exact Python reference model |
-| `tests/` | vector generator, generated bench cases, model self-tests, the reset check's failing case, the views check's wrapper |
+| `tests/` | vector generator, generated bench cases, model self-tests, the reset check's failing case, the views check's wrapper, the lockstep check against release 1.0, the power estimate's bench wrapper |
 | `constraints/` | one SDC per mode, `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl hooks by stage |
-| `scripts/` | pin order, floorplan and chain checks, final report, clock report, feed points, reset and scan runs, bench runner, layout picture, hand-off views and their check |
+| `scripts/` | pin order, floorplan and chain checks, final report, clock report, gate and flop reports, power by unit, power estimate before routing, feed points, reset and scan runs, bench runner, layout picture, hand-off views and their check |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `doc/` | specification, interface, floorplan, flow, review table, integration notes |
 | `views/` | committed hand-off LEF abstract and pin-order file, written by `make views` |
@@ -163,8 +197,24 @@ flat-timing script.
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails in sign-off or in the project's
-own checks on run F5. What is still open or rests on a limited base:
+Release 1.0 passes every check on run F5. For release 1.1,
+`signoff/pending` lists the power targets, which have only a pre-route
+estimate so far. What is still open or rests on a limited base:
+
+- Release 1.1 has not been routed, extracted or signed off: slack per
+  mode and corner, electrical, gate-level simulation, `equiv`, `rtl`,
+  power, IR drop, DRC, LVS, the Vt mix and TT leakage after recovery,
+  the clock reports per corner and the hand-off views are all still to
+  come (`runs/gating_h1.rst`, Section 5). The committed LEF abstract and
+  pin-order file are release 1.0's; the outline, pins and grid are
+  unchanged, so they are expected to stay equal.
+- In release 1.1 the tree builder balances gated branches against the
+  free-running ones coarsely: run H1 needed 9,894 hold buffers against
+  7,130, and its worst path at global route (-4.7 ps) launches 135 ps
+  later than it captures.
+- Mutant survivors of the seed 1 draw on the 1.1 RTL that the prover did
+  not decide are reasoned in `tests/cases/README.rst` Section 5, not
+  proved.
 
 - CI is over the 20-minute aim: a clean clone of the current CI setup
   (8 flow and 4 sign-off threads) took 1,225 s here, with another check
