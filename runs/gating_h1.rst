@@ -104,8 +104,9 @@ every cycle.
 Sign-off measures power only on the routed database.
 ``scripts/power_estimate.sh`` runs the workload on the netlist of an
 earlier stage and times it at TT with estimated parasitics. On F6's
-global route it gave 51.78 mW against sign-off's 51.16 mW on F6's final
-database (standard cells 19.85 against 19.24 mW). On run T2's tree
+final database with its SPEF it gave 51.15 mW against sign-off's 51.16
+mW, and on F6's global route 51.78 mW (standard cells 19.85 against
+19.24 mW), so an estimate at global route reads about 1% high. On run T2's tree
 database, whose RTL equals H1's, it gave the figures below. They are
 estimates, and the SRAMs' part rests on their abstract views.
 
@@ -124,7 +125,12 @@ Total                       51.78            22.56            at most 36.0
 At the same workload length the estimate is 2,626 nJ against the 4,191
 nJ target. The free-running ``clk_core`` tree fell from 726 buffers and
 8.70 mW to 188 buffers and 2.20 mW, and the flops from 7.98 mW on free
-clocks to 0.44 mW.
+clocks to 0.44 mW. Of the tree's 2.20 mW, 0.79 mW is 82 delay buffers
+that the tree builder put at the root to balance the free-running
+branches against the gated ones, which is the next part to look at. The
+estimate on T2's tree database reads about 1.5% high on F6's tree
+database against sign-off, mostly in the clock group, and T2's tree
+differs from H2's in the SRAM gates.
 
 5 What failed and what was not run
 ==================================

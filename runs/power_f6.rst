@@ -118,15 +118,18 @@ The release 1.0 tree at the clock tree stage, from
 8,777 sinks behind them, each gate within 15 um of the centre of its
 registers but ``u_acq.u_fine_gate`` (45.9 um). The largest spreads are
 ``u_pilot.u_gate`` (1,369 sinks over 90 by 194 um) and
-``u_acq.u_fine_gate`` (546 sinks over 123 by 114 um). Insertion delay and
-skew per corner are those of run F5's final database
-(``runs/reports/F4_clocks_SS.txt`` and its TT and FF twins), which F6
-equals.
+``u_acq.u_fine_gate`` (546 sinks over 123 by 114 um). ``make clock-report``
+and ``make final-report`` ran on F6's final database after the power
+check, and their reports equal those of runs F4 and F5 line for line but
+for the header (``runs/reports/F4_clocks_SS.txt``, its TT and FF twins
+and ``runs/reports/F4_final_report.txt``). At SS, ``clk_core`` reaches
+14,761 sinks with a mean insertion delay of 389.5 ps and 105.5 ps of
+skew, and ``clk_cfg`` 335 sinks at 391.4 ps with 5.2 ps.
 
 5 What was not run
 ==================
 
 The views, the whole sign-off run and the project's checks of
-``make signoff`` were stopped on purpose, as said in Section 1. Every
-figure above comes from F6's ``power`` check and from scripts on its
-databases.
+``make signoff`` other than the clock and final reports were stopped on
+purpose, as said in Section 1. Every figure above comes from F6's
+``power`` check and from scripts on its databases.

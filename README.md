@@ -39,8 +39,8 @@ far, each figure with its run.
 | Global route overflow | 0 | 0 | F6 and H1 |
 
 The power of 1.1 is an estimate by `scripts/power_estimate.sh` before
-routing, which read 51.78 mW on release 1.0's global route against
-sign-off's 51.16 mW. The SRAMs' part rests on their abstract views, and a
+routing, which read 51.78 mW on release 1.0's global route and 51.15 mW
+on its final database, against sign-off's 51.16 mW. The SRAMs' part rests on their abstract views, and a
 compiled SRAM gates its clock internally, so the real saving there is
 smaller (`doc/integration.rst` Section 8.1).
 
@@ -129,8 +129,11 @@ CI times, each a clean clone's `.ci/run` with an empty HOME:
 | clone, 21 December 2026 | 4, 8 | this one, alone | 392 | 1,160 | 198 | 1,365 |
 | clone, 21 December 2026 | 8, 6 | this one, with run F5's global routing beside it (load near 15) | 414 | 1,137 | 189 | 1,330 |
 | clone of `065090a`, 21 December 2026 | 8, 4 | this one, with the end of run F5's sign-off beside it for its first 8 minutes | 557 | 1,034 | 185 | 1,225 |
+| clone of `6dcc742` (1.1 RTL), 21 December 2026 | 8, 4 | this one, with run H2's clock tree stage on 8 threads beside it throughout | 616 | 1,162 | 225 | 1,398 |
 
-All five are over the 20-minute aim, the last by 25 s. The critical path is synthesis
+All six are over the 20-minute aim. The last, of release 1.1's RTL, ran
+beside an 8-thread flow run and is not comparable with the 1,225 s of
+release 1.0, so whether 1.1 keeps CI at 1.0's time is still open. The critical path is synthesis
 (one thread), the floorplan and global placement, then the early run,
 while the sign-off checks beside them end long before. Global placement
 spends most of its time in its two timing-driven passes; with one pass
@@ -215,6 +218,8 @@ estimate so far. What is still open or rests on a limited base:
 - Mutant survivors of the seed 1 draw on the 1.1 RTL that the prover did
   not decide are reasoned in `tests/cases/README.rst` Section 5, not
   proved.
+- CI time of release 1.1 on a quiet machine: the one clean clone so far
+  took 1,398 s beside a flow run (section "Test command").
 
 - CI is over the 20-minute aim: a clean clone of the current CI setup
   (8 flow and 4 sign-off threads) took 1,225 s here, with another check
