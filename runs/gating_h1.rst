@@ -89,8 +89,15 @@ The report also showed each SRAM gate's output at 386 to 396 ps of slew
 against the 320 ps limit, since ``ICGx1`` drives the macro's clock pin
 alone, outside the tree builder's repair. ``flow/post_cts.tcl`` now gives
 each SRAM gate the x4 size of its flavour; on H1's tree database the
-same swap brought the six pins to about 105 ps. Run H2 reruns the flow
-from the tree stage with that change.
+same swap brought the six pins to about 105 ps. Run H2 reran the flow
+from the tree stage with that change: setup +9.78 ps and hold +14.55 ps
+after the tree's repair with 9,039 hold buffers, and at global route no
+overflow, 757,102 um of wire, setup -4.67 ps, hold +15.01 ps and no
+slew, capacitance or fanout violator (``runs/reports/H2_grt_paths.txt``).
+H2 then went on into detailed routing.
+
+The placed layout of H1 is ``runs/figures/H1_placed.png``. It keeps
+release 1.0's outline, macro places, pins and regions.
 
 No gate was cloned. The widest banks are the same as in 1.0
 (``u_pilot.u_gate``, 1,380 sinks over 86 by 189 um), and each is open a
@@ -127,10 +134,9 @@ nJ target. The free-running ``clk_core`` tree fell from 726 buffers and
 8.70 mW to 188 buffers and 2.20 mW, and the flops from 7.98 mW on free
 clocks to 0.44 mW. Of the tree's 2.20 mW, 0.79 mW is 82 delay buffers
 that the tree builder put at the root to balance the free-running
-branches against the gated ones, which is the next part to look at. The
-estimate on T2's tree database reads about 1.5% high on F6's tree
-database against sign-off, mostly in the clock group, and T2's tree
-differs from H2's in the SRAM gates.
+branches against the gated ones, which is the next part to look at. On
+F6's tree database the estimate read 1.5% high against sign-off, mostly
+in the clock group, and T2's tree differs from H2's in the SRAM gates.
 
 5 What failed and what was not run
 ==================================

@@ -107,4 +107,8 @@ H1     ``c157646``           clock      +9.9      0            +14.5     \-     
        (release 1.1 RTL)     tree
 H1     (same run)            global     -4.7      -6           +15.0     0         \-     \-          \-      ``gating_h1.rst``
                              route
+H2     ``85af546``, SRAM     clock      +9.8      0            +14.6     \-        \-     \-          \-      ``gating_h1.rst``
+       gates at x4           tree
+H2     (same run)            global     -4.7      -6           +15.0     0         \-     \-          \-      ``gating_h1.rst``
+                             route
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
