@@ -23,7 +23,7 @@ final database, and ``scripts/power_by_unit.tcl`` grouped its
 The final netlist and DEF have the checksums of runs F4 and F5
 (``cbc09ef2``, ``2968e220``), and the routed repair and recovery lines
 equal F5's line for line, so F6 is release 1.0's layout rebuilt. Stage
-times, from the stage logs (release 1.1's first run and its helpers
+times, from the stage logs (release 1.1's first run and other checks
 shared the machine from 17:45 on):
 
 ==========================  ==========  ==========================================
