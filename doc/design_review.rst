@@ -193,8 +193,8 @@ PR-2    high      Holding the detector while ``DET_EN`` is 0     Operands are he
                   frequency word would differ from the model.    run through search whatever ``DET_EN`` is.
 PR-3    high      A longer smoothing pass or a ready dropped     The target is on the workload's energy as      sign-off ``power`` and the
                   for a cycle per burst stays within every       well as its power, and ``bench_cycles`` and    bench figures of 1.0 and 1.1
-                  limit but lengthens the workload, so its       ``workload_ns`` must equal 1.0's. Every port    side by side; ``make
-                  average power falls at the same energy.        is compared with 1.0's in every cycle.         lockstep``
+                  limit but lengthens the workload, so its       ``workload_ns`` must equal 1.0's. Every port   side by side, and
+                  average power falls at the same energy.        is compared with 1.0's in every cycle.         ``make lockstep``
 PR-4    low       Every CI time of 1.0 is over 20 minutes, and   CI must be no slower than 1.0's clean-clone    a clean clone's ``.ci/run``,
                   the gates add cells to synthesis and           time of 1,225 s on the same setup.             timed
                   placement.

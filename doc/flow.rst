@@ -244,10 +244,10 @@ Script                             Checks                                      S
 ``scripts/report_clocks.tcl``      insertion delay and skew per clock and      (report only)
                                    corner, SRAM clock arrivals
 ``scripts/report_gates.tcl``,      each clock gate with its registers and      (report only)
-``scripts/report_flop_clocks.tcl`` their spread, flops by unit free-running
+``report_flop_clocks.tcl``         their spread, flops by unit free-running
                                    or gated (``make gate-report``)
-``tests/lockstep/run_lockstep.sh`` release 1.0's RTL beside this RTL, every    a copy with bit 4 of ``rot_q1``
-                                   output port in every cycle, on case         inverted (cycle 74), with
+``tests/lockstep/``                release 1.0's RTL beside this RTL, every    a copy with bit 4 of ``rot_q1``
+``run_lockstep.sh``                output port in every cycle, on case         inverted (cycle 74), with
                                    stimulus, random traffic and resets         ``bin_ready`` inverted, and
                                    (``make lockstep``)                         with every gate's enable
                                                                                stuck or its reset input lost

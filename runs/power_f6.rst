@@ -81,28 +81,28 @@ alone, and as gated when a clock gate drives it. Logic cells lose their
 unit's name in synthesis and are counted together. The SRAMs' rows hold
 their Liberty part only.
 
-==================  ==========  ======  ========
-Part                Unit        Cells   mW
-==================  ==========  ======  ========
-free-running tree   clk_core    1,238   8.395
-free-running tree   clk_cfg     68      0.217
-free-running flops  u_acq       2,361   2.989
-free-running flops  u_pilot     1,448   1.855
-free-running flops  u_regs      1,346   1.575
-free-running flops  u_eqrd      332     0.418
-free-running flops  u_binin     241     0.321
-free-running flops  u_rot       197     0.252
-free-running flops  u_chest0    148     0.198
-free-running flops  u_chest1    147     0.197
-free-running flops  u_cordic    131     0.169
-free-running flops  resets      6       0.006
-gated flops         six units   8,739   0.917
-gated trees         six units   1,538   0.506
-clock gates         six units   9       0.004
-logic               all         307,771 1.216
-SRAMs (Liberty)     u_acq       2       5.969
-SRAMs (Liberty)     u_chest0/1  4       11.958
-==================  ==========  ======  ========
+==================  ==========  =======  ========
+Part                Unit        Cells    mW
+==================  ==========  =======  ========
+free-running tree   clk_core    1,238    8.395
+free-running tree   clk_cfg     68       0.217
+free-running flops  u_acq       2,361    2.989
+free-running flops  u_pilot     1,448    1.855
+free-running flops  u_regs      1,346    1.575
+free-running flops  u_eqrd      332      0.418
+free-running flops  u_binin     241      0.321
+free-running flops  u_rot       197      0.252
+free-running flops  u_chest0    148      0.198
+free-running flops  u_chest1    147      0.197
+free-running flops  u_cordic    131      0.169
+free-running flops  resets      6        0.006
+gated flops         six units   8,739    0.917
+gated trees         six units   1,538    0.506
+clock gates         six units   9        0.004
+logic               all         307,771  1.216
+SRAMs (Liberty)     u_acq       2        5.969
+SRAMs (Liberty)     u_chest0/1  4        11.958
+==================  ==========  =======  ========
 
 Of ``u_regs``'s 1,346 free-running flops, 1,014 are on ``clk_core``
 (shadows, pilot table, core-side results) and 332 on ``clk_cfg``. The
