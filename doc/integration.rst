@@ -484,9 +484,9 @@ Total                       51.16      5,955.8 nJ over the 116,408 ns workload
 Release 1.1 clocks each register bank only in the cycles that load it,
 and each SRAM only in the cycles that access it (``doc/spec.rst``
 Section 10.5). Its power has not yet been measured by sign-off on a
-routed database. An estimate at the clock tree stage (run T2,
+routed database. An estimate at the clock tree stage (run H2,
 ``runs/gating_h1.rst``) gives 5.7 mW for the standard cells and 16.8 mW
-for the SRAMs, 22.6 mW in all. The SRAMs' saving there rests on the
+for the SRAMs, 22.5 mW in all. The SRAMs' saving there rests on the
 abstract view, which has no internal clock gating. A compiled SRAM gates
 its own clock internally, so the real saving from the SRAM gates is
 smaller than the abstract view shows.

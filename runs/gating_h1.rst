@@ -114,20 +114,21 @@ earlier stage and times it at TT with estimated parasitics. On F6's
 final database with its SPEF it gave 51.15 mW against sign-off's 51.16
 mW, and on F6's global route 51.78 mW (standard cells 19.85 against
 19.24 mW), so an estimate at global route reads about 1% high. On run T2's tree
-database, whose RTL equals H1's, it gave the figures below. They are
+database, whose RTL equals H1's, and on run H2's tree database it gave
+the figures below (``runs/reports/H2_power_estimate_cts.txt``). They are
 estimates, and the SRAMs' part rests on their abstract views.
 
-==========================  ===============  ===============  ============
-Part (mW)                   F6 global route  T2 clock tree    Target 1.1
-==========================  ===============  ===============  ============
-Clock                       9.72             3.04             \-
-Sequential                  8.91             1.54             \-
-Combinational               1.23             1.14             \-
-Standard cells              19.85            5.72             at most 12.0
-SRAMs, Liberty part         17.93            2.83             \-
-SRAMs, locked figures       14.00            14.00            \-
-Total                       51.78            22.56            at most 36.0
-==========================  ===============  ===============  ============
+==========================  ===============  ===============  ===============  ============
+Part (mW)                   F6 global route  T2 clock tree    H2 clock tree    Target 1.1
+==========================  ===============  ===============  ===============  ============
+Clock                       9.72             3.04             3.04             \-
+Sequential                  8.91             1.54             1.54             \-
+Combinational               1.23             1.14             1.11             \-
+Standard cells              19.85            5.72             5.69             at most 12.0
+SRAMs, Liberty part         17.93            2.83             2.83             \-
+SRAMs, locked figures       14.00            14.00            14.00            \-
+Total                       51.78            22.56            22.52            at most 36.0
+==========================  ===============  ===============  ===============  ============
 
 At the same workload length the estimate is 2,626 nJ against the 4,191
 nJ target. The free-running ``clk_core`` tree fell from 726 buffers and

@@ -26,10 +26,10 @@ far, each figure with its run.
 |---|---|---|---|
 | Free-running `clk_core` flops | 6,022 | 314 | F6 and H1 synthesis (`runs/reports/H1_flop_clocks.txt`) |
 | Clock gates | 9 | 186 | F6 and H1 synthesis |
-| Power on the workload, TT | 51.16 mW (sign-off) | 22.56 mW (estimate, clock tree stage) | F6 sign-off `power`; T2 (`runs/gating_h1.rst`, Section 4) |
-| Standard cells | 19.24 mW (sign-off) | 5.72 mW (estimate) | F6; T2 |
-| SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; T2 |
-| Workload energy | 5,955.8 nJ | 2,626 nJ (estimate) | F6; T2 |
+| Power on the workload, TT | 51.16 mW (sign-off) | 22.52 mW (estimate, clock tree stage) | F6 sign-off `power`; H2 (`runs/gating_h1.rst`, Section 4) |
+| Standard cells | 19.24 mW (sign-off) | 5.69 mW (estimate) | F6; H2 |
+| SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; H2 |
+| Workload energy | 5,955.8 nJ | 2,622 nJ (estimate) | F6; H2 |
 | `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on RTL, `d69286a` |
 | Every output port against 1.0 in every cycle | \- | equal, 4 seeds of 500,000 cycles | `make lockstep` on the RTL of `376250f` |
 | Coverage, lines and branches | passes | 98.9% and 98.0% | sign-off `coverage`, `d69286a` |
