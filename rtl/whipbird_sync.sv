@@ -148,10 +148,12 @@ module whipbird_sync #(
 
   // packet ends
   logic [6:0]  ctrl_abort;
+  logic        wb_end_now;
   logic [5:0]  wb_end_accepted;
   logic [5:0]  acq_fail_copy;
   logic        acq_packet_end;
   logic        rot_abort;
+  logic        binin_abort;
   logic        binin_packet_end;
   logic        chest0_packet_end;
   logic        chest1_packet_end;
@@ -250,10 +252,15 @@ module whipbird_sync #(
 
   // Every unit forms its packet end from its own copies of the causes,
   // to keep the fan-out of each cause flop small. The acquisition ends its
-  // own packet on a failure, so it sees only the other two causes.
+  // own packet on a failure, so it sees only the other two causes. The
+  // wb_end copies rise on the edge of the port transfer, so a primary
+  // sample or bin taken while one is high is already the next packet's.
+  // One taken with an abort or a failure belongs to the packet that ends,
+  // and the two intakes get those causes apart for this.
   assign acq_packet_end    = wb_end_accepted[0] | ctrl_abort[0];
   assign rot_abort         = ctrl_abort[1] | acq_fail_copy[0];
-  assign binin_packet_end  = wb_end_accepted[1] | ctrl_abort[2] | acq_fail_copy[1];
+  assign binin_abort       = ctrl_abort[2] | acq_fail_copy[1];
+  assign binin_packet_end  = wb_end_accepted[1] | binin_abort;
   assign chest0_packet_end = wb_end_accepted[2] | ctrl_abort[3] | acq_fail_copy[2];
   assign chest1_packet_end = wb_end_accepted[3] | ctrl_abort[4] | acq_fail_copy[3];
   assign regs_packet_end   = wb_end_accepted[5] | ctrl_abort[6] | acq_fail_copy[5];
@@ -285,6 +292,7 @@ module whipbird_sync #(
     .cfg_power_min    (cfg_power_min),
     .cfg_timing_min   (cfg_timing_min),
     .packet_end       (acq_packet_end),
+    .abort            (ctrl_abort[0]),
     .acq_detect       (acq_detect),
     .acq_timing       (acq_timing),
     .acq_fail         (acq_fail),
@@ -352,6 +360,7 @@ module whipbird_sync #(
     .ofs_value       (ofs_value),
     .ofs_take        (ofs_take),
     .abort           (rot_abort),
+    .wb_end_now      (wb_end_now),
     .wb_end_accepted (wb_end_accepted),
     .ev_wb_wait      (ev_wb_wait),
     .ev_no_lock      (ev_no_lock)
@@ -379,6 +388,7 @@ module whipbird_sync #(
     .train_last   (train_last),
     .pilot_ready  (pilot_ready),
     .packet_end   (binin_packet_end),
+    .abort        (binin_abort),
     .train_take   (train_take),
     .data_take    (data_take),
     .take_first   (take_first),
@@ -476,6 +486,7 @@ module whipbird_sync #(
     .eq_est_i11          (eq_est_i11),
     .eq_est_q11          (eq_est_q11),
     .est_state           (est_state),
+    .wb_end_now          (wb_end_now),
     .pilot_rd_valid      (pilot_rd_valid),
     .pilot_rd_addr       (pilot_rd_addr),
     .pilot_rd_data_valid (pilot_rd_data_valid),

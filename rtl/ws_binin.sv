@@ -20,6 +20,7 @@ module ws_binin (
   input  logic        train_last,
   input  logic        pilot_ready,
   input  logic        packet_end,
+  input  logic        abort,
   output logic        train_take,
   output logic        data_take,
   output logic        take_first,
@@ -71,14 +72,16 @@ module ws_binin (
   logic [15:0] held_q1;
   logic        held_clk;
 
-  // a bin taken in the cycle of packet_end belongs to the packet that ends
+  // A bin taken in the cycle of an abort or a failure belongs to the packet
+  // that ends. A wb_end reaches this unit one edge after its transfer, so a
+  // bin taken in the cycle of that end is already the next packet's.
   assign accept = bin_valid && bin_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= accept && !packet_end;
+      held_valid <= accept && !abort;
     end
   end
 

@@ -24,6 +24,7 @@ module ws_eqrd (
   output logic [17:0]  eq_est_i11,
   output logic [17:0]  eq_est_q11,
   input  logic [1:0]   est_state,
+  input  logic         wb_end_now,
   input  logic         pilot_rd_valid,
   input  logic [10:0]  pilot_rd_addr,
   output logic         pilot_rd_data_valid,
@@ -113,12 +114,25 @@ module ws_eqrd (
     spare_addr <= eq_rd_addr;
   end
 
-  // ready follows est_state, so it falls one cycle after data ends
+  // est_state leaves data on the edge after a wb_end transfer, and ready
+  // would follow it an edge later. The transfer and its registered copy
+  // hold ready low over those two edges, so that no request is taken
+  // after the edge of the transfer.
+  logic end_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_seen <= 1'b0;
+    end else begin
+      end_seen <= wb_end_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       eq_rd_ready <= 1'b0;
     end else begin
-      eq_rd_ready <= est_state == EST_DATA && !spare_valid_next;
+      eq_rd_ready <= est_state == EST_DATA && !spare_valid_next && !wb_end_now && !end_seen;
     end
   end
 

@@ -28,6 +28,7 @@ module ws_rot (
   input  logic [19:0] ofs_value,
   output logic        ofs_take,
   input  logic        abort,
+  output logic        wb_end_now,
   output logic [5:0]  wb_end_accepted,
   output logic        ev_wb_wait,
   output logic        ev_no_lock
@@ -55,6 +56,7 @@ module ws_rot (
   logic        head_sym;
   logic        head_kind;
   logic        head_last;
+  logic        skid_last;
   logic [47:0] head_x;
   logic        head_load;
   logic        skid_load;
@@ -66,6 +68,7 @@ module ws_rot (
   assign head_free = !head_valid || advance;
 
   assign {head_sym, head_kind, head_last, head_x} = head;
+  assign skid_last = skid[48];
 
   always_comb begin
     if (head_free) begin
@@ -140,6 +143,7 @@ module ws_rot (
   // Mark decode
   // ------------------------------------------------------------------
 
+  logic        ending;
   logic        train_start;
   logic        data_mark;
   logic        offset_mark;
@@ -153,8 +157,14 @@ module ws_rot (
   logic [19:0] offset_ahead;
   logic [9:0]  rotate_index;
 
-  assign train_start = head_sym && !head_kind && !active;
-  assign data_mark   = head_sym && head_kind && active;
+  // The other units end the packet on the edge after the wb_end transfer,
+  // and the pilot queue is emptied then. A mark still in the intake with
+  // the wb_end sample held behind it or on it would wait for an update
+  // that never comes, so it is rotated as a plain sample instead.
+  assign ending = (head_valid && head_last) || (skid_valid && skid_last);
+
+  assign train_start = head_sym && !head_kind && !active && !ending;
+  assign data_mark   = head_sym && head_kind && active && !ending;
   assign offset_mark = data_mark && data_marks == 2'd2;
   assign acq_busy    = acq_state >= 3'd1 && acq_state <= 3'd3;
   assign locked      = acq_state == ACQ_LOCKED;
@@ -246,6 +256,10 @@ module ws_rot (
     end
   end
 
+  // The end is taken from the port transfer. The read port needs it in
+  // the same cycle, so that eq_rd_ready is already low on the next edge.
+  assign wb_end_now = accept && wb_end;
+
   // One copy for each unit that ends its packet here, kept apart in
   // synthesis so no single flop drives them all.
   for (genvar k = 0; k < 6; k++) begin : g_end
@@ -254,7 +268,7 @@ module ws_rot (
       if (!rst_n) begin
         wb_end_accepted[k] <= 1'b0;
       end else begin
-        wb_end_accepted[k] <= advance && head_last;
+        wb_end_accepted[k] <= wb_end_now;
       end
     end
   end
