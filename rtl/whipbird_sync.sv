@@ -208,6 +208,7 @@ module whipbird_sync #(
   logic [15:0] take_q0;
   logic [15:0] take_i1;
   logic [15:0] take_q1;
+  logic        training;
   logic        ev_bin_order;
 
   // channel estimators
@@ -216,6 +217,7 @@ module whipbird_sync #(
   logic        smooth_done_0;
   logic        smooth_done_1;
   logic        ch_rd_valid;
+  logic        ch_rd_next;
 
   // both estimators see the same takes, so antenna 0 reports for both
   // verilator lint_off UNUSEDSIGNAL
@@ -371,35 +373,38 @@ module whipbird_sync #(
   // ------------------------------------------------------------------
 
   ws_binin u_binin (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .rst_early_n  (core_rst_early_n),
-    .scan_en      (scan_en),
-    .bin_valid    (bin_valid),
-    .bin_ready    (bin_ready),
-    .bin_first    (bin_first),
-    .bin_kind     (bin_kind),
-    .bin_pol      (bin_pol),
-    .bin_i0       (bin_i0),
-    .bin_q0       (bin_q0),
-    .bin_i1       (bin_i1),
-    .bin_q1       (bin_q1),
-    .est_state    (est_state),
-    .train_last   (train_last),
-    .pilot_ready  (pilot_ready),
-    .packet_end   (binin_packet_end),
-    .abort        (binin_abort),
-    .train_take   (train_take),
-    .data_take    (data_take),
-    .take_first   (take_first),
-    .take_kind    (take_kind),
-    .take_pol     (take_pol),
-    .take_i0      (take_i0),
-    .take_q0      (take_q0),
-    .take_i1      (take_i1),
-    .take_q1      (take_q1),
-    .packet_start (packet_start),
-    .ev_bin_order (ev_bin_order)
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .rst_early_n    (core_rst_early_n),
+    .scan_en        (scan_en),
+    .bin_valid      (bin_valid),
+    .bin_ready      (bin_ready),
+    .bin_first      (bin_first),
+    .bin_kind       (bin_kind),
+    .bin_pol        (bin_pol),
+    .bin_i0         (bin_i0),
+    .bin_q0         (bin_q0),
+    .bin_i1         (bin_i1),
+    .bin_q1         (bin_q1),
+    .est_state      (est_state),
+    .train_last     (train_last),
+    .pilot_ready    (pilot_ready),
+    .read_busy      (ch_rd_valid),
+    .read_busy_next (ch_rd_next),
+    .packet_end     (binin_packet_end),
+    .abort          (binin_abort),
+    .train_take     (train_take),
+    .data_take      (data_take),
+    .take_first     (take_first),
+    .take_kind      (take_kind),
+    .take_pol       (take_pol),
+    .take_i0        (take_i0),
+    .take_q0        (take_q0),
+    .take_i1        (take_i1),
+    .take_q1        (take_q1),
+    .packet_start   (packet_start),
+    .training       (training),
+    .ev_bin_order   (ev_bin_order)
   );
 
   // ------------------------------------------------------------------
@@ -487,11 +492,13 @@ module whipbird_sync #(
     .eq_est_q11          (eq_est_q11),
     .est_state           (est_state),
     .wb_end_now          (wb_end_now),
+    .training            (training),
     .pilot_rd_valid      (pilot_rd_valid),
     .pilot_rd_addr       (pilot_rd_addr),
     .pilot_rd_data_valid (pilot_rd_data_valid),
     .pilot_rd_data       (pilot_rd_data),
     .ch_rd_valid         (ch_rd_valid),
+    .ch_rd_next          (ch_rd_next),
     .ch_rd_addr          (ch_rd_addr),
     .ch0_h0              (ch0_h0),
     .ch0_h1              (ch0_h1),

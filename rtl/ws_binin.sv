@@ -19,6 +19,8 @@ module ws_binin (
   input  logic [1:0]  est_state,
   input  logic        train_last,
   input  logic        pilot_ready,
+  input  logic        read_busy,
+  input  logic        read_busy_next,
   input  logic        packet_end,
   input  logic        abort,
   output logic        train_take,
@@ -31,6 +33,7 @@ module ws_binin (
   output logic [15:0] take_i1,
   output logic [15:0] take_q1,
   output logic        packet_start,
+  output logic        training,
   output logic        ev_bin_order
 );
 
@@ -224,7 +227,10 @@ module ws_binin (
   // ------------------------------------------------------------------
 
   // A data bin leaves only when the pilot unit was ready in the cycle
-  // before, so a second entry catches the bin accepted meanwhile.
+  // before, so a second entry catches the bin accepted meanwhile. A
+  // training bin waits while a read holds the estimate SRAMs, because
+  // reads accepted in data must be answered before a new training writes.
+  // Only a new training in data meets such reads.
   entry_t incoming;
   entry_t head;
   entry_t spare;
@@ -248,7 +254,7 @@ module ws_binin (
   assign incoming.i1    = held_i1;
   assign incoming.q1    = held_q1;
 
-  assign pop       = head_valid && (head.train || pilot_ready_q);
+  assign pop       = head_valid && (head.train ? !read_busy : pilot_ready_q);
   assign head_free = !head_valid || pop;
 
   always_comb begin
@@ -308,7 +314,7 @@ module ws_binin (
     spare <= incoming;
   end
 
-  assign train_take = head_valid && head.train;
+  assign train_take = head_valid && head.train && !read_busy;
   assign data_take  = head_valid && !head.train && pilot_ready_q;
   assign take_first = head.first;
   assign take_kind  = head.kind;
@@ -317,6 +323,15 @@ module ws_binin (
   assign take_q0    = head.q0;
   assign take_i1    = head.i1;
   assign take_q1    = head.q1;
+
+  // ------------------------------------------------------------------
+  // Training under way, for the read port
+  // ------------------------------------------------------------------
+
+  // A training first bin at the port counts at once, so that eq_rd_ready
+  // is low on the next edge.
+  assign training = (accept && bin_first && bin_kind == 2'd0) || (held_valid && start)
+                    || state == TRAIN1 || state == TRAIN2;
 
   // ------------------------------------------------------------------
   // Ready
@@ -378,7 +393,7 @@ module ws_binin (
     end
   end
 
-  assign pop_next = head_valid_next && (head_train_next || pilot_ready);
+  assign pop_next = head_valid_next && (head_train_next ? !read_busy_next : pilot_ready);
   assign backlog  = 2'(head_valid_next) + 2'(spare_valid_next) - 2'(pop_next);
 
   always_ff @(posedge clk) begin

@@ -25,11 +25,13 @@ module ws_eqrd (
   output logic [17:0]  eq_est_q11,
   input  logic [1:0]   est_state,
   input  logic         wb_end_now,
+  input  logic         training,
   input  logic         pilot_rd_valid,
   input  logic [10:0]  pilot_rd_addr,
   output logic         pilot_rd_data_valid,
   output logic [143:0] pilot_rd_data,
   output logic         ch_rd_valid,
+  output logic         ch_rd_next,
   output logic [10:0]  ch_rd_addr,
   input  logic [35:0]  ch0_h0,
   input  logic [35:0]  ch0_h1,
@@ -132,7 +134,7 @@ module ws_eqrd (
     if (!rst_early_n) begin
       eq_rd_ready <= 1'b0;
     end else begin
-      eq_rd_ready <= est_state == EST_DATA && !spare_valid_next && !wb_end_now && !end_seen;
+      eq_rd_ready <= est_state == EST_DATA && !training && !spare_valid_next && !wb_end_now && !end_seen;
     end
   end
 
@@ -142,12 +144,14 @@ module ws_eqrd (
 
   logic arb_pilot;
 
+  assign ch_rd_next = pilot_rd_valid || head_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ch_rd_valid <= 1'b0;
       arb_pilot   <= 1'b0;
     end else begin
-      ch_rd_valid <= pilot_rd_valid || head_valid;
+      ch_rd_valid <= ch_rd_next;
       arb_pilot   <= pilot_rd_valid;
     end
   end
