@@ -125,6 +125,12 @@ NCO update not ready at its mark          The mark waits with ``wb_ready`` low, 
                                           ``WB_WAIT`` is set. Samples are never dropped.
 Bins during the smoothing pass            ``bin_ready`` is low until the pass ends.
 Read requests in training or smoothing    ``eq_rd_ready`` is low until data.
+Training first bin accepted in data at    No request is accepted from B+1 until the estimator
+edge B, and equalizer read requests       is in data again (``eq_rd_ready`` is low). Every
+                                          request accepted up to B is answered with the
+                                          estimates of the data phase. The training's first
+                                          SRAM write waits for their reads, and ``bin_ready``
+                                          can be low for up to 3 cycles because of it.
 Configuration write during a packet       Written to the register, taken by the shadow after the
                                           end.
 Pilot table write during a packet         SLVERR, the table is unchanged.

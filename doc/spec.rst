@@ -126,6 +126,15 @@ estimator and pilot tracking to idle, and any pending NCO update is
 discarded. The shadow registers then follow the configuration registers
 again, and the pilot table takes writes.
 
+An end by ``wb_end`` takes place at the edge E at which that transfer is
+accepted. Every unit treats a transfer accepted at E+1 or later as one
+of the next packet. A primary sample accepted at E+1 is the first sample
+of the new search, a training first bin accepted at E+1 starts the next
+packet's training, and no equalizer read is accepted from E+1 on
+(``eq_rd_ready`` is low), so the last read of the packet is one accepted
+at E. The wideband samples up to the ``wb_end`` sample are rotated as
+Section 6 gives.
+
 The front end keeps three rules, which the integration notes repeat. It
 offers the first training mark of a packet only after ``acq_timing`` or
 ``acq_fail``, since it places the FFT window from ``acq_index``. It gives
@@ -236,6 +245,15 @@ A mark that waits is accepted, holds ``wb_ready`` low until its update
 is ready, and sets event ``WB_WAIT``. If the packet is aborted meanwhile,
 the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
 in order, at most 6 cycles after their acceptance without waits.
+
+A mark that is still in the NCO after the edge E of the ``wb_end``
+transfer (Section 4) takes no update. This is a waiting mark with the
+``wb_end`` sample accepted behind it (``wb_ready`` is registered), or a
+mark on the ``wb_end`` sample itself. Its update is discarded, and it
+leaves rotated with the ``theta``, ``freq`` and ``offset`` in force, as
+does every other sample up to the ``wb_end`` sample. The NCO is cleared
+after the ``wb_end`` sample, and a training mark accepted at E+1 already
+finds the acquisition in search.
 
 7 Channel estimator
 ===================
