@@ -148,10 +148,12 @@ module whipbird_sync #(
 
   // packet ends
   logic [6:0]  ctrl_abort;
+  logic        wb_end_now;
   logic [5:0]  wb_end_accepted;
   logic [5:0]  acq_fail_copy;
   logic        acq_packet_end;
   logic        rot_abort;
+  logic        binin_abort;
   logic        binin_packet_end;
   logic        chest0_packet_end;
   logic        chest1_packet_end;
@@ -206,6 +208,7 @@ module whipbird_sync #(
   logic [15:0] take_q0;
   logic [15:0] take_i1;
   logic [15:0] take_q1;
+  logic        training;
   logic        ev_bin_order;
 
   // channel estimators
@@ -214,6 +217,7 @@ module whipbird_sync #(
   logic        smooth_done_0;
   logic        smooth_done_1;
   logic        ch_rd_valid;
+  logic        ch_rd_next;
 
   // both estimators see the same takes, so antenna 0 reports for both
   // verilator lint_off UNUSEDSIGNAL
@@ -250,10 +254,15 @@ module whipbird_sync #(
 
   // Every unit forms its packet end from its own copies of the causes,
   // to keep the fan-out of each cause flop small. The acquisition ends its
-  // own packet on a failure, so it sees only the other two causes.
+  // own packet on a failure, so it sees only the other two causes. The
+  // wb_end copies rise on the edge of the port transfer, so a primary
+  // sample or bin taken while one is high is already the next packet's.
+  // One taken with an abort or a failure belongs to the packet that ends,
+  // and the two intakes get those causes apart for this.
   assign acq_packet_end    = wb_end_accepted[0] | ctrl_abort[0];
   assign rot_abort         = ctrl_abort[1] | acq_fail_copy[0];
-  assign binin_packet_end  = wb_end_accepted[1] | ctrl_abort[2] | acq_fail_copy[1];
+  assign binin_abort       = ctrl_abort[2] | acq_fail_copy[1];
+  assign binin_packet_end  = wb_end_accepted[1] | binin_abort;
   assign chest0_packet_end = wb_end_accepted[2] | ctrl_abort[3] | acq_fail_copy[2];
   assign chest1_packet_end = wb_end_accepted[3] | ctrl_abort[4] | acq_fail_copy[3];
   assign regs_packet_end   = wb_end_accepted[5] | ctrl_abort[6] | acq_fail_copy[5];
@@ -285,6 +294,7 @@ module whipbird_sync #(
     .cfg_power_min    (cfg_power_min),
     .cfg_timing_min   (cfg_timing_min),
     .packet_end       (acq_packet_end),
+    .abort            (ctrl_abort[0]),
     .acq_detect       (acq_detect),
     .acq_timing       (acq_timing),
     .acq_fail         (acq_fail),
@@ -352,6 +362,7 @@ module whipbird_sync #(
     .ofs_value       (ofs_value),
     .ofs_take        (ofs_take),
     .abort           (rot_abort),
+    .wb_end_now      (wb_end_now),
     .wb_end_accepted (wb_end_accepted),
     .ev_wb_wait      (ev_wb_wait),
     .ev_no_lock      (ev_no_lock)
@@ -362,34 +373,38 @@ module whipbird_sync #(
   // ------------------------------------------------------------------
 
   ws_binin u_binin (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .rst_early_n  (core_rst_early_n),
-    .scan_en      (scan_en),
-    .bin_valid    (bin_valid),
-    .bin_ready    (bin_ready),
-    .bin_first    (bin_first),
-    .bin_kind     (bin_kind),
-    .bin_pol      (bin_pol),
-    .bin_i0       (bin_i0),
-    .bin_q0       (bin_q0),
-    .bin_i1       (bin_i1),
-    .bin_q1       (bin_q1),
-    .est_state    (est_state),
-    .train_last   (train_last),
-    .pilot_ready  (pilot_ready),
-    .packet_end   (binin_packet_end),
-    .train_take   (train_take),
-    .data_take    (data_take),
-    .take_first   (take_first),
-    .take_kind    (take_kind),
-    .take_pol     (take_pol),
-    .take_i0      (take_i0),
-    .take_q0      (take_q0),
-    .take_i1      (take_i1),
-    .take_q1      (take_q1),
-    .packet_start (packet_start),
-    .ev_bin_order (ev_bin_order)
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .rst_early_n    (core_rst_early_n),
+    .scan_en        (scan_en),
+    .bin_valid      (bin_valid),
+    .bin_ready      (bin_ready),
+    .bin_first      (bin_first),
+    .bin_kind       (bin_kind),
+    .bin_pol        (bin_pol),
+    .bin_i0         (bin_i0),
+    .bin_q0         (bin_q0),
+    .bin_i1         (bin_i1),
+    .bin_q1         (bin_q1),
+    .est_state      (est_state),
+    .train_last     (train_last),
+    .pilot_ready    (pilot_ready),
+    .read_busy      (ch_rd_valid),
+    .read_busy_next (ch_rd_next),
+    .packet_end     (binin_packet_end),
+    .abort          (binin_abort),
+    .train_take     (train_take),
+    .data_take      (data_take),
+    .take_first     (take_first),
+    .take_kind      (take_kind),
+    .take_pol       (take_pol),
+    .take_i0        (take_i0),
+    .take_q0        (take_q0),
+    .take_i1        (take_i1),
+    .take_q1        (take_q1),
+    .packet_start   (packet_start),
+    .training       (training),
+    .ev_bin_order   (ev_bin_order)
   );
 
   // ------------------------------------------------------------------
@@ -476,11 +491,14 @@ module whipbird_sync #(
     .eq_est_i11          (eq_est_i11),
     .eq_est_q11          (eq_est_q11),
     .est_state           (est_state),
+    .wb_end_now          (wb_end_now),
+    .training            (training),
     .pilot_rd_valid      (pilot_rd_valid),
     .pilot_rd_addr       (pilot_rd_addr),
     .pilot_rd_data_valid (pilot_rd_data_valid),
     .pilot_rd_data       (pilot_rd_data),
     .ch_rd_valid         (ch_rd_valid),
+    .ch_rd_next          (ch_rd_next),
     .ch_rd_addr          (ch_rd_addr),
     .ch0_h0              (ch0_h0),
     .ch0_h1              (ch0_h1),
