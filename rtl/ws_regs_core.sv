@@ -114,13 +114,16 @@ module ws_regs_core (
   // Packet flag
   // ------------------------------------------------------------------
 
+  // A begin that arrives with an end belongs to the packet that ends,
+  // because each unit drops a begin in the cycle of its own end and the
+  // begins reach this unit one register later. The end therefore wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet <= 1'b0;
-    end else if (packet_begin) begin
-      packet <= 1'b1;
     end else if (packet_end) begin
       packet <= 1'b0;
+    end else if (packet_begin) begin
+      packet <= 1'b1;
     end
   end
 
@@ -145,10 +148,11 @@ module ws_regs_core (
   // Sticky events
   // ------------------------------------------------------------------
 
-  // END marks the end of a running packet, whatever its cause
+  // END marks the end of a running packet, whatever its cause, and of a
+  // packet that begins in the cycle of its end
   logic [7:0] events_set;
 
-  assign events_set = {packet & packet_end, events};
+  assign events_set = {(packet | packet_begin) & packet_end, events};
 
   // an event in the cycle of its clear leaves the bit set
   always_ff @(posedge clk) begin
