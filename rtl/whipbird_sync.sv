@@ -103,32 +103,30 @@ module whipbird_sync #(
   // ------------------------------------------------------------------
 
   logic core_rst_early_n;
-  logic core_rst_sync_n;
   logic core_rst_n;
   logic core_reset_grant;
   logic cfg_rst_early_n;
   logic cfg_rst_n;
 
+  // The core logic enters reset only once the register unit grants it, so
+  // that a core-side register access never ends in a core being reset.
   ws_rstsync u_rstsync_core (
     .clk         (clk_core),
     .rst_in_n    (rst_core_n),
+    .grant       (core_reset_grant),
     .scan_mode   (scan_mode),
     .rst_early_n (core_rst_early_n),
-    .rst_n       (core_rst_sync_n)
+    .rst_n       (core_rst_n)
   );
 
   ws_rstsync u_rstsync_cfg (
     .clk         (clk_cfg),
     .rst_in_n    (rst_cfg_n),
+    .grant       (1'b1),
     .scan_mode   (scan_mode),
     .rst_early_n (cfg_rst_early_n),
     .rst_n       (cfg_rst_n)
   );
-
-  // The core logic enters reset only once the register unit grants it, so
-  // that a core-side register access never ends in a core being reset. In
-  // scan mode the reset pin drives the logic directly.
-  assign core_rst_n = core_rst_sync_n | ~(core_reset_grant | scan_mode);
 
   // ------------------------------------------------------------------
   // Scan

@@ -113,7 +113,6 @@ module ws_regs (
   logic [7:0]  core_events;
   logic        core_blocked;
   logic        core_waiting;
-  logic        core_reset_held;
 
   // ------------------------------------------------------------------
   // AXI state
@@ -172,20 +171,16 @@ module ws_regs (
   // Core reset handshake
   // ------------------------------------------------------------------
 
-  // Once the core reset reaches its second stage, and until the core logic
-  // has left reset, no core-side address is taken. An access taken before
-  // that still runs, and the reset is granted only when no such access waits
-  // or is in flight. The grant holds while the logic is in reset, so that an
-  // access completed there (write data after its address) waits instead.
+  // From a core reset request until the core logic has left reset, no
+  // core-side address is taken. An access taken before that still runs, and
+  // the reset is granted only when no such access waits or is in flight.
+  // The synchronizer keeps the core in reset once granted, and an access
+  // completed meanwhile (write data after its address) waits for the release.
   assign core_blocked = ~core_rst_early_n | ~core_rst_n;
   assign core_waiting = (ar_full & ar_core & ~((request_valid & ~request_write) | s_axil_rvalid))
                       | (aw_full & w_full & aw_core & ~((request_valid & request_write) | s_axil_bvalid));
 
-  always_ff @(posedge clk_cfg) begin
-    core_reset_held <= ~cfg_rst_n | ~core_rst_n;
-  end
-
-  assign core_reset_grant = core_reset_held | ~(request_valid | core_waiting);
+  assign core_reset_grant = ~(request_valid | core_waiting);
 
   // ------------------------------------------------------------------
   // Access scheduling
