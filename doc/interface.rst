@@ -132,16 +132,18 @@ Pilot table read during a packet          OKAY, the current entry.
 Event and clear of its bit in one cycle   The bit stays set.
 AXI access to a core-side address while   Waits with ready low until the core has left reset.
 the core is in reset or entering it
-Core reset while a core-side access runs  The core enters reset after the access has finished.
+Core reset while a core-side access runs  The core enters reset after the access has finished,
+                                          however short the pulse on ``rst_core_n``.
 ========================================  =====================================================
 
 4 Resets
 ========
 
 While a domain is in reset every port that it serves refuses transfers.
-``wb_ready``, ``pri_ready``, ``bin_ready`` and ``eq_rd_ready`` fall one
-edge before the core logic enters reset and rise with the first cycle in
-which it has left reset. A transfer offered in that first cycle is taken.
+``wb_ready``, ``pri_ready``, ``bin_ready`` and ``eq_rd_ready`` fall at
+least one edge before the core logic enters reset and rise with the first
+cycle in which it has left reset. A transfer offered in that first cycle
+is taken.
 
 A reset of the core alone stops every lane, ends any packet, clears the
 sticky events, the core-side registers and the pilot table, and leaves

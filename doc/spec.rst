@@ -126,6 +126,17 @@ estimator and pilot tracking to idle, and any pending NCO update is
 discarded. The shadow registers then follow the configuration registers
 again, and the pilot table takes writes.
 
+A detection can meet an end, because ``acq_detect`` is registered after
+the detection test. If ``acq_detect`` pulses no later than the edge at
+which the end takes effect, the packet begins and ends at that edge, and
+``DETECT`` and ``END`` are both set. That edge is ``E+1`` for a
+``wb_end`` transfer at edge ``E``, and the first ``clk_cfg`` edge after
+``bvalid`` rises for a write of ``CTRL.ABORT``. A detection test still
+running at that edge is discarded with the history, so no ``acq_detect``
+follows the end. A training first bin that begins a packet in the cycle
+of its end is treated alike and sets ``END``. After either, ``STATUS``
+reads 0 and the rules above hold.
+
 The front end keeps three rules, which the integration notes repeat. It
 offers the first training mark of a packet only after ``acq_timing`` or
 ``acq_fail``, since it places the FFT window from ``acq_index``. It gives
@@ -388,16 +399,20 @@ Each domain has its own active-low reset, ``rst_core_n`` and
 ``rst_cfg_n``, which enters and leaves through a three-stage
 ``ws_rstsync`` of plain flops. The second stage clears every ready output
 of the domain, and the third resets its logic, so the first stage drives
-only the second and every ready falls one edge before the logic enters
-reset. All flops reset synchronously. Each ``ws_clkgate`` is enabled while
-its domain is in reset, so gated flops see their reset.
+only the second and every ready falls at least one edge before the logic
+enters reset. All flops reset synchronously. Each ``ws_clkgate`` is
+enabled while its domain is in reset, so gated flops see their reset.
 
 The logic of the core enters reset only when the AXI port grants it.
-Once the core's second stage asserts, the AXI port accepts no new access
-to a core-side address, and grants the reset after any accepted one has
-finished. A core-side access that arrives while the core is in reset
-waits, with its ready output low, until the core has left reset. A reset
-of the core alone stops every lane and clears the packet. A reset of
+Once the core's second stage asserts, the request is held until granted,
+however short the pulse on ``rst_core_n``, and the AXI port accepts no
+new access to a core-side address. The port grants the reset after any
+accepted one has finished. The core logic is then in reset for at least
+one full cycle, and until the second stage has released. The ready
+outputs stay low from the request until the first cycle out of reset. A
+core-side access that arrives while the core is in reset waits, with its
+ready output low, until the core has left reset. A reset of the core
+alone stops every lane and clears the packet. A reset of
 ``clk_cfg`` alone returns the registers to their defaults and aborts any
 AXI access, and leaves the core running.
 
