@@ -146,6 +146,8 @@ module whipbird_sync #(
   // Interconnect
   // ------------------------------------------------------------------
 
+  localparam logic [1:0] EST_DATA = 2'd3;
+
   // packet ends
   logic [6:0]  ctrl_abort;
   logic [5:0]  wb_end_accepted;
@@ -157,7 +159,9 @@ module whipbird_sync #(
   logic        chest1_packet_end;
   logic        regs_packet_end;
   logic        packet_start;
+  logic        pilot_end;
   logic        pilot_restart;
+  logic        data_restart;
   logic        packet_begin;
 
   // configuration
@@ -193,6 +197,8 @@ module whipbird_sync #(
   logic        ofs_valid;
   logic [19:0] ofs_value;
   logic        ofs_take;
+  logic [19:0] nco_offset;
+  logic [19:0] loop_offset;
   logic        ev_wb_wait;
   logic        ev_no_lock;
 
@@ -262,7 +268,17 @@ module whipbird_sync #(
   assign packet_begin = acq_detect | packet_start;
 
   // a new training restarts pilot tracking as well
-  assign pilot_restart = wb_end_accepted[4] | ctrl_abort[5] | acq_fail_copy[4] | packet_start;
+  assign pilot_end     = wb_end_accepted[4] | ctrl_abort[5] | acq_fail_copy[4];
+  assign pilot_restart = pilot_end | packet_start;
+
+  // A new training in data also restarts the NCO's count of data marks.
+  // est_state still reads the state before the training while
+  // packet_start is high, because the estimator takes the bin a cycle
+  // later. An end in the same cycle wins.
+  assign data_restart = packet_start && est_state == EST_DATA && !pilot_end;
+
+  // the phase loop restarts from the offset in force, zero after an end
+  assign loop_offset = pilot_end ? 20'd0 : nco_offset;
 
   // ------------------------------------------------------------------
   // Acquisition
@@ -351,6 +367,8 @@ module whipbird_sync #(
     .ofs_valid       (ofs_valid),
     .ofs_value       (ofs_value),
     .ofs_take        (ofs_take),
+    .restart         (data_restart),
+    .nco_offset      (nco_offset),
     .abort           (rot_abort),
     .wb_end_accepted (wb_end_accepted),
     .ev_wb_wait      (ev_wb_wait),
@@ -509,6 +527,7 @@ module whipbird_sync #(
     .loop_gain           (loop_gain),
     .drift_shift         (drift_shift),
     .packet_end          (pilot_restart),
+    .loop_offset         (loop_offset),
     .c_valid             (pilot_cordic_valid),
     .c_ready             (pilot_cordic_ready),
     .c_x                 (pilot_cordic_x),

@@ -14,6 +14,7 @@ module ws_pilot_fit (
   input  logic [31:0] loop_gain,
   input  logic [2:0]  drift_shift,
   input  logic        packet_end,
+  input  logic [19:0] loop_offset,
   output logic        busy,
   output logic        ofs_push,
   output logic [19:0] ofs_word,
@@ -345,10 +346,16 @@ module ws_pilot_fit (
     end
   end
 
+  // OFS(0) and OFS(1) are loaded with the restart
   always_ff @(posedge offset_clk) begin
-    if (!rst_n || packet_end) begin
+    if (!rst_n) begin
       offset_now   <= 20'd0;
       offset_next  <= 20'd0;
+      phase_prev   <= 20'd0;
+      first_symbol <= 1'b1;
+    end else if (packet_end) begin
+      offset_now   <= loop_offset;
+      offset_next  <= loop_offset;
       phase_prev   <= 20'd0;
       first_symbol <= 1'b1;
     end else begin

@@ -27,6 +27,8 @@ module ws_rot (
   input  logic        ofs_valid,
   input  logic [19:0] ofs_value,
   output logic        ofs_take,
+  input  logic        restart,
+  output logic [19:0] nco_offset,
   input  logic        abort,
   output logic [5:0]  wb_end_accepted,
   output logic        ev_wb_wait,
@@ -155,7 +157,7 @@ module ws_rot (
 
   assign train_start = head_sym && !head_kind && !active;
   assign data_mark   = head_sym && head_kind && active;
-  assign offset_mark = data_mark && data_marks == 2'd2;
+  assign offset_mark = data_mark && data_marks == 2'd2 && !restart;
   assign acq_busy    = acq_state >= 3'd1 && acq_state <= 3'd3;
   assign locked      = acq_state == ACQ_LOCKED;
 
@@ -193,14 +195,12 @@ module ws_rot (
   always_ff @(posedge nco_clk) begin
     if (!rst_n || abort || head_last) begin
       active      <= 1'b0;
-      data_marks  <= 2'd0;
       freq        <= 20'd0;
       theta_r     <= HALF_STEP;
       theta_ahead <= HALF_STEP;
       phase_r     <= HALF_STEP;
     end else if (train_start) begin
       active      <= 1'b1;
-      data_marks  <= 2'd0;
       freq        <= freq_load;
       theta_r     <= HALF_STEP + freq_load;
       theta_ahead <= HALF_STEP + {freq_load[18:0], 1'b0};
@@ -209,11 +209,26 @@ module ws_rot (
       theta_r     <= theta_ahead;
       theta_ahead <= theta_ahead + freq;
       phase_r     <= offset_mark ? offset_ahead : phase_r + freq;
-      if (data_mark && data_marks != 2'd2) begin
+    end
+  end
+
+  // A new training in data restarts the count of data marks. The mark in
+  // the input register at that edge leaves with no update and is not
+  // counted, and a mark that waited for an offset is released this way.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      data_marks <= 2'd0;
+    end else if (nco_load) begin
+      if (abort || head_last || train_start) begin
+        data_marks <= 2'd0;
+      end else if (data_mark && data_marks != 2'd2) begin
         data_marks <= data_marks + 2'd1;
       end
     end
   end
+
+  // offset in force, the start of the phase loop after a restart
+  assign nco_offset = phase_r - theta_r;
 
   // ------------------------------------------------------------------
   // Ready, events and end of packet
