@@ -219,23 +219,32 @@ Updates bind to counted marks, the samples with ``wb_sym`` high. For the
 NCO a packet starts at its first training mark and ends after the sample
 that carries ``wb_end``, or at an abort or a failed acquisition. Outside a
 packet marks have no effect and ``theta``, ``freq`` and ``offset`` stay
-zero. Data marks are counted from 0 after the training mark, and later
-training marks of the packet have no effect. The NCO's packet can begin
-before the block's packet, for example when no primary samples were
-given.
+zero. Data marks are counted from 0 after the training mark and again
+after a new training in data, and later training marks of the packet
+have no effect. The NCO's packet can begin before the block's packet,
+for example when no primary samples were given.
 
 * The first mark of a packet with ``wb_kind = 0`` (training) sets
   ``theta = 0`` and ``freq = FW`` before the sample is rotated. If the
   acquisition is between detection and lock, the mark waits. If it is in
   search, ``freq`` becomes 0 and event ``NO_LOCK`` is set.
-* The mark of data symbol ``m`` (``wb_kind = 1``, counted from 0 in the
-  packet) with ``m >= 2`` sets ``offset = OFS(m)`` of Section 9. If
-  ``OFS(m)`` is not computed yet, the mark waits.
+* The mark of data symbol ``m`` (``wb_kind = 1``, counted as above) with
+  ``m >= 2`` sets ``offset = OFS(m)`` of Section 9, computed from data
+  symbol ``m-2`` of the same count. If ``OFS(m)`` is not computed yet,
+  the mark waits.
 
 A mark that waits is accepted, holds ``wb_ready`` low until its update
 is ready, and sets event ``WB_WAIT``. If the packet is aborted meanwhile,
 the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
 in order, at most 6 cycles after their acceptance without waits.
+
+A new training in data (Section 7.3) restarts the count on the second
+edge after its first bin is accepted. The data mark that the NCO holds at
+that edge, waiting or not, leaves with no update and is not counted. Data
+marks accepted from that edge on are counted from 0. Marks 0 and 1 after
+the new training therefore keep the offset in force, and mark ``m >= 2``
+takes ``OFS(m)`` of the restarted pilot tracking, so no mark waits for the
+fit of its own or a later symbol. ``theta`` and ``freq`` run on.
 
 7 Channel estimator
 ===================
@@ -286,7 +295,8 @@ does not fit the state and the count (wrong kind, a missing or early
 ``bin_first``) is accepted, dropped, and sets event ``BIN_ORDER``. A
 training bin with ``bin_first`` and kind 0 starts a new training in any
 state but the pass, and restarts pilot tracking (``m = 0``, ``D`` and
-``I`` cleared) while the NCO keeps its count of data marks.
+``I`` cleared, queued offsets discarded). A new training started in data
+also restarts the NCO's count of data marks (Section 6).
 
 8 Read port
 ===========
@@ -318,14 +328,17 @@ with polarity ``pol`` (1 means -1) and pilot bins ``b_a(j)``:
    ``PILOT_RECIP = round(2^48 / (64*sum x_j^2 - Sx^2))``.
 7. The intercept ``i = rnd(256*Su - b*Sx, 14) mod 2^20``.
 
-The phase loop acts on absolute phase. ``OFS(0) = OFS(1) = 0``. The phase
-of symbol ``m`` is ``ph(m) = (OFS(m) + i(m)) mod 2^20``. The drift is
-``D(0) = 0`` and, for ``m >= 1``,
+The phase loop acts on absolute phase. ``OFS(0)`` and ``OFS(1)`` equal the
+NCO offset in force when pilot tracking starts or restarts, which is 0 at
+the start of a packet and the offset kept by marks 0 and 1 after a new
+training. The phase of symbol ``m`` is ``ph(m) = (OFS(m) + i(m)) mod 2^20``.
+The drift is ``D(0) = 0`` and, for ``m >= 1``,
 ``D(m) = wrap20(D(m-1) + rnd(wrap20(ph(m) - ph(m-1) - D(m-1)), DRIFT.SHIFT))``.
 The offset for symbol ``m+2`` is ``OFS(m+2) = (ph(m) + 2*D(m)) mod 2^20``.
-A constant phase error is then removed from data symbol 2 on, and a
-frequency error, such as the half step that the frequency word can carry,
-leaves no lasting phase error.
+A constant phase error is then removed from data symbol 2 on, counted
+from the packet's training or from a new training, and a frequency
+error, such as the half step that the frequency word can carry, leaves
+no lasting phase error.
 
 ``PHASE`` and ``SLOPE`` take ``i`` and ``b`` at each fit and hold them
 until a core reset.
@@ -334,7 +347,9 @@ The resampler word follows the proportional-plus-integral form
 ``K0 + K1/(z-1)``: ``I(0) = 0``,
 ``rsmp_word(m) = sat24(rnd(K0*b(m), 16) + I(m))`` and
 ``I(m+1) = sat24(I(m) + rnd(K1*b(m), 16))``. ``rsmp_valid`` pulses once
-per data symbol.
+per data symbol. A fit still running when pilot tracking restarts gives
+no offset and no ``rsmp_valid``, although ``PHASE`` and ``SLOPE`` may
+already hold its values.
 
 10 Control, clocks and resets
 =============================
