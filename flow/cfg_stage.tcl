@@ -3,12 +3,14 @@
 # ------------------------------------------------------------------
 
 # post_cts.tcl builds a stage of BUFx4 cells, clk_cfg_delay_*, between the
-# clk_cfg port and its tree, sized on placement parasitics so that the
-# mean register arrival of clk_cfg at SS equals that of clk_core. The
-# trees' delays change once their wires are routed (run F1: clk_core 442 ps
-# at placement, 352 ps routed; clk_cfg 64 ps late). cfg_stage::trim measures
-# both means again on better parasitics and removes, adds or resizes stage
-# buffers until the gap is as small as one buffer's size allows.
+# clk_cfg pin buffer and its tree, sized on placement parasitics so that
+# the mean register arrivals of the two clocks at SS, each counted from
+# its pin buffer's input, are equal. Edges aligned at the pins then reach
+# both domains together. The trees' delays change once their wires are
+# routed (run F1: clk_core 442 ps at placement, 352 ps routed; clk_cfg
+# 64 ps late). cfg_stage::trim measures both again on better parasitics
+# and removes, adds or resizes stage buffers until the gap is as small as
+# one buffer's size allows. The pin buffers themselves are never changed.
 #
 # The trim aims the SS gap at minus cfg_stage::shift, the change that the
 # routed extraction is expected to bring to it (0 on the extraction).
@@ -22,6 +24,7 @@
 # The caller holds global routing in incremental mode where it has routes.
 
 source /opt/signoff/sdc.tcl
+source $::env(WS_FLOW_DIR)/clock_pins.tcl
 
 namespace eval cfg_stage {
   variable masters {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -32,10 +35,14 @@ namespace eval cfg_stage {
   variable shift 0.0
 }
 
-# Stage buffers in order from the port.
+# Net that the clk_cfg pin buffer drives
+proc cfg_stage::pin_net {} {
+  return [[[[ord::get_db_block] findInst clk_cfg_pin_buffer] findITerm Y] getNet]
+}
+
+# Stage buffers in order from the pin buffer.
 proc cfg_stage::chain {} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm clk_cfg] getNet]
+  set net [pin_net]
   set buffers {}
   while {1} {
     set next ""
@@ -52,11 +59,11 @@ proc cfg_stage::chain {} {
   return $buffers
 }
 
-# Gap in ps, clk_cfg mean minus clk_core mean, at a corner; at SS counted
-# from the aim.
+# Gap in ps at a corner, clk_cfg less clk_core, each from its pin; at SS
+# counted from the aim.
 proc cfg_stage::gap {corner} {
   variable shift
-  set gap [expr {[mean_clock_arrival clk_cfg $corner] - [mean_clock_arrival clk_core $corner]}]
+  set gap [expr {[clock_pins::insertion clk_cfg $corner] - [clock_pins::insertion clk_core $corner]}]
   if {$corner eq "slow"} {
     set gap [expr {$gap + $shift}]
   }
@@ -72,18 +79,18 @@ proc cfg_stage::log {text} {
 proc cfg_stage::measure {estimate what} {
   variable shift
   uplevel #0 $estimate
-  set core [mean_clock_arrival clk_core slow]
-  set cfg  [mean_clock_arrival clk_cfg slow]
+  set core [clock_pins::insertion clk_core slow]
+  set cfg  [clock_pins::insertion clk_cfg slow]
   set buffers [chain]
   set cells [lmap b $buffers {[$b getMaster] getName}]
   set sizes [lsort -unique $cells]
-  log [format "%-28s %2d buffers  SS clk_core %6.1f  clk_cfg %6.1f  gap %+6.1f ps  aim %+6.1f ps  (%s)" \
+  log [format "%-28s %2d buffers  SS from the pins clk_core %6.1f  clk_cfg %6.1f  gap %+6.1f ps  aim %+6.1f ps  (%s)" \
     $what [llength $buffers] $core $cfg [expr {$cfg - $core}] [expr {-$shift}] [join $sizes ", "]]
   return [expr {$cfg - $core + $shift}]
 }
 
-# The buffer nearest the port leaves the chain: its output's loads move to
-# the port net.
+# The buffer nearest the pin buffer leaves the chain: its output's loads
+# move to the pin buffer's net.
 proc cfg_stage::remove_first {} {
   set buffers [chain]
   if {[llength $buffers] < 2} {
@@ -108,22 +115,34 @@ proc cfg_stage::remove_first {} {
   return $name
 }
 
-# A buffer joins the chain at the port, beside the first one.
-proc cfg_stage::add_first {} {
+# A buffer joins the chain next to the pin buffer, beside the first stage
+# buffer. The pin buffer is dont_touch, which insert_buffer -net refuses
+# on its output, so the new buffer is put in front of that net's loads.
+proc cfg_stage::add_first {{prefix clk_cfg_delay_trim_}} {
   variable added
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set first  [lindex [chain] 0]
+  if {$first eq ""} {
+    set first [$block findInst clk_cfg_pin_buffer]
+  }
   lassign [$first getLocation] x y
-  set port_net [[$block findBTerm clk_cfg] getNet]
-  set name clk_cfg_delay_trim_$added
-  insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+  set net   [pin_net]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set name  $prefix$added
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name clk_cfg_delay_trim_net_$added
+    -buffer_name $name -net_name ${name}_net
   variable changed_nets
-  lappend changed_nets [$port_net getName] clk_cfg_delay_trim_net_$added
+  lappend changed_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend changed_nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
   incr added
-  return $name
+  return [$inst getName]
 }
 
 proc cfg_stage::resize {gap sizes} {
@@ -163,6 +182,7 @@ proc cfg_stage::trim {estimate report {whole 1} {sizes 1}} {
   variable masters
   variable lines
   set lines {}
+  clock_pins::check cfg_stage
   if {![llength [chain]]} {
     error "cfg_stage: no clk_cfg delay stage"
   }

@@ -2,9 +2,10 @@
 # cts.mk  scan chains, clock trees and repair of whipbird_sync
 # ------------------------------------------------------------------
 
-# Chains are stitched and the SRAM clock pins taken off the net before the
-# tree; after it, the SRAMs join the register tree, clk_cfg is balanced to
-# clk_core, and the SDC is read again so that port budgets follow the tree.
+# Each clock pin gets its buffer and the SRAM clock pins are taken off the
+# net before the tree. After it, the SRAMs join the register tree, clk_cfg
+# is balanced to clk_core from the pins, and the SDC is read again so that
+# port budgets follow the tree.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

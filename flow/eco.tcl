@@ -251,6 +251,7 @@ puts $report "eco: [dict size $touched] nets routed again"
 puts $report $gap_line
 close $report
 
+clock_pins::check eco
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 puts "eco: wrote 5_4_eco.odb"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# post_cts.tcl  SRAM clocks, clk_cfg balance and repair after the tree
+# post_cts.tcl  SRAM clocks, pin buffers, clk_cfg balance, repair
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -95,64 +95,63 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
+# Clock pin buffers
+# ------------------------------------------------------------------
+
+# The trees hang from the pin buffers that pre_cts.tcl inserted. Repair
+# must neither size nor remove them, nor buffer the wire from the pin.
+source $::env(WS_FLOW_DIR)/cfg_stage.tcl
+foreach clock $clock_pins::clocks {
+  [$block findInst ${clock}_pin_buffer] setDoNotTouch 1
+  [[$block findBTerm $clock] getNet] setDoNotTouch 1
+}
+clock_pins::check post_cts
+
+# ------------------------------------------------------------------
 # clk_cfg delay stage
 # ------------------------------------------------------------------
 
 # clk_cfg reaches a few hundred registers and so has a much shorter tree
-# than clk_core. Buffers at its root bring its mean arrival at the slow
-# corner to that of clk_core, less the shift expected from routing
-# (WS_CFG_ROUTED_SHIFT, cts.mk), so that paths between the two domains
-# see the skew of one tree once routed.
-source /opt/signoff/sdc.tcl
+# than clk_core. Buffers behind its pin buffer bring its insertion delay
+# at the slow corner, counted from the pin, to that of clk_core, less the
+# shift expected from routing (WS_CFG_ROUTED_SHIFT, cts.mk), so that
+# edges aligned at the pins reach both domains together once routed.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set cfg_stage::shift $::env(WS_CFG_ROUTED_SHIFT)
 
-set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set cfg_port   [$block findBTerm clk_cfg]
-set cfg_box    [lindex [[lindex [$cfg_port getBPins] 0] getBoxes] 0]
-set core_box   [$block getCoreArea]
-set stage_x    [expr {max([$core_box xMin], min([$core_box xMax] - 2 * $dbu, [$cfg_box xMin])) / double($dbu)}]
-set stage_y    [expr {([$core_box yMin] + $dbu) / double($dbu)}]
-
-set core_mean [mean_clock_arrival clk_core slow]
-set cfg_mean  [mean_clock_arrival clk_cfg slow]
-puts [format "post_cts: mean arrival at SS clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
-
-# The first buffer at the root also sharpens the edge into the tree, so
-# the delay of one stage is taken from the second. The stage is then
-# filled to one buffer short of the goal and completed one at a time
-# while the gap exceeds half a buffer's delay.
-proc add_delay_stage {port_net cell index x y} {
-  insert_buffer -net $port_net -buffer_cell $cell -location [list $x $y] \
-    -buffer_name clk_cfg_delay_$index -net_name clk_cfg_delay_net_$index
+foreach clock $clock_pins::clocks {
+  puts [format "post_cts: %s at SS: pin buffer input %.1f ps, mean register arrival %.1f ps" $clock \
+    [clock_pins::delay $clock slow] [mean_clock_arrival $clock slow]]
 }
 
-set aim    [expr {$core_mean - $::env(WS_CFG_ROUTED_SHIFT)}]
+# The delay of one buffer is learnt from the first. The stage is then
+# filled to one buffer short of the aim and completed one at a time while
+# the gap exceeds half a buffer's delay.
+set gap    [cfg_stage::gap slow]
 set stages 0
 set step   0.0
-while {$aim - $cfg_mean > max($step, 4.0) / 2.0} {
-  set before $cfg_mean
+while {-$gap > max($step, 4.0) / 2.0} {
+  set before $gap
   set batch 1
-  if {$stages >= 2 && $step > 0.0} {
-    set batch [expr {max(1, int(($aim - $cfg_mean) / $step) - 1)}]
+  if {$step > 0.0} {
+    set batch [expr {max(1, int(-$gap / $step) - 1)}]
   }
   for {set k 0} {$k < $batch} {incr k} {
-    add_delay_stage [[$cfg_port getNet] getName] [$delay_cell getName] $stages $stage_x $stage_y
+    cfg_stage::add_first clk_cfg_delay_
     incr stages
   }
   estimate_parasitics -placement
-  set cfg_mean [mean_clock_arrival clk_cfg slow]
-  if {$stages >= 2} {
-    set step [expr {($cfg_mean - $before) / $batch}]
-  }
-  puts [format "post_cts: %d delay buffers, clk_cfg mean %.1f ps" $stages $cfg_mean]
-  if {$stages >= 2 && $step <= 0.0 || $stages >= 40} {
+  set gap  [cfg_stage::gap slow]
+  set step [expr {($gap - $before) / $batch}]
+  puts [format "post_cts: %d delay buffers, gap from the aim %+.1f ps" $stages $gap]
+  if {$step <= 0.0 || $stages >= 40} {
     error "post_cts: clk_cfg delay stage does not converge ($stages buffers, step $step ps)"
   }
 }
-puts [format "post_cts: clk_cfg delay stage of %d buffers, mean arrival %.1f ps against %.1f ps (aim %.1f ps)" \
-  $stages $cfg_mean $core_mean $aim]
+puts [format "post_cts: clk_cfg delay stage of %d buffers, SS from the pins clk_core %.1f ps, clk_cfg %.1f ps (aim %+.1f ps, gap from the aim %+.1f ps)" \
+  $stages [clock_pins::insertion clk_core slow] [clock_pins::insertion clk_cfg slow] -$cfg_stage::shift $gap]
 
 # ------------------------------------------------------------------
 # Constraints with the built tree
@@ -175,3 +174,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+clock_pins::check post_cts
