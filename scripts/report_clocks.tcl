@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# report_clocks.tcl  clock insertion delay and skew per corner
+# report_clocks.tcl  clock insertion, skew and crossing slack per corner
 # ------------------------------------------------------------------
 
 # openroad -no_init -exit scripts/report_clocks.tcl, with
@@ -7,7 +7,8 @@
 #   CLOCK_SPEF    its extracted parasitics
 #   CLOCK_CORNER  SS, TT or FF (one corner a session)
 #   REPORT_FILE   where the report goes
-# Fails when an input is missing or a clock reaches no register.
+# Fails when an input is missing, a clock reaches no register or has no
+# pin buffer, or a direction between the domains has no path.
 
 foreach key {CLOCK_DB CLOCK_SPEF CLOCK_CORNER REPORT_FILE PLATFORM_DIR} {
   if {![info exists ::env($key)] || $::env($key) eq ""} {
@@ -82,6 +83,23 @@ foreach clock {clk_core clk_cfg} {
   puts $stream [format "%-9s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
+# Each clock pin drives one buffer. Its input's arrival is the delay of
+# the driving cell that the constraints give the port.
+puts $stream ""
+puts $stream [format "%-24s %9s" pin_buffer_input arrival_ps]
+foreach clock {clk_core clk_cfg} {
+  set pin [get_pins -quiet ${clock}_pin_buffer/A]
+  if {[llength $pin] != 1} {
+    puts "report_clocks: no buffer ${clock}_pin_buffer at the $clock pin"
+    set failed 1
+    continue
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
+  dict for {name time} [dict get $arrivals $clock] {
+    puts $stream [format "%-24s %9.1f" ${clock}_pin_buffer/A [sta::time_sta_ui $time]]
+  }
+}
+
 # SRAM clock pins
 puts $stream ""
 puts $stream [format "%-36s %9s" sram_clock_pin latency_ps]
@@ -101,6 +119,44 @@ foreach inst [get_cells *u_macro] {
     puts $stream [format "%-36s %9.1f" [get_full_name $pin] [sta::time_sta_ui $time]]
   }
 }
+
+# ------------------------------------------------------------------
+# Paths between the domains
+# ------------------------------------------------------------------
+
+# Both clocks are timed with their edges aligned at the pins. A clk_core
+# edge that reaches its pin early by some time takes that time from the
+# setup slack of clk_cfg to clk_core and from the hold slack of clk_core
+# to clk_cfg. A late edge takes it from the other two.
+proc crossing_slack {from to side} {
+  set worst ""
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                  -group_path_count 20 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+puts $stream ""
+puts $stream [format "%-20s %9s %9s" crossing setup_ps hold_ps]
+set crossing {}
+foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+  foreach side {max min} {
+    set slack [crossing_slack $from $to $side]
+    if {$slack eq ""} {
+      puts "report_clocks: no $side path from $from to $to"
+      set failed 1
+      set slack 0.0
+    }
+    dict set crossing $from>$to $side $slack
+  }
+  puts $stream [format "%-20s %9.1f %9.1f" $from>$to \
+    [dict get $crossing $from>$to max] [dict get $crossing $from>$to min]]
+}
+set early [expr {min([dict get $crossing clk_cfg>clk_core max], [dict get $crossing clk_core>clk_cfg min])}]
+set late  [expr {min([dict get $crossing clk_core>clk_cfg max], [dict get $crossing clk_cfg>clk_core min])}]
+puts $stream [format "misalignment tolerated at the pins: clk_core early %.1f ps, late %.1f ps" $early $late]
 close $stream
 
 report_clock_skew -setup
