@@ -40,6 +40,10 @@ proc clock_pins::check {stage {built 1}} {
 # early and late, in ps. It holds the delay of the constraints' driving
 # cell and of the wire from the pin.
 proc clock_pins::delay {clock corner} {
+  # The vertex's paths are read as they stand, so timing is brought up to
+  # date first. Right after set_propagated_clock or estimate_parasitics
+  # there are none, and after an edit they are stale.
+  sta::worst_slack_cmd max
   set pin [lindex [get_pins ${clock}_pin_buffer/A] 0]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals $clock $corner]} {
