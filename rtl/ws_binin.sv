@@ -254,7 +254,21 @@ module ws_binin (
   assign incoming.i1    = held_i1;
   assign incoming.q1    = held_q1;
 
-  assign pop       = head_valid && (head.train ? !read_busy : pilot_ready_q);
+  // A data bin still queued ahead of a new training belongs to the data
+  // phase that the training ends. It leaves without a take, because pilot
+  // tracking has restarted by then and would count it as a bin of the
+  // first data symbol after the training.
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else begin
+      stale <= keep && start;
+    end
+  end
+
+  assign pop       = head_valid && (head.train ? !read_busy : pilot_ready_q || stale);
   assign head_free = !head_valid || pop;
 
   always_comb begin
@@ -315,7 +329,7 @@ module ws_binin (
   end
 
   assign train_take = head_valid && head.train && !read_busy;
-  assign data_take  = head_valid && !head.train && pilot_ready_q;
+  assign data_take  = head_valid && !head.train && pilot_ready_q && !stale;
   assign take_first = head.first;
   assign take_kind  = head.kind;
   assign take_pol   = head.pol;
