@@ -299,6 +299,10 @@ relies on for its counted marks (Whipbird-SYNC specification, Section 4).
 * The first training mark of a packet is offered only after
   ``acq_timing`` or ``acq_fail``, since the FFT window is placed from
   ``acq_index``.
+* The wideband samples of a packet begin with its training mark, and the
+  bins of each symbol are offered only after that symbol's mark was
+  accepted. A front end that feeds its FFT from ``rot_`` does this by
+  itself.
 * The bins of data symbol m are released without waiting for wideband
   samples of symbol m+2. The mark of symbol m+2 waits for the pilot
   update computed from symbol m, so coupling the two lanes would deadlock.

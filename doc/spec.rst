@@ -146,13 +146,17 @@ follows the end. A training first bin that begins a packet in the cycle
 of its end is treated alike and sets ``END``. After either, ``STATUS``
 reads 0 and the rules above hold.
 
-The front end keeps three rules, which the integration notes repeat. It
+The front end keeps the rules below, which the integration notes repeat. It
 offers the first training mark of a packet only after ``acq_timing`` or
 ``acq_fail``, since it places the FFT window from ``acq_index``. It gives
 ``wb_end`` only after every primary sample and bin of the packet was
-accepted. It offers samples of the next packet only after the end. Within
-a packet the lanes are independent, and the bins of data symbol ``m`` must
-not wait for wideband samples of symbol ``m+2``.
+accepted. It offers samples of the next packet only after the end. The
+wideband samples of a packet begin with its training mark, and the bins of
+each symbol are offered only after that symbol's mark was accepted. The
+bins of data symbol ``m`` must not wait for wideband samples of symbol
+``m+2``. Pilot tracking holds at most 16 offsets that no mark has taken, so
+a front end that runs its bins further ahead of the marks finds
+``bin_ready`` low before the last bin of the 17th data symbol.
 
 5 Acquisition
 =============
