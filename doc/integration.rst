@@ -306,9 +306,11 @@ relies on for its counted marks (Whipbird-SYNC specification, Section 4).
 * The bins of data symbol m are released without waiting for wideband
   samples of symbol m+2. The mark of symbol m+2 waits for the pilot
   update computed from symbol m, so coupling the two lanes would deadlock.
-* ``wb_end`` goes with the last wideband sample of a packet, after every
-  primary sample and bin of the packet was accepted. Samples of the next
-  packet follow the end.
+* ``wb_end`` goes with one more wideband sample after the last data
+  symbol, which leaves rotated like the others, once every primary sample,
+  bin and equalizer read of the packet was accepted. It cannot go with the
+  last sample of that symbol, whose bins are made from the symbol's own
+  rotated samples. Samples of the next packet follow the end.
 * Equalizer reads are issued during data symbols only. Outside them
   ``eq_rd_ready`` stays low.
 

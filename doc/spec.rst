@@ -149,8 +149,9 @@ reads 0 and the rules above hold.
 The front end keeps the rules below, which the integration notes repeat. It
 offers the first training mark of a packet only after ``acq_timing`` or
 ``acq_fail``, since it places the FFT window from ``acq_index``. It gives
-``wb_end`` only after every primary sample and bin of the packet was
-accepted. It offers samples of the next packet only after the end. The
+``wb_end`` on a wideband sample after the last data symbol, which leaves
+rotated like the others, once every primary sample, bin and equalizer read
+of the packet was accepted. It offers samples of the next packet only after the end. The
 wideband samples of a packet begin with its training mark, and the bins of
 each symbol are offered only after that symbol's mark was accepted. The
 bins of data symbol ``m`` must not wait for wideband samples of symbol
