@@ -164,8 +164,8 @@ a front end that runs its bins further ahead of the marks finds
 
 The acquisition works on the accepted primary samples ``x_a(n)`` of
 antenna ``a``. ``n`` counts accepted primary samples from the release of
-the core reset, modulo 2^16. Its states are search, coarse, capture,
-fine and locked.
+the core reset, modulo 2^16. The first sample after a core reset is
+``n = 0``. Its states are search, coarse, capture, fine and locked.
 
 5.1 Detection
 -------------
