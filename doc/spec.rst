@@ -185,7 +185,11 @@ tested. A detection is declared at sample ``n_d`` when ``LENGTH``
 consecutive tested samples meet the test (a ``LENGTH`` of 0 acts as 1).
 ``acq_detect`` pulses for one cycle and the packet begins. With
 ``CTRL.DET_EN`` at 0 the count of consecutive samples stays at zero, and
-the sums keep running. ``n`` counts every accepted primary sample in every
+the sums keep running. Outside a packet, samples accepted in the 9 core
+cycles up to the W handshake of a write to ``CTRL.DET_EN``, ``DETECT`` or
+``POWER_MIN`` may be tested with either value. Earlier samples are tested
+with the old value and later ones with the new, provided that AW was taken
+no later than W and no earlier response was pending. ``n`` counts every accepted primary sample in every
 state and restarts only at a core reset.
 
 5.2 Coarse offset
