@@ -263,7 +263,9 @@ for example when no primary samples were given.
   the mark waits.
 
 A mark that waits is accepted, holds ``wb_ready`` low until its update
-is ready, and sets event ``WB_WAIT``. If the packet is aborted meanwhile,
+is ready, and sets event ``WB_WAIT``. Since ``wb_ready`` is registered, one
+more sample may be accepted behind a mark that waits, also behind a mark
+that was held behind another and then waits in turn. If the packet is aborted meanwhile,
 the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
 in order, at most 6 cycles after their acceptance without waits.
 
