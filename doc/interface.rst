@@ -53,7 +53,7 @@ eq_rd_addr        in     11     core      estimate word (tone ``2k - 2048``)
 eq_est_valid      out    1      core      estimates valid
 eq_est_i00 ..     out    8x18   core      ``H(a,s)`` I and Q, antenna ``a``, stream ``s``
 eq_est_q11
-rsmp_valid        out    1      core      one-cycle pulse per data symbol
+rsmp_valid        out    1      core      one-cycle pulse, ``rsmp_word`` is new
 rsmp_word         out    24     core      resampler word
 s_axil_*          both   \-     cfg       AXI4-Lite slave, 12-bit address, 32-bit data
 irq               out    1      cfg       interrupt, level, high while an enabled event is set

@@ -387,8 +387,9 @@ The resampler word follows the proportional-plus-integral form
 ``K0 + K1/(z-1)``: ``I(0) = 0``,
 ``rsmp_word(m) = sat24(rnd(K0*b(m), 16) + I(m))`` and
 ``I(m+1) = sat24(I(m) + rnd(K1*b(m), 16))``. ``rsmp_valid`` pulses once
-per data symbol. A fit still running when pilot tracking restarts gives
-no offset and no ``rsmp_valid``, although ``PHASE`` and ``SLOPE`` may
+for each data symbol whose fit ends before the packet ends or pilot
+tracking restarts. A fit still running at an end or a restart gives no
+offset and no ``rsmp_valid``, although ``PHASE`` and ``SLOPE`` may
 already hold its values.
 
 10 Control, clocks and resets
