@@ -450,14 +450,18 @@ enabled while its domain is in reset, so gated flops see their reset.
 
 The logic of the core enters reset only when the AXI port grants it.
 Once the core's second stage asserts, the request is held until granted,
-however short the pulse on ``rst_core_n``, and the AXI port accepts no
-new access to a core-side address. The port grants the reset after any
-accepted one has finished. The core logic is then in reset for at least
-one full cycle, and until the second stage has released. The ready
-outputs stay low from the request until the first cycle out of reset. A
-core-side access that arrives while the core is in reset waits, with its
-ready output low, until the core has left reset. A reset of the core
-alone stops every lane and clears the packet. A reset of
+however short the pulse on ``rst_core_n``. The AXI ready outputs are
+registered on ``clk_cfg``, so a core-side access can still be taken on the
+first ``clk_cfg`` edge after the second stage asserts. That access waits
+until the core has left reset, and no new core-side access is taken after
+that edge. The port grants the reset after any access accepted earlier has
+finished, and an access has finished once its response is presented,
+whether or not the master has taken it. The core logic is then in reset
+for at least one full cycle, and until the second stage has released. The
+ready outputs stay low from the request until the first cycle out of
+reset. A core-side access that arrives while the core is in reset waits,
+with its ready output low, until the core has left reset. A reset of the
+core alone stops every lane and clears the packet. A reset of
 ``clk_cfg`` alone returns the registers to their defaults and aborts any
 AXI access, and leaves the core running.
 
