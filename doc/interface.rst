@@ -65,7 +65,8 @@ The AXI4-Lite port has the channels AW (``awvalid``, ``awready``,
 ``araddr``) and R (``rvalid``, ``rready``, ``rdata``, ``rresp``), each
 prefixed ``s_axil_``. One access is handled at a time. ``wstrb`` is
 ignored and every write is a full word. ``bresp`` and ``rresp`` are OKAY
-(0) or SLVERR (2). An address outside the map reads 0 and returns OKAY.
+(0) or SLVERR (2). An address that is not a multiple of four lies outside
+the map. An address outside the map reads 0 and returns OKAY.
 
 2 Registers
 ===========
