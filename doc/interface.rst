@@ -107,6 +107,9 @@ Offset   Name           Access  Side    Fields                                Re
 value of ``PILOT_RECIP`` is correct. ``CTRL.DET_EN`` at 0 stops
 detection. ``STATUS.ACQ`` is 0 search, 1 coarse, 2 capture, 3 fine,
 4 locked; ``STATUS.EST`` is 0 idle, 1 training, 2 smoothing, 3 data.
+``STATUS.LOCKED`` is 1 while ``ACQ`` is 4. ``EVENTS.DETECT`` is set by
+``acq_detect`` only, so a packet begun by a training bin does not set it.
+``K0`` and ``K1`` are signed, and ``PILOT_RECIP`` is unsigned.
 
 3 Resources that requests share
 ===============================
