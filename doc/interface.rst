@@ -128,6 +128,10 @@ CORDIC in one cycle                       results return in request order.
 NCO update not ready at its mark          The mark waits with ``wb_ready`` low, and
                                           ``WB_WAIT`` is set. Samples are never dropped.
 Bins during the smoothing pass            ``bin_ready`` is low until the pass ends.
+Pilot bins in data against the pilot      ``bin_ready`` may be low between pilot bins, which
+derotation and fit                        are taken at 440 MS/s or more sustained.
+Last training bin against the start of    ``bin_ready`` may be low for one cycle before the
+the smoothing pass                        last bin of the second training symbol.
 Read requests in training or smoothing    ``eq_rd_ready`` is low until data.
 Training first bin accepted in data at    No request is accepted from B+1 until the estimator
 edge B, and equalizer read requests       is in data again (``eq_rd_ready`` is low). Every
