@@ -143,6 +143,12 @@ Configuration write during a packet       Written to the register, taken by the 
                                           end.
 Pilot table write during a packet         SLVERR, the table is unchanged.
 Pilot table read during a packet          OKAY, the current entry.
+Configuration or pilot table write near   A write whose W handshake comes within 3 core cycles
+a packet's start or end                   of an edge at which ``STATUS.PACKET`` changes may or
+                                          may not be taken by that packet. For the shadows and
+                                          the table a packet starts on the edge after
+                                          ``acq_detect`` rises, or on the second edge after
+                                          its first training bin is accepted.
 Event and clear of its bit in one cycle   The bit stays set.
 AXI access to a core-side address while   Waits with ready low until the core has left reset.
 the core is in reset or entering it
