@@ -111,6 +111,30 @@ detection. ``STATUS.ACQ`` is 0 search, 1 coarse, 2 capture, 3 fine,
 ``acq_detect`` only, so a packet begun by a training bin does not set it.
 ``K0`` and ``K1`` are signed, and ``PILOT_RECIP`` is unsigned.
 
+The table below gives the most core cycles from a cause to what software
+or a port sees of it, counted from the edge of the cause to the edge that
+changes the result. An end takes effect on the edge that the
+specification, Section 4, gives. A mark held behind another counts from
+the edge on which it reaches the NCO. ``TIMING``, ``FAIL`` and
+``SMOOTH_DONE`` follow steps inside the block and are not bounded here. A
+read on an idle port returns ``STATUS`` and ``EVENTS`` as they stand after
+the second core edge that follows its AR handshake.
+
+==========================================  ==================================  ======
+From                                        To                                  Cycles
+==========================================  ==================================  ======
+Transfer that sets an event: the primary    Bit set in ``EVENTS``               13
+sample that completes a detection, a mark,
+a bin, a ``wb_end`` sample
+W handshake of a write of ``CTRL.ABORT``    ``END`` set, the end takes effect   4
+Change of an ``EVENTS`` bit or of           ``irq``                             2
+``IRQ_ENABLE``
+Transfer that changes ``ACQ``, ``EST`` or   New value in ``STATUS``             13
+``PACKET``
+Edge at which an end takes effect           Every ready follows its rules       1
+                                            again
+==========================================  ==================================  ======
+
 3 Resources that requests share
 ===============================
 
