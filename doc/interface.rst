@@ -172,7 +172,8 @@ a packet's start or end                   of an edge at which ``STATUS.PACKET`` 
                                           may not be taken by that packet. For the shadows and
                                           the table a packet starts on the edge after
                                           ``acq_detect`` rises, or on the second edge after
-                                          its first training bin is accepted.
+                                          its first training bin is accepted, and ends on the
+                                          edge at which its end takes effect.
 Event and clear of its bit in one cycle   The bit stays set.
 AXI access to a core-side address while   Waits with ready low until the core has left reset.
 the core is in reset or entering it
