@@ -196,7 +196,8 @@ the configuration registers as they were. After it the shadows take the
 configuration registers at once. A reset of ``clk_cfg`` alone returns the
 configuration registers to their reset values, drops any access in
 progress without a response, and leaves the core, its shadows, its
-events and any packet as they were. A write whose AW and W handshakes were
-both taken when the ``clk_cfg`` reset arrives may still take effect, for
-example on a pilot table entry, an ``EVENTS`` clear or ``CTRL.ABORT``. After it the AXI ready outputs rise
-with the first ``clk_cfg`` cycle out of reset.
+events and any packet as they were. A write whose AW and W handshakes
+were both taken when the ``clk_cfg`` reset arrives may still take effect,
+for example on a pilot table entry, an ``EVENTS`` clear or
+``CTRL.ABORT``. After it the AXI ready outputs rise with the first
+``clk_cfg`` cycle out of reset.

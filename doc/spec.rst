@@ -146,18 +146,19 @@ follows the end. A training first bin that begins a packet in the cycle
 of its end is treated alike and sets ``END``. After either, ``STATUS``
 reads 0 and the rules above hold.
 
-The front end keeps the rules below, which the integration notes repeat. It
-offers the first training mark of a packet only after ``acq_timing`` or
-``acq_fail``, since it places the FFT window from ``acq_index``. It gives
-``wb_end`` on a wideband sample after the last data symbol, which leaves
-rotated like the others, once every primary sample, bin and equalizer read
-of the packet was accepted. It offers samples of the next packet only after the end. The
-wideband samples of a packet begin with its training mark, and the bins of
-each symbol are offered only after that symbol's mark was accepted. The
-bins of data symbol ``m`` must not wait for wideband samples of symbol
-``m+2``. Pilot tracking holds at most 16 offsets that no mark has taken, so
-a front end that runs its bins further ahead of the marks finds
-``bin_ready`` low before the last bin of the 17th data symbol.
+The front end keeps the rules that follow, which the integration notes
+repeat. It offers the first training mark of a packet only after
+``acq_timing`` or ``acq_fail``, since it places the FFT window from
+``acq_index``. It gives ``wb_end`` on a wideband sample after the last
+data symbol, which leaves rotated like the others, once every primary
+sample, bin and equalizer read of the packet was accepted. It offers
+samples of the next packet only after the end. The wideband samples of a
+packet begin with its training mark, and the bins of each symbol are
+offered only after that symbol's mark was accepted. The bins of data
+symbol ``m`` must not wait for wideband samples of symbol ``m+2``. Pilot
+tracking holds at most 16 offsets that no mark has taken, so a front end
+that runs its bins further ahead of the marks finds ``bin_ready`` low
+before the last bin of the 17th data symbol.
 
 5 Acquisition
 =============
@@ -189,8 +190,8 @@ the sums keep running. Outside a packet, samples accepted in the 9 core
 cycles up to the W handshake of a write to ``CTRL.DET_EN``, ``DETECT`` or
 ``POWER_MIN`` may be tested with either value. Earlier samples are tested
 with the old value and later ones with the new, provided that AW was taken
-no later than W and no earlier response was pending. ``n`` counts every accepted primary sample in every
-state and restarts only at a core reset.
+no later than W and no earlier response was pending. ``n`` counts every
+accepted primary sample in every state and restarts only at a core reset.
 
 5.2 Coarse offset
 -----------------
@@ -263,11 +264,12 @@ for example when no primary samples were given.
   the mark waits.
 
 A mark that waits is accepted, holds ``wb_ready`` low until its update
-is ready, and sets event ``WB_WAIT``. Since ``wb_ready`` is registered, one
-more sample may be accepted behind a mark that waits, also behind a mark
-that was held behind another and then waits in turn. If the packet is aborted meanwhile,
-the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
-in order, at most 6 cycles after their acceptance without waits.
+is ready, and sets event ``WB_WAIT``. Since ``wb_ready`` is registered,
+one more sample may be accepted behind a mark that waits, also behind a
+mark that was held behind another and then waits in turn. If the packet
+is aborted meanwhile, the mark leaves rotated as outside a packet.
+Samples are never dropped. Rotated samples leave in order, at most 6
+cycles after their acceptance without waits.
 
 A mark that is still in the NCO after the edge E of the ``wb_end``
 transfer (Section 4) takes no update. This is a waiting mark with the
