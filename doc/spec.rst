@@ -455,8 +455,8 @@ Once the core's second stage asserts, the request is held until granted,
 however short the pulse on ``rst_core_n``. The AXI ready outputs are
 registered on ``clk_cfg``, so a core-side access can still be taken on the
 first ``clk_cfg`` edge after the second stage asserts. That access waits
-until the core has left reset, and no new core-side access is taken after
-that edge. The port grants the reset after any access accepted earlier has
+until the core has left reset, and no other core-side access is taken
+from then until the core has left reset. The port grants the reset after any access accepted earlier has
 finished, and an access has finished once its response is presented,
 whether or not the master has taken it. The core logic is then in reset
 for at least one full cycle, and until the second stage has released. The
