@@ -53,7 +53,7 @@ eq_rd_addr        in     11     core      estimate word (tone ``2k - 2048``)
 eq_est_valid      out    1      core      estimates valid
 eq_est_i00 ..     out    8x18   core      ``H(a,s)`` I and Q, antenna ``a``, stream ``s``
 eq_est_q11
-rsmp_valid        out    1      core      one-cycle pulse per data symbol
+rsmp_valid        out    1      core      one-cycle pulse, ``rsmp_word`` is new
 rsmp_word         out    24     core      resampler word
 s_axil_*          both   \-     cfg       AXI4-Lite slave, 12-bit address, 32-bit data
 irq               out    1      cfg       interrupt, level, high while an enabled event is set
@@ -65,7 +65,8 @@ The AXI4-Lite port has the channels AW (``awvalid``, ``awready``,
 ``araddr``) and R (``rvalid``, ``rready``, ``rdata``, ``rresp``), each
 prefixed ``s_axil_``. One access is handled at a time. ``wstrb`` is
 ignored and every write is a full word. ``bresp`` and ``rresp`` are OKAY
-(0) or SLVERR (2). An address outside the map reads 0 and returns OKAY.
+(0) or SLVERR (2). An address that is not a multiple of four lies outside
+the map. An address outside the map reads 0 and returns OKAY.
 
 2 Registers
 ===========
@@ -106,6 +107,33 @@ Offset   Name           Access  Side    Fields                                Re
 value of ``PILOT_RECIP`` is correct. ``CTRL.DET_EN`` at 0 stops
 detection. ``STATUS.ACQ`` is 0 search, 1 coarse, 2 capture, 3 fine,
 4 locked; ``STATUS.EST`` is 0 idle, 1 training, 2 smoothing, 3 data.
+``STATUS.LOCKED`` is 1 while ``ACQ`` is 4. ``EVENTS.DETECT`` is set by
+``acq_detect`` only, so a packet begun by a training bin does not set it.
+``K0`` and ``K1`` are signed, and ``PILOT_RECIP`` is unsigned.
+
+The table below gives the most core cycles from a cause to what software
+or a port sees of it, counted from the edge of the cause to the edge that
+changes the result. An end takes effect on the edge that the
+specification, Section 4, gives. A mark held behind another counts from
+the edge on which it reaches the NCO. ``TIMING``, ``FAIL`` and
+``SMOOTH_DONE`` follow steps inside the block and are not bounded here. A
+read on an idle port returns ``STATUS`` and ``EVENTS`` as they stand after
+the second core edge that follows its AR handshake.
+
+==========================================  ==================================  ======
+From                                        To                                  Cycles
+==========================================  ==================================  ======
+Transfer that sets an event: the primary    Bit set in ``EVENTS``               13
+sample that completes a detection, a mark,
+a bin, a ``wb_end`` sample
+W handshake of a write of ``CTRL.ABORT``    ``END`` set, the end takes effect   4
+Change of an ``EVENTS`` bit or of           ``irq``                             2
+``IRQ_ENABLE``
+Transfer that changes ``ACQ``, ``EST`` or   New value in ``STATUS``             13
+``PACKET``
+Edge at which an end takes effect           Every ready follows its rules       1
+                                            again
+==========================================  ==================================  ======
 
 3 Resources that requests share
 ===============================
@@ -124,6 +152,10 @@ CORDIC in one cycle                       results return in request order.
 NCO update not ready at its mark          The mark waits with ``wb_ready`` low, and
                                           ``WB_WAIT`` is set. Samples are never dropped.
 Bins during the smoothing pass            ``bin_ready`` is low until the pass ends.
+Pilot bins in data against the pilot      ``bin_ready`` may be low between pilot bins, which
+derotation and fit                        are taken at 440 MS/s or more sustained.
+Last training bin against the start of    ``bin_ready`` may be low for one cycle before the
+the smoothing pass                        last bin of the second training symbol.
 Read requests in training or smoothing    ``eq_rd_ready`` is low until data.
 Training first bin accepted in data at    No request is accepted from B+1 until the estimator
 edge B, and equalizer read requests       is in data again (``eq_rd_ready`` is low). Every
@@ -135,6 +167,13 @@ Configuration write during a packet       Written to the register, taken by the 
                                           end.
 Pilot table write during a packet         SLVERR, the table is unchanged.
 Pilot table read during a packet          OKAY, the current entry.
+Configuration or pilot table write near   A write whose W handshake comes within 3 core cycles
+a packet's start or end                   of an edge at which ``STATUS.PACKET`` changes may or
+                                          may not be taken by that packet. For the shadows and
+                                          the table a packet starts on the edge after
+                                          ``acq_detect`` rises, or on the second edge after
+                                          its first training bin is accepted, and ends on the
+                                          edge at which its end takes effect.
 Event and clear of its bit in one cycle   The bit stays set.
 AXI access to a core-side address while   Waits with ready low until the core has left reset.
 the core is in reset or entering it
@@ -157,5 +196,8 @@ the configuration registers as they were. After it the shadows take the
 configuration registers at once. A reset of ``clk_cfg`` alone returns the
 configuration registers to their reset values, drops any access in
 progress without a response, and leaves the core, its shadows, its
-events and any packet as they were. After it the AXI ready outputs rise
-with the first ``clk_cfg`` cycle out of reset.
+events and any packet as they were. A write whose AW and W handshakes
+were both taken when the ``clk_cfg`` reset arrives may still take effect,
+for example on a pilot table entry, an ``EVENTS`` clear or
+``CTRL.ABORT``. After it the AXI ready outputs rise with the first
+``clk_cfg`` cycle out of reset.

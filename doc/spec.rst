@@ -146,21 +146,27 @@ follows the end. A training first bin that begins a packet in the cycle
 of its end is treated alike and sets ``END``. After either, ``STATUS``
 reads 0 and the rules above hold.
 
-The front end keeps three rules, which the integration notes repeat. It
-offers the first training mark of a packet only after ``acq_timing`` or
-``acq_fail``, since it places the FFT window from ``acq_index``. It gives
-``wb_end`` only after every primary sample and bin of the packet was
-accepted. It offers samples of the next packet only after the end. Within
-a packet the lanes are independent, and the bins of data symbol ``m`` must
-not wait for wideband samples of symbol ``m+2``.
+The front end keeps the rules that follow, which the integration notes
+repeat. It offers the first training mark of a packet only after
+``acq_timing`` or ``acq_fail``, since it places the FFT window from
+``acq_index``. It gives ``wb_end`` on a wideband sample after the last
+data symbol, which leaves rotated like the others, once every primary
+sample, bin and equalizer read of the packet was accepted. It offers
+samples of the next packet only after the end. The wideband samples of a
+packet begin with its training mark, and the bins of each symbol are
+offered only after that symbol's mark was accepted. The bins of data
+symbol ``m`` must not wait for wideband samples of symbol ``m+2``. Pilot
+tracking holds at most 16 offsets that no mark has taken, so a front end
+that runs its bins further ahead of the marks finds ``bin_ready`` low
+before the last bin of the 17th data symbol.
 
 5 Acquisition
 =============
 
 The acquisition works on the accepted primary samples ``x_a(n)`` of
 antenna ``a``. ``n`` counts accepted primary samples from the release of
-the core reset, modulo 2^16. Its states are search, coarse, capture,
-fine and locked.
+the core reset, modulo 2^16. The first sample after a core reset is
+``n = 0``. Its states are search, coarse, capture, fine and locked.
 
 5.1 Detection
 -------------
@@ -180,8 +186,12 @@ tested. A detection is declared at sample ``n_d`` when ``LENGTH``
 consecutive tested samples meet the test (a ``LENGTH`` of 0 acts as 1).
 ``acq_detect`` pulses for one cycle and the packet begins. With
 ``CTRL.DET_EN`` at 0 the count of consecutive samples stays at zero, and
-the sums keep running. ``n`` counts every accepted primary sample in every
-state and restarts only at a core reset.
+the sums keep running. Outside a packet, samples accepted in the 9 core
+cycles up to the W handshake of a write to ``CTRL.DET_EN``, ``DETECT`` or
+``POWER_MIN`` may be tested with either value. Earlier samples are tested
+with the old value and later ones with the new, provided that AW was taken
+no later than W and no earlier response was pending. ``n`` counts every
+accepted primary sample in every state and restarts only at a core reset.
 
 5.2 Coarse offset
 -----------------
@@ -254,9 +264,12 @@ for example when no primary samples were given.
   the mark waits.
 
 A mark that waits is accepted, holds ``wb_ready`` low until its update
-is ready, and sets event ``WB_WAIT``. If the packet is aborted meanwhile,
-the mark leaves rotated as outside a packet. Samples are never dropped. Rotated samples leave
-in order, at most 6 cycles after their acceptance without waits.
+is ready, and sets event ``WB_WAIT``. Since ``wb_ready`` is registered,
+one more sample may be accepted behind a mark that waits, also behind a
+mark that was held behind another and then waits in turn. If the packet
+is aborted meanwhile, the mark leaves rotated as outside a packet.
+Samples are never dropped. Rotated samples leave in order, at most 6
+cycles after their acceptance without waits.
 
 A mark that is still in the NCO after the edge E of the ``wb_end``
 transfer (Section 4) takes no update. This is a waiting mark with the
@@ -376,8 +389,9 @@ The resampler word follows the proportional-plus-integral form
 ``K0 + K1/(z-1)``: ``I(0) = 0``,
 ``rsmp_word(m) = sat24(rnd(K0*b(m), 16) + I(m))`` and
 ``I(m+1) = sat24(I(m) + rnd(K1*b(m), 16))``. ``rsmp_valid`` pulses once
-per data symbol. A fit still running when pilot tracking restarts gives
-no offset and no ``rsmp_valid``, although ``PHASE`` and ``SLOPE`` may
+for each data symbol whose fit ends before the packet ends or pilot
+tracking restarts. A fit still running at an end or a restart gives no
+offset and no ``rsmp_valid``, although ``PHASE`` and ``SLOPE`` may
 already hold its values.
 
 10 Control, clocks and resets
@@ -438,14 +452,18 @@ enabled while its domain is in reset, so gated flops see their reset.
 
 The logic of the core enters reset only when the AXI port grants it.
 Once the core's second stage asserts, the request is held until granted,
-however short the pulse on ``rst_core_n``, and the AXI port accepts no
-new access to a core-side address. The port grants the reset after any
-accepted one has finished. The core logic is then in reset for at least
-one full cycle, and until the second stage has released. The ready
-outputs stay low from the request until the first cycle out of reset. A
-core-side access that arrives while the core is in reset waits, with its
-ready output low, until the core has left reset. A reset of the core
-alone stops every lane and clears the packet. A reset of
+however short the pulse on ``rst_core_n``. The AXI ready outputs are
+registered on ``clk_cfg``, so a core-side access can still be taken on the
+first ``clk_cfg`` edge after the second stage asserts. That access waits
+until the core has left reset, and no other core-side access is taken
+from then until the core has left reset. The port grants the reset after any access accepted earlier has
+finished, and an access has finished once its response is presented,
+whether or not the master has taken it. The core logic is then in reset
+for at least one full cycle, and until the second stage has released. The
+ready outputs stay low from the request until the first cycle out of
+reset. A core-side access that arrives while the core is in reset waits,
+with its ready output low, until the core has left reset. A reset of the
+core alone stops every lane and clears the packet. A reset of
 ``clk_cfg`` alone returns the registers to their defaults and aborts any
 AXI access, and leaves the core running.
 
