@@ -325,12 +325,13 @@ Each domain has its own active-low reset, ``rst_core_n`` and
 independently of the other. Each enters through a three-stage
 ``ws_rstsync`` of plain flops on its clock, so both assertion and release
 are synchronized. The second stage clears the domain's ready outputs and
-the third resets its logic, so the ready outputs fall one edge before the
-logic enters reset (Whipbird-SYNC design review, DR-6 and R2-3). All flops
+the third resets its logic, so the ready outputs fall at least one edge
+before the logic enters reset (Whipbird-SYNC design review, DR-6 and R2-3). All flops
 reset synchronously, and each clock gate is enabled while its domain is
 in reset, so that gated flops see the reset (DR-4). The core logic enters reset
 only once the AXI side grants it, after any accepted core-side access has
-finished (R2-6). In shift ``scan_mode`` bypasses the synchronizers and
+finished (R2-6), and a request is held until then, however short the pulse
+on ``rst_core_n``. In shift ``scan_mode`` bypasses the synchronizers and
 the grant, and each reset pin drives its domain's logic directly.
 
 What a reset of each domain alone does is given below (Whipbird-SYNC
