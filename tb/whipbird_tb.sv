@@ -394,6 +394,23 @@ module whipbird_tb;
   int  aw_open = 0;
   int  w_open  = 0;
 
+  // next packet behind a wb_end transfer, by lane (inputs) or stream (outputs)
+  bit  follow_on       = 1'b0;
+  int  follow_in    [4];
+  int  follow_out   [4];
+  int  follow_delay [4];
+  int  follow_taken [4];
+  int  follow_edge     = -1;
+  int  follow_train    = -1;
+  bit  follow_rd_watch = 1'b0;
+
+  // training restarted among equalizer reads
+  int  restart_bin       = -1;
+  int  restart_trigger   = -1;
+  int  restart_reads     = -1;
+  int  restart_edge      = -1;
+  int  restart_read_edge = -1;
+
   // ------------------------------------------------------------------
   // Clocks
   // ------------------------------------------------------------------
@@ -860,6 +877,13 @@ module whipbird_tb;
     end
   endfunction
 
+  // the items and outputs of the packet before the wb_end transfer
+  function automatic bit first_end_ready();
+    return lane_pos[PRI] >= follow_in[PRI] && lane_pos[BIN] >= follow_in[BIN] && lane_pos[RD] >= follow_in[RD] &&
+           out_idx[EST] >= follow_out[EST] && out_idx[RSMP] >= follow_out[RSMP] && out_idx[ACQ] >= follow_out[ACQ] &&
+           end_hold == 0;
+  endfunction
+
   function automatic bit may_offer(int lane);
     int pos;
     pos = lane_pos[lane];
@@ -869,8 +893,12 @@ module whipbird_tb;
     if (lane_stop[lane] >= 0 && pos >= lane_stop[lane]) return 1'b0;
     if (lane == WB) begin
       if (pkt >= 0 && pos == pk_first_mark[pkt] && acq_seen < mark_need) return 1'b0;
-      if (wb_vec[pos][50] && !end_ready()) return 1'b0;
+      if (follow_on && pos < follow_in[WB]) begin
+        if (wb_vec[pos][50] && !first_end_ready()) return 1'b0;
+      end else if (wb_vec[pos][50] && !end_ready()) return 1'b0;
     end
+    if (follow_on && pos >= follow_in[lane] && (follow_edge < 0 || cycle < follow_edge + follow_delay[lane] - 1))
+      return 1'b0;
     // the next data symbol waits until the last one's intercept has been read
     if (lane == BIN && phase_watch && bin_vec[pos][66:64] == 3'b101 && syms_started > phase_read) return 1'b0;
     return paced(lane);
@@ -960,6 +988,32 @@ module whipbird_tb;
       if (smooth_on && cycle - smooth_start <= 4096 && hs[BIN] && !injecting)
         fail($sformatf("a bin was taken %0d cycles after the last training bin, during the smoothing pass",
                        cycle - smooth_start));
+    end
+
+    // next packet behind a wb_end transfer
+    if (follow_on) begin
+      if (follow_rd_watch && ready_pin[RD]) begin
+        fail($sformatf("eq_rd_ready is high at edge E+%0d after the wb_end transfer at edge %0d", cycle - follow_edge,
+                       follow_edge));
+        follow_rd_watch = 1'b0;
+      end
+      if (hs[BIN] && !injecting && lane_pos[BIN] == follow_train) follow_rd_watch = 1'b0;
+      if (hs[WB] && lane_pos[WB] == follow_in[WB] - 1) begin
+        follow_edge = cycle;
+        follow_rd_watch = 1'b1;
+      end
+      for (int l = 0; l < 4; l++)
+        if (hs[l] && !(l == BIN && injecting) && lane_pos[l] == follow_in[l]) follow_taken[l] = cycle;
+    end
+
+    // training restarted among reads
+    if (restart_bin >= 0) begin
+      if (hs[RD] && lane_pos[RD] == restart_trigger) lane_stop[BIN] = -1;
+      if (hs[RD] && lane_pos[RD] == restart_reads - 1) restart_read_edge = cycle;
+      if (hs[BIN] && !injecting && lane_pos[BIN] == restart_bin) begin
+        restart_edge = cycle;
+        lane_stop[RD] = -1;
+      end
     end
 
     // lane bookkeeping
@@ -1639,6 +1693,7 @@ module whipbird_tb;
     hand_checked = 0;
     hand_valid   = 1'b0;
     if (bins_hand) hand_compute(p);
+    open_follow(p);
   endfunction
 
   function automatic bit inputs_done();
@@ -1832,6 +1887,12 @@ module whipbird_tb;
       end
       begin
         if (has_phase_keys(p)) phase_hook(p);
+      end
+      begin
+        if (key_numbers("end_follow", p, values)) follow_hook(p);
+      end
+      begin
+        if (key_numbers("train_in_reads", p, values)) restart_hook(p, values[0], values[1]);
       end
     join
   endtask
@@ -2043,6 +2104,125 @@ module whipbird_tb;
       end
     end
     if (pk_out_n[p][RSMP] > 0 && end_hold > 0) end_hold--;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Packet ends and training restarts
+  // ------------------------------------------------------------------
+
+  function automatic void stop_run(string text);
+    fail(text);
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // lanes of the next packet held until their edge after the wb_end transfer; called from open_packet
+  function automatic void open_follow(int p);
+    int values[$];
+    int firsts;
+    follow_on       = 1'b0;
+    follow_edge     = -1;
+    follow_train    = -1;
+    follow_rd_watch = 1'b0;
+    follow_taken    = '{-1, -1, -1, -1};
+    if (key_numbers("end_follow", p, values)) begin
+      if (values.size() != 12) begin
+        fail($sformatf("case.txt: end_follow of packet %0d needs 12 numbers", p));
+      end else begin
+        follow_on = 1'b1;
+        for (int l = 0; l < 4; l++) begin
+          follow_in[l]    = pk_in_base[p][l] + values[l];
+          follow_out[l]   = pk_out_base[p][l] + values[4 + l];
+          follow_delay[l] = values[8 + l];
+        end
+        mark_need = values[4 + ACQ];
+        for (int i = follow_in[BIN]; i < lane_lim[BIN]; i++)
+          if (follow_train < 0 && bin_vec[i][66:64] == 3'b001) follow_train = i;
+      end
+    end
+
+    restart_bin       = -1;
+    restart_edge      = -1;
+    restart_read_edge = -1;
+    if (key_numbers("train_in_reads", p, values)) begin
+      firsts = 0;
+      for (int i = pk_in_base[p][BIN]; i < lane_lim[BIN]; i++) begin
+        if (bin_vec[i][66:64] == 3'b001) firsts++;
+        if (restart_bin < 0 && firsts == 2) restart_bin = i;
+      end
+      if (restart_bin < 0 || values.size() != 2 || values[1] > values[0] || values[1] < values[0] - 1) begin
+        fail($sformatf("train_in_reads: packet %0d needs a second training and R of G-1 or G", p));
+        restart_bin = -1;
+      end else begin
+        restart_reads   = pk_in_base[p][RD] + values[0];
+        restart_trigger = pk_in_base[p][RD] + values[1] - 1;
+        lane_stop[BIN]  = restart_bin;
+        lane_stop[RD]   = restart_reads;
+        lane_hold[RD]   = 1'b1;
+      end
+    end
+  endfunction
+
+  // a lane whose first item after the wb_end transfer is offered at its edge and must be taken there
+  function automatic bit follow_timed(int lane);
+    if (lane == RD || follow_in[lane] >= lane_lim[lane]) return 1'b0;
+    return !(lane == WB && wb_vec[follow_in[WB]][50]);
+  endfunction
+
+  // first items of the next packet at their edges, then its smoothing pass
+  task automatic follow_hook(int p);
+    string text;
+    int    pass_start;
+    while (follow_edge < 0 && live(p)) @(negedge clk_core);
+    if (follow_edge < 0) begin
+      fail($sformatf("end_follow: the wb_end line of packet %0d's first part was never taken", p));
+      return;
+    end
+    while (live(p) && ((follow_timed(PRI) && follow_taken[PRI] < 0) || (follow_timed(WB) && follow_taken[WB] < 0) ||
+                       (follow_timed(BIN) && follow_taken[BIN] < 0)))
+      @(negedge clk_core);
+
+    // the read lane waits with eq_rd_ready low, the others are taken at once
+    text = "";
+    for (int l = PRI; l <= BIN; l++) begin
+      if (!follow_timed(l)) continue;
+      text = {text, $sformatf(" %s E+%0d", lane_name(l), follow_taken[l] - follow_edge)};
+      if (follow_taken[l] - follow_edge != follow_delay[l])
+        fail($sformatf("end_follow: the first %s item after the wb_end transfer was taken at E+%0d, the case needs E+%0d",
+                       lane_name(l), follow_taken[l] - follow_edge, follow_delay[l]));
+    end
+    if (follow_in[RD] < lane_lim[RD]) text = {text, $sformatf(", reads offered from E+%0d", follow_delay[RD])};
+    note($sformatf("end_follow: wb_end taken at edge %0d, first items after it taken at%s", follow_edge, text));
+
+    if (follow_train < 0) return;
+    while (live(p) && lane_pos[BIN] <= pk_last_train[p]) @(negedge clk_core);
+    pass_start = cycle;
+    while (live(p) && smooth_on && cycle - pass_start <= SMOOTH_LIMIT + 64) @(negedge clk_core);
+    if (live(p) && smooth_on)
+      stop_run($sformatf("no smoothing pass after the training that followed the wb_end transfer: eq_rd_ready low %0d cycles after its last bin, bin_ready %b",
+                         cycle - pass_start, bin_ready));
+  endtask
+
+  // reads back to back after the last fit, the new training's first bin among them
+  task automatic restart_hook(int p, int group, int trigger);
+    int symbols;
+    symbols = 0;
+    for (int i = pk_in_base[p][BIN]; i < restart_bin; i++) if (bin_vec[i][66:64] == 3'b101) symbols++;
+    while (live(p) && rsmp_seen < symbols) @(negedge clk_core);
+    core_cycles(48);
+    lane_hold[RD] = 1'b0;
+    while (live(p) && restart_edge < 0) @(negedge clk_core);
+    if (restart_edge < 0) begin
+      fail($sformatf("train_in_reads: the new training of packet %0d never started", p));
+      return;
+    end
+    note($sformatf("train_in_reads: read %0d taken at edge %0d, the new training's first bin at edge %0d", group,
+                   restart_read_edge, restart_edge));
+    if (restart_edge - restart_read_edge != 1 - (group - trigger))
+      fail($sformatf("train_in_reads: the first training bin was taken %0d edges after read %0d, the case needs %0d",
+                     restart_edge - restart_read_edge, group, 1 - (group - trigger)));
   endtask
 
   // ------------------------------------------------------------------
@@ -2439,6 +2619,8 @@ module whipbird_tb;
         tokens[l]   = 0.0;
       end
     end
+    // edge-exact cases offer an item in every cycle that allows one
+    if (test_name == "end_edge" || test_name == "read_train") gap_mode = '{0, 0, 0, 0};
     gap_default = gap_mode;
   endtask
 
@@ -2483,7 +2665,7 @@ module whipbird_tb;
     case_dir = {"tests/cases/", test_name};
     case (test_name)
       "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
-      "abort", "reset_axi": begin
+      "abort", "reset_axi", "end_edge", "read_train": begin
         load_case();
         index_packets();
       end

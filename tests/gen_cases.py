@@ -24,7 +24,7 @@ STEPS = float(wm.TURN)
 PILOT_TOLERANCE = 32
 
 CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
-         "phase", "streams", "polarity", "sram", "abort", "reset_axi"]
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "end_edge", "read_train"]
 
 # Legacy training fields, subcarriers -26..26
 LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
@@ -238,6 +238,7 @@ DEFAULT_PACKET = {
     "samples": None,
     "last_pilots": None,
     "wideband_symbols": None,
+    "wideband_lines": None,
 }
 
 
@@ -318,7 +319,10 @@ def build_packet(block, rng, packet):
         else:
             reads = [int(k) for k in rng.integers(0, wm.WORDS, spec["reads"])]
 
-    wideband = [] if spec["wideband_none"] else wideband_samples(rng, spec, frequency)
+    if spec["wideband_lines"] is not None:
+        wideband = list(spec["wideband_lines"])
+    else:
+        wideband = [] if spec["wideband_none"] else wideband_samples(rng, spec, frequency)
 
     # events of this packet alone
     events_before = block.events
@@ -843,6 +847,140 @@ def case_reset_axi(case):
     assert trace["start"] == 192, trace["start"]
 
 
+# ------------------------------------------------------------------
+# Packet ends and restarts against the next transfer
+# ------------------------------------------------------------------
+
+def lone_end(rng):
+    return [(0x4, noise_samples(rng, 1, 450)[0])]
+
+
+def follow_packet(case, first, second, delays):
+    """Packet second offered behind the wb_end transfer of first, as one bench packet."""
+    merged = Packet(**first.spec)
+    merged.inputs = {lane: first.inputs[lane] + second.inputs[lane] for lane in first.inputs}
+    merged.outputs = dict(second.outputs)
+    for stream in ["acq", "rot", "est", "rsmp", "pilot_history"]:
+        merged.outputs[stream] = first.outputs[stream] + second.outputs[stream]
+    merged.outputs["acq_trace"] = first.outputs["acq_trace"] or second.outputs["acq_trace"]
+    merged.outputs["waited_at"] = None
+    merged.events = first.events | second.events
+    merged.registers = second.registers
+    merged.compare_registers = True
+    merged.frequency = second.frequency
+    merged.residual = second.residual
+
+    index = len(case.writer.packets)
+    case.writer.packets.append(merged)
+    names = [name for name in event_names(merged.events) if name != "WB_WAIT"]
+    case.key("events", "%d %s" % (index, " ".join(names)))
+    counts = [len(first.inputs[lane]) for lane in ["pri", "wb", "bin", "rd"]]
+    counts += [len(first.outputs[stream]) for stream in ["rot", "est", "acq", "rsmp"]]
+    case.key("end_follow", "%d %s %s" % (index, " ".join(str(n) for n in counts),
+                                         " ".join(str(d) for d in delays)))
+    return merged
+
+
+def locked_packet(case, rng, cfo):
+    packet = build_packet(case.block, rng, Packet(primary=primary_spec(rng, cfo), training=False, data_symbols=1,
+                                                  symbol_length=32, idle=8, reads=0))
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+    assert packet.inputs["wb"][-1][0] == 0x4, packet.inputs["wb"][-1]
+    return packet
+
+
+def case_end_edge(case):
+    rng = case.rng
+
+    # Estimator in data, then the next training and reads from E+1 to E+3. The delays are edges after E
+    # for the pri, wb, bin and rd lanes.
+    for bin_delay, read_delay in [(1, 1), (2, 2), (3, 1), (3, 2)]:
+        first = build_packet(case.block, rng, Packet(data_symbols=1, reads=16, wideband_lines=lone_end(rng)))
+        second = build_packet(case.block, rng, Packet(data_symbols=1, reads=32, wideband_lines=lone_end(rng)))
+        assert list(first.outputs["rot"][0][1]) == list(first.inputs["wb"][0][1])
+        follow_packet(case, first, second, [1, 1, bin_delay, read_delay])
+
+    # A locked packet, then a training mark with no primary samples at E+1 or E+2
+    for mark_delay in [1, 2]:
+        first = locked_packet(case, rng, 160e3)
+        assert first.outputs["acq_trace"]["fw"] != 0
+        lines = wideband_samples(rng, dict(DEFAULT_PACKET, symbol_length=16, idle=0, data_symbols=1), 0.0)
+        lines[1] = (lines[1][0], [(1640, -1174), lines[1][1][1]])
+        second = build_packet(case.block, rng, Packet(training=False, data_symbols=0, reads=0,
+                                                      wideband_lines=lines))
+        assert [list(samples) for _, samples in second.outputs["rot"]] == [list(samples) for _, samples in lines]
+        assert second.events >> wm.EVENT_BITS["NO_LOCK"] & 1
+        follow_packet(case, first, second, [1, mark_delay, 1, 1])
+
+    # A locked packet, then primary samples from E+1 or E+2. The reset LENGTH of 32 places the long
+    # training symbol of the second packet at p = 193, one past the timing search, so it fails. A search
+    # that starts one or two samples late finds it.
+    for sample_delay in [1, 2]:
+        first = locked_packet(case, rng, -95e3)
+        spec = primary_spec(rng, 70e3, lead=0, stf_periods=14)
+        samples = primary_packet(rng, spec)
+        for late in [1, 2]:
+            probe = copy.deepcopy(case.block)
+            probe.count = (probe.count + late) % (1 << 16)
+            outcome = [kind for pair in samples[late:] for kind, _ in probe.push_primary(pair)]
+            assert outcome == ["detect", "timing"], (late, outcome)
+        start = case.block.count
+        second = build_packet(case.block, rng, Packet(primary=spec, samples=samples, training=False,
+                                                      data_symbols=0, reads=0, wideband_none=True))
+        assert [kind for kind, _ in second.outputs["acq"]] == ["detect", "fail"]
+        detected = (second.outputs["acq"][0][1] - start) % (1 << 16)
+        assert detected == 31 + 31, detected
+        follow_packet(case, first, second, [sample_delay, 1, 1, 1])
+
+
+def case_read_train(case):
+    rng = case.rng
+    block = case.block
+    # the new training's first bin meets read 8 of the group, or comes one edge after it
+    for group, trigger in [(8, 7), (8, 8)]:
+        config = block.packet_config()
+        responses = [channel(rng, 4, 20000) * occupied(config) for _ in range(2)]
+        bins = training_bins(rng, responses[0], 12)
+        bins += pilot_bins(rng, responses[0], config, polarity_sequence(1, 1)[0], 0.0, 0.6, 12)
+        restart = training_bins(rng, responses[1], 12)
+        inside = np.flatnonzero(occupied(config))
+        before = [int(k) for k in rng.choice(inside, group, replace=False)]
+        # the group's words are read again from the new training
+        after = [int(k) for k in rng.integers(0, wm.WORDS, 32)] + before
+        wideband = lone_end(rng)
+
+        events_before = block.events
+        block.events = 0
+        result = {"acq": [], "rot": [], "est": [], "rsmp": [], "responses": [], "waited_at": None, "acq_trace": {}}
+        for flags, values in bins:
+            word = block.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
+            if word is not None:
+                result["rsmp"].append(word % (1 << 24))
+        result["pilot_history"] = list(block.pilot.history)
+        result["est"] += [block.read_estimates(k) for k in before]
+        for flags, values in restart:
+            block.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values)
+        result["est"] += [block.read_estimates(k) for k in after]
+        rotated, mark = block.push_wideband(*wideband[0])
+        result["rot"].append((mark, rotated))
+        assert list(rotated) == list(wideband[0][1])
+        assert all(a != b for a, b in zip(result["est"][:group], result["est"][-group:]))
+
+        packet = Packet(data_symbols=1)
+        packet.inputs = {"pri": [], "wb": wideband, "bin": bins + restart, "rd": before + after}
+        packet.outputs = result
+        packet.events = block.events
+        block.events |= events_before
+        packet.registers = block.end_registers()
+        packet.compare_registers = True
+        packet.frequency = 0.0
+        packet.residual = 0.0
+        index = len(case.writer.packets)
+        case.writer.packets.append(packet)
+        case.key("events", "%d %s" % (index, " ".join(event_names(packet.events))))
+        case.key("train_in_reads", "%d %d %d" % (index, group, trigger))
+
+
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
     "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
@@ -856,6 +994,8 @@ TITLES = {
     "sram": "two packets with different channels on the same words",
     "abort": "false detection, abort at a waiting mark, stray bins, a packet ended inside a data symbol",
     "reset_axi": "AXI access around idle core resets, after configuration and pilot table changes",
+    "end_edge": "the next packet's training, reads, mark and primary samples one to three edges after wb_end",
+    "read_train": "reads accepted up to the first bin of a new training in data",
 }
 
 
