@@ -410,6 +410,8 @@ module whipbird_tb;
   int  restart_reads     = -1;
   int  restart_edge      = -1;
   int  restart_read_edge = -1;
+  int  restart_waiting   = 0;
+  int  restart_during    = 0;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -1008,10 +1010,13 @@ module whipbird_tb;
 
     // training restarted among reads
     if (restart_bin >= 0) begin
+      if (restart_during > 0 && hs[BIN] && !injecting && lane_pos[BIN] == restart_bin - restart_during)
+        lane_hold[RD] = 1'b0;
       if (hs[RD] && lane_pos[RD] == restart_trigger) lane_stop[BIN] = -1;
       if (hs[RD] && lane_pos[RD] == restart_reads - 1) restart_read_edge = cycle;
       if (hs[BIN] && !injecting && lane_pos[BIN] == restart_bin) begin
         restart_edge = cycle;
+        restart_waiting = rd_accept_q.size();
         lane_stop[RD] = -1;
       end
     end
@@ -1892,7 +1897,7 @@ module whipbird_tb;
         if (key_numbers("end_follow", p, values)) follow_hook(p);
       end
       begin
-        if (key_numbers("train_in_reads", p, values)) restart_hook(p, values[0], values[1]);
+        if (key_numbers("train_in_reads", p, values)) restart_hook(p, values[0], values[1], values[2]);
       end
     join
   endtask
@@ -2146,18 +2151,20 @@ module whipbird_tb;
     restart_bin       = -1;
     restart_edge      = -1;
     restart_read_edge = -1;
+    restart_during    = 0;
     if (key_numbers("train_in_reads", p, values)) begin
       firsts = 0;
       for (int i = pk_in_base[p][BIN]; i < lane_lim[BIN]; i++) begin
         if (bin_vec[i][66:64] == 3'b001) firsts++;
         if (restart_bin < 0 && firsts == 2) restart_bin = i;
       end
-      if (restart_bin < 0 || values.size() != 2 || values[1] > values[0] || values[1] < values[0] - 1) begin
-        fail($sformatf("train_in_reads: packet %0d needs a second training and R of G-1 or G", p));
+      if (restart_bin < 0 || values.size() != 3 || values[1] > values[0] || values[1] < values[0] - 1) begin
+        fail($sformatf("train_in_reads: packet %0d needs a second training, R of G-1 or G, and W", p));
         restart_bin = -1;
       end else begin
         restart_reads   = pk_in_base[p][RD] + values[0];
         restart_trigger = pk_in_base[p][RD] + values[1] - 1;
+        restart_during  = values[2];
         lane_stop[BIN]  = restart_bin;
         lane_stop[RD]   = restart_reads;
         lane_hold[RD]   = 1'b1;
@@ -2205,24 +2212,50 @@ module whipbird_tb;
                          cycle - pass_start, bin_ready));
   endtask
 
-  // reads back to back after the last fit, the new training's first bin among them
-  task automatic restart_hook(int p, int group, int trigger);
+  // reads back to back after the last fit, or behind the pilot reads of a symbol that is never fitted
+  task automatic restart_hook(int p, int group, int trigger, int during);
     int symbols;
+    int partial;
+    int needed;
     symbols = 0;
-    for (int i = pk_in_base[p][BIN]; i < restart_bin; i++) if (bin_vec[i][66:64] == 3'b101) symbols++;
-    while (live(p) && rsmp_seen < symbols) @(negedge clk_core);
-    core_cycles(48);
-    lane_hold[RD] = 1'b0;
+    partial = -1;
+    for (int i = pk_in_base[p][BIN]; i < restart_bin; i++) begin
+      if (bin_vec[i][66:64] == 3'b101) begin
+        symbols++;
+        partial = i;
+      end
+    end
+
+    // The short symbol waits for the last fit, because the restart would drop a fit in flight. Its
+    // W-th last bin then releases the group, and read R the training's first bin.
+    if (during != 0) begin
+      lane_stop[BIN] = partial;
+      while (live(p) && rsmp_seen < symbols - 1) @(negedge clk_core);
+      core_cycles(48);
+      lane_stop[BIN] = restart_bin;
+    end else begin
+      while (live(p) && rsmp_seen < symbols) @(negedge clk_core);
+      core_cycles(48);
+      lane_hold[RD] = 1'b0;
+    end
     while (live(p) && restart_edge < 0) @(negedge clk_core);
     if (restart_edge < 0) begin
       fail($sformatf("train_in_reads: the new training of packet %0d never started", p));
       return;
     end
-    note($sformatf("train_in_reads: read %0d taken at edge %0d, the new training's first bin at edge %0d", group,
-                   restart_read_edge, restart_edge));
-    if (restart_edge - restart_read_edge != 1 - (group - trigger))
-      fail($sformatf("train_in_reads: the first training bin was taken %0d edges after read %0d, the case needs %0d",
-                     restart_edge - restart_read_edge, group, 1 - (group - trigger)));
+    note($sformatf("train_in_reads: read %0d taken at edge %0d, the new training's first bin at edge %0d with %0d reads unanswered",
+                   group, restart_read_edge, restart_edge, restart_waiting));
+
+    // the case must place the bin where it says
+    if (during == 0) begin
+      needed = 1 - (group - trigger);
+      if (restart_edge - restart_read_edge != needed)
+        fail($sformatf("train_in_reads: the first training bin was taken %0d edges after read %0d, the case needs %0d",
+                       restart_edge - restart_read_edge, group, needed));
+    end else if (restart_read_edge < 0 || restart_read_edge > restart_edge || restart_waiting == 0) begin
+      fail($sformatf("train_in_reads: packet %0d needs the group taken and a read of it unanswered at the first training bin",
+                     p));
+    end
   endtask
 
   // ------------------------------------------------------------------

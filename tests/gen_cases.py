@@ -936,12 +936,17 @@ def case_end_edge(case):
 def case_read_train(case):
     rng = case.rng
     block = case.block
-    # the new training's first bin meets read 8 of the group, or comes one edge after it
-    for group, trigger in [(8, 7), (8, 8)]:
+    # The new training's first bin meets the last read of the group, or comes one edge after it. With
+    # during set, a second data symbol of 16 pilots, whose fit never starts, holds the group back with
+    # its pilot reads, and the new training follows its last pilot.
+    for group, trigger, during in [(8, 7, 0), (8, 8, 0), (2, 2, 1), (6, 6, 4)]:
         config = block.packet_config()
         responses = [channel(rng, 4, 20000) * occupied(config) for _ in range(2)]
+        polarities = polarity_sequence(2, 1)
         bins = training_bins(rng, responses[0], 12)
-        bins += pilot_bins(rng, responses[0], config, polarity_sequence(1, 1)[0], 0.0, 0.6, 12)
+        bins += pilot_bins(rng, responses[0], config, polarities[0], 0.0, 0.6, 12)
+        if during:
+            bins += pilot_bins(rng, responses[0], config, polarities[1], 0.0, 0.6, 12)[:16]
         restart = training_bins(rng, responses[1], 12)
         inside = np.flatnonzero(occupied(config))
         before = [int(k) for k in rng.choice(inside, group, replace=False)]
@@ -978,7 +983,7 @@ def case_read_train(case):
         index = len(case.writer.packets)
         case.writer.packets.append(packet)
         case.key("events", "%d %s" % (index, " ".join(event_names(packet.events))))
-        case.key("train_in_reads", "%d %d %d" % (index, group, trigger))
+        case.key("train_in_reads", "%d %d %d %d" % (index, group, trigger, during))
 
 
 TITLES = {
