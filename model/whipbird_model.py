@@ -555,9 +555,10 @@ class PilotTracker:
         self.last_slope = 0
         self.restart()
 
-    def restart(self):
+    def restart(self, offset=0):
+        # symbols 0 and 1 of the loop take the NCO offset in force
         self.symbol = 0
-        self.offsets = {0: 0, 1: 0}
+        self.offsets = {0: offset, 1: offset}
         self.previous_phase = 0
         self.drift = 0
         self.integral = 0
@@ -617,6 +618,9 @@ class Block:
         self.packet = False
         self.shadow = None
         self.waiting = None
+        self.held = None
+        self.released = []
+        self.pending_fit = None
 
     def cfg_reset(self):
         for offset in self.config:
@@ -639,6 +643,8 @@ class Block:
         self.packet = False
         self.shadow = None
         self.waiting = None
+        self.held = None
+        self.pending_fit = None
         self.acquisition.restart()
         self.rotator.restart()
         self.estimator.restart()
@@ -714,22 +720,52 @@ class Block:
                 self.end_packet()
         return events
 
-    def push_bin(self, first, kind, polarity, bins):
-        """Returns the resampler word when the bin completes a data symbol."""
+    def push_bin(self, first, kind, polarity, bins, defer_fit=False):
+        """Returns the resampler word when the bin completes a data symbol.
+
+        defer_fit: keep the symbol's fit in flight until complete_fit().
+        """
         if first and kind == 0 and self.estimator.state != EST_SMOOTHING:
             self.start_packet()
         config = self.packet_config()
         event, payload = self.estimator.push(first, kind, polarity, bins, config)
         if event == "train_start":
-            self.pilot.restart()
+            self.restart_tracking()
         elif event == "smooth_done":
             self.set_event("SMOOTH_DONE")
         elif event == "bin_order":
             self.set_event("BIN_ORDER")
         elif event == "symbol":
             symbol_bins, symbol_polarity = payload
+            if defer_fit:
+                self.pending_fit = (symbol_bins, symbol_polarity, config)
+                return None
             return self.pilot.push(symbol_bins, symbol_polarity, self.estimator.estimates, config)
         return None
+
+    def complete_fit(self):
+        """Finish a fit left in flight; returns its resampler word."""
+        if self.pending_fit is None:
+            return None
+        symbol_bins, symbol_polarity, config = self.pending_fit
+        self.pending_fit = None
+        return self.pilot.push(symbol_bins, symbol_polarity, self.estimator.estimates, config)
+
+    def restart_tracking(self):
+        """A new training: pilot tracking and the count of data marks restart."""
+        # A fit in flight gives no offset and no resampler word. The model keeps PHASE and SLOPE of
+        # the last completed fit, while the block may already show those of the dropped one.
+        self.pending_fit = None
+        self.pilot.restart(self.rotator.offset)
+        self.rotator.data_marks = 0
+
+        # a waiting mark leaves with no update and is not counted
+        if self.held is not None:
+            flags, samples = self.held
+            assert not flags & 4, "wb_end on a waiting mark"
+            self.held = None
+            self.waiting = None
+            self.released.append((flags & 1, self.rotator.rotate(samples)))
 
     def read_estimates(self, word):
         assert self.estimator.state == EST_DATA, "read outside data"
@@ -744,6 +780,7 @@ class Block:
             outcome = self.rotator.mark(kind, self.acquisition, self.pilot)
             if outcome.startswith("wait"):
                 self.waiting = outcome
+                self.held = (flags, samples)
                 self.set_event("WB_WAIT")
                 return None
             if outcome == "no_lock":
@@ -752,6 +789,15 @@ class Block:
         if end:
             self.end_packet()
         return out, mark
+
+    def resume_wideband(self):
+        """Try a waiting mark again; returns as push_wideband, or None with nothing held."""
+        if self.held is None:
+            return None
+        flags, samples = self.held
+        self.held = None
+        self.waiting = None
+        return self.push_wideband(flags, samples)
 
     # packets
 

@@ -297,3 +297,126 @@ def test_ltf_sign_words():
         si, sq = wm.ltf_sign(k)
         assert (si < 0) == (ltf[k].real < -1e-9)
         assert (sq < 0) == (ltf[k].imag < -1e-9)
+
+
+# ------------------------------------------------------------------
+# New training in data
+# ------------------------------------------------------------------
+
+WIDEBAND_SAMPLE = [(300, -200), (-150, 400)]
+RETRAIN_Y1 = [(7000, 1000), (3000, -2000)]
+RETRAIN_Y2 = [(-5000, 3000), (1000, 4000)]
+RETRAIN_ERROR = 104858
+
+
+def retrain_packet():
+    """Training without primary samples (NO_LOCK) and its pass, the NCO in its packet."""
+    block = wm.Block()
+    assert block.push_wideband(0x1, WIDEBAND_SAMPLE) is not None
+    assert block.events >> wm.EVENT_BITS["NO_LOCK"] & 1
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.estimator.state == wm.EST_DATA
+    return block
+
+
+def data_mark(block, samples=7):
+    """A data mark and its samples; returns the offset that the mark applied."""
+    assert block.push_wideband(0x3, WIDEBAND_SAMPLE) is not None
+    for _ in range(samples):
+        block.push_wideband(0x0, WIDEBAND_SAMPLE)
+    return block.rotator.offset
+
+
+def data_pilots(block, offset, defer_fit=False):
+    """Pilot bins of one symbol with a constant error, seen through the offset applied."""
+    config = block.packet_config()
+    bins = pilots(block.estimator.estimates, config, RETRAIN_ERROR - offset)
+    word = None
+    for j in range(wm.PILOTS):
+        values = [bins[0][j], bins[1][j]]
+        word = block.push_bin(1 if j == 0 else 0, 2, 0, values, defer_fit=defer_fit)
+    return word
+
+
+def test_retrain_restarts_mark_count():
+    block = retrain_packet()
+    applied = []
+    for _ in range(4):
+        applied.append(data_mark(block))
+        assert data_pilots(block, applied[-1]) is not None
+    in_force = block.rotator.offset
+    assert in_force == block.pilot.history[1]["offset_next"]
+    assert abs(wm.wrap20(in_force - RETRAIN_ERROR)) <= 2 * PILOT_TOLERANCE
+
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.rotator.data_marks == 0
+    assert block.pilot.offsets == {0: in_force, 1: in_force}
+
+    # marks 0 and 1 keep the offset, mark m >= 2 takes OFS(m) of restarted symbol m-2
+    restarted = []
+    for m in range(6):
+        restarted.append(data_mark(block))
+        if m < 2:
+            assert restarted[-1] == in_force
+        else:
+            assert restarted[-1] == block.pilot.history[m - 2]["offset_next"]
+        assert data_pilots(block, restarted[-1]) is not None
+    assert not block.events >> wm.EVENT_BITS["WB_WAIT"] & 1
+
+    # The constant error stays removed across the restart. Flat estimates leave a bias of about
+    # one tolerance in every fit.
+    intercepts = [wm.wrap20(h["intercept"]) for h in block.pilot.history]
+    assert len(intercepts) == 6
+    assert all(abs(i) <= 2 * PILOT_TOLERANCE for i in intercepts)
+
+
+def test_retrain_releases_waiting_mark():
+    block = retrain_packet()
+    for _ in range(2):
+        offset = data_mark(block)
+        data_pilots(block, offset)
+    data_mark(block)
+    in_force = data_mark(block)
+    assert in_force == block.pilot.history[1]["offset_next"]
+
+    # mark 4 waits for the fit of data symbol 2, whose bins never come
+    phase = (block.rotator.theta + in_force) % wm.TURN
+    assert block.push_wideband(0x3, WIDEBAND_SAMPLE) is None
+    assert block.waiting == "wait_offset"
+
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.held is None
+    assert block.released == [(1, [wm.rot(x[0], x[1], phase) for x in WIDEBAND_SAMPLE])]
+    assert block.rotator.offset == in_force
+    assert block.rotator.data_marks == 0
+    assert data_mark(block) == in_force
+    assert block.rotator.data_marks == 1
+
+
+def test_retrain_drops_fit_in_flight():
+    block = retrain_packet()
+    words = []
+    for m in range(4):
+        offset = data_mark(block)
+        words.append(data_pilots(block, offset, defer_fit=m == 3))
+    assert words[3] is None and block.pending_fit is not None
+    phase_before = block.pilot.last_phase
+    in_force = block.rotator.offset
+
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.pending_fit is None
+    assert block.complete_fit() is None
+    assert block.pilot.history == []
+    assert block.pilot.offsets == {0: in_force, 1: in_force}
+    assert block.pilot.last_phase == phase_before
+
+
+def test_deferred_fit_matches_direct_fit():
+    direct = retrain_packet()
+    deferred = retrain_packet()
+    offset = data_mark(direct)
+    data_mark(deferred)
+    word = data_pilots(direct, offset)
+    assert data_pilots(deferred, offset, defer_fit=True) is None
+    assert deferred.complete_fit() == word
+    assert deferred.pilot.offsets == direct.pilot.offsets
