@@ -276,6 +276,7 @@ module whipbird_tb;
   int  core_release_edge = 0;
   int  first_transfers   = 0;
   int  reset_sample_edge = 0;
+  bit  reset_model_hold  = 1'b0;
 
   // clk_cfg reset model
   bit  cc1 = 1'b1;
@@ -1068,6 +1069,7 @@ module whipbird_tb;
     rc2 = rc1;
     if (rc1 && rst_core_n !== 1'b1) reset_sample_edge = cycle;
     rc1 = (rst_core_n === 1'b1);
+    if (reset_model_hold) rc1 = 1'b1;
     if (core_seen_reset && !reset_edge) judge = 1'b1;
   end
 
@@ -2392,6 +2394,372 @@ module whipbird_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Detection against an end
+  // ------------------------------------------------------------------
+
+  // edges of the current trial, as core cycle numbers
+  bit trial_watch       = 1'b0;
+  int trial_pri_edge    = -1;
+  int trial_detect_edge = -1;
+  int trial_wb_edge     = -1;
+
+  always @(negedge clk_core) begin : trial_edges
+    if (trial_watch && pkt >= 0) begin
+      if (trial_pri_edge < 0 && pk_in_n[pkt][PRI] > 0 && lane_pos[PRI] >= lane_lim[PRI]) trial_pri_edge = cycle;
+      if (trial_wb_edge < 0 && pk_in_n[pkt][WB] > 0 && lane_pos[WB] >= lane_lim[WB]) trial_wb_edge = cycle;
+      if (trial_detect_edge < 0 && detect_seen) trial_detect_edge = cycle;
+    end
+  end
+
+  // packet p again from its first item, every lane held and without gaps; ends at a drive point
+  task automatic open_trial(int p);
+    apply_config(p);
+    write_ok(A_EVENTS, 32'hFF);
+    take_shadow();
+    to_drive_point();
+    open_packet(p);
+    for (int l = 0; l < 4; l++) begin
+      lane_hold[l] = 1'b1;
+      gap_mode[l]  = 0;
+    end
+    trial_pri_edge    = -1;
+    trial_detect_edge = -1;
+    trial_wb_edge     = -1;
+    trial_watch       = 1'b1;
+  endtask
+
+  task automatic wait_lane(int lane, int limit, string what);
+    int start;
+    start = cycle;
+    while (lane_pos[lane] < lane_lim[lane] && cycle - start < limit) @(negedge clk_core);
+    if (lane_pos[lane] < lane_lim[lane])
+      fail($sformatf("%s: %s lane not done %0d cycles after its release: %s", what, lane_name(lane), limit,
+                     progress_text()));
+  endtask
+
+  // after the end: a packet that was reported is read against the model, a dropped one by hand
+  task automatic after_end_checks(int p, bit reported, logic [31:0] dropped_events, string what);
+    if (reported) begin
+      packet_end_checks(p);
+    end else begin
+      read_check(A_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, detection dropped", what));
+      read_check(A_EVENTS, dropped_events, 32'hFF, $sformatf("%s, detection dropped", what));
+    end
+  endtask
+
+  // a pilot table write is taken once no packet runs
+  task automatic pilot_write_check(int entry, string what);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    addr = A_PILOT + 12'(4 * entry);
+    data = 32'h0001_0000 | 32'(300 + entry);
+    axi_write(addr, data, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("%s: pilot table write to 0x%h returned %b, expected OKAY", what, addr, resp));
+      return;
+    end
+    read_check(addr, data, 32'hFFFF_FFFF, what);
+    write_ok(addr, reset_value(addr));
+  endtask
+
+  // The probe packet carries its own POWER_MIN and the same samples. Once the shadows follow the
+  // registers again they must find nothing, and CTRL = 3 then clears the search history.
+  task automatic shadow_probe(int q, string what);
+    open_trial(q);
+    lane_hold[PRI] = 1'b0;
+    wait_lane(PRI, 2000, what);
+    core_cycles(40);
+    trial_watch = 1'b0;
+    if (acq_seen != 0)
+      fail($sformatf("%s: a configuration write after the end did not reach the shadows (the samples were detected again)",
+                     what));
+    write_ok(A_CTRL, 32'h3);
+    core_cycles(8);
+  endtask
+
+  // CTRL = 3 launched lead cycles after the drive point, the primary lane released after shift
+  task automatic abort_trial(int p, int shift, int lead, output bit reported, output int write_offset,
+                             output int detect_offset);
+    logic [31:0] unused;
+    logic [1:0]  resp;
+    bit          dropped;
+
+    open_trial(p);
+    fork
+      begin
+        core_cycles(shift);
+        lane_hold[PRI] = 1'b0;
+      end
+      begin
+        core_cycles(lead);
+        axi_access(1'b1, A_CTRL, 32'h3, unused, resp, dropped, 1'b1);
+        if (dropped || resp !== 2'b00) fail($sformatf("detect_end: CTRL = 3 returned %b", resp));
+      end
+    join
+    wait_lane(PRI, 2000, "detect_end");
+    core_cycles(24);
+    trial_watch = 1'b0;
+    reported    = trial_detect_edge >= 0;
+    write_offset  = axi_addr_cycle - trial_pri_edge;
+    detect_offset = reported ? trial_detect_edge - trial_pri_edge : -1;
+    note($sformatf("detect_end: detection sample at %0d, CTRL = 3 taken at %0d (B at %0d), acq_detect %s",
+                   trial_pri_edge, axi_addr_cycle, axi_resp_cycle,
+                   reported ? $sformatf("at %0d", trial_detect_edge) : "dropped"));
+  endtask
+
+  // CTRL = 3 swept from before the detection sample to past acq_detect
+  task automatic detect_abort_sweep(int p, int probe);
+    bit    reported;
+    int    reference;
+    int    latency;
+    int    offset;
+    int    detect_offset;
+    int    lead;
+    string outcome;
+
+    // reference trial with the abort long after acq_detect
+    lead = pk_in_n[p][PRI] + 64;
+    abort_trial(p, 0, lead, reported, reference, latency);
+    if (!reported || reference <= latency) begin
+      fail($sformatf("detect_end: no acq_detect ahead of an abort %0d cycles after the detection sample", reference));
+      return;
+    end
+    after_end_checks(p, reported, 32'h0, "detect_end reference");
+    pilot_write_check(0, "detect_end reference");
+    shadow_probe(probe, "detect_end reference");
+
+    outcome = "";
+    for (int target = -6; target <= latency + 6; target++) begin
+      string what;
+      what = $sformatf("detect_end, CTRL = 3 taken %0d cycles after the detection sample", target);
+      abort_trial(p, reference - target, lead, reported, offset, detect_offset);
+      if (offset != target) fail($sformatf("%s: the write was taken at %0d instead", what, offset));
+      outcome = {outcome, reported ? "1" : "0"};
+      after_end_checks(p, reported, 32'h0, what);
+      pilot_write_check(1 + (target & 31), what);
+      shadow_probe(probe, what);
+    end
+    note($sformatf("detect_end: acq_detect %0d cycles after the detection sample; with CTRL = 3 taken from %0d to %0d cycles after it: %s",
+                   latency, -6, latency + 6, outcome));
+  endtask
+
+  // ten training bins, the primary samples, and wb_end taken after cycles past the detection sample
+  task automatic wb_end_trial(int p, int probe, int after);
+    bit    reported;
+    string what;
+    what = $sformatf("detect_end, wb_end taken %0d cycles after the detection sample", after);
+
+    open_trial(p);
+    lane_hold[BIN] = 1'b0;
+    wait_lane(BIN, 200, what);
+    lane_hold[PRI] = 1'b0;
+    wait_lane(PRI, 2000, what);
+    core_cycles(after - 2);
+    lane_force[WB] = 1'b1;
+    wait_lane(WB, 200, what);
+    lane_force[WB] = 1'b0;
+    core_cycles(24);
+    trial_watch = 1'b0;
+    reported = trial_detect_edge >= 0;
+    note($sformatf("detect_end: detection sample at %0d, wb_end taken at %0d, acq_detect %s", trial_pri_edge,
+                   trial_wb_edge, reported ? $sformatf("at %0d", trial_detect_edge) : "dropped"));
+    if (trial_wb_edge - trial_pri_edge != after)
+      fail($sformatf("%s: wb_end was taken at %0d instead", what, trial_wb_edge - trial_pri_edge));
+    if (out_idx[ROT] < out_lim[ROT]) fail($sformatf("%s: the wb_end sample did not leave the rotator", what));
+    after_end_checks(p, reported, 32'h80, what);
+    pilot_write_check(32 + after, what);
+    shadow_probe(probe, what);
+  endtask
+
+  // every number of the first line of a key
+  function automatic bit key_all(string key, ref int values[$]);
+    string lines[$];
+    string words[$];
+    values.delete();
+    if (key_lines(key, -1, lines) == 0) return 1'b0;
+    split(lines[0], words);
+    foreach (words[i]) values.push_back(number(words[i]));
+    return 1'b1;
+  endfunction
+
+  task automatic detect_end_run();
+    int values[$];
+
+    if (!key_all("detect_abort", values) || values.size() != 2) begin
+      fail("case.txt: detect_abort needs the packet and its probe packet");
+      return;
+    end
+    detect_abort_sweep(values[0], values[1]);
+
+    if (!key_all("detect_wb_end", values) || values.size() != 4) begin
+      fail("case.txt: detect_wb_end needs the packet, its probe packet and the first and last offset");
+      return;
+    end
+    for (int after = values[2]; after <= values[3]; after++) wb_end_trial(values[0], values[1], after);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short core resets against a core-side access
+  // ------------------------------------------------------------------
+
+  // the packet runs to detection and timing and is aborted, so EVENTS and ACQ_TIMING hold values
+  task automatic acquire_and_abort(int p, string what);
+    open_trial(p);
+    lane_hold[PRI] = 1'b0;
+    wait_lane(PRI, 4000, what);
+    while (out_idx[ACQ] < out_lim[ACQ] && cycle - trial_pri_edge < 3000) @(negedge clk_core);
+    trial_watch = 1'b0;
+    if (out_idx[ACQ] < out_lim[ACQ]) fail($sformatf("%s: acquisition events missing: %s", what, progress_text()));
+    write_ok(A_CTRL, 32'h3);
+    core_cycles(16);
+    packet_end_checks(p);
+  endtask
+
+  // rst_core_n low across width edges, the first delay edges after the access was taken
+  task automatic short_reset_trial(int p, bit write, int delay, int width);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          dropped;
+    bit          done;
+    bit          first;
+    int          entry;
+    int          start;
+    int          low_edge;
+    int          fall_edge;
+    int          rise_edge;
+    string       what;
+
+    what = $sformatf("short_reset, %s taken at edge A, rst_core_n low across %0d edges from %s",
+                     write ? "pilot write" : "EVENTS read", width,
+                     delay < 0 ? $sformatf("A%0d", delay) : $sformatf("A+%0d", delay));
+    acquire_and_abort(p, what);
+    axi_read(A_EVENTS, previous, resp);
+    entry = 4 * (delay + 2) + width;
+    addr  = write ? A_PILOT + 12'(4 * entry) : A_EVENTS;
+    data  = 32'h0001_0000 | 32'(500 + entry);
+
+    // The bench's synchronizer model cannot know when the grant comes, so it is kept out of reset
+    // here and the trial judges the readies itself.
+    to_drive_point();
+    start = cycle;
+    low_edge = start + 6 + delay;
+    fall_edge = -1;
+    rise_edge = -1;
+    reset_model_hold = 1'b1;
+    axi_hold_resp = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        core_cycles(4);
+        axi_access(write, addr, data, value, resp, dropped, 1'b1);
+        done = 1'b1;
+      end
+      begin
+        core_cycles(5 + delay);
+        rst_core_n = 1'b0;
+        core_cycles(width);
+        rst_core_n = 1'b1;
+        core_cycles(4);
+        axi_hold_resp = 1'b0;
+      end
+      begin
+        int after_done;
+        bit fell_again;
+        after_done = 0;
+        fell_again = 1'b0;
+        while (after_done < 40) begin
+          bit [2:0] ready;
+          @(negedge clk_core);
+          if (done) after_done++;
+          ready = {wb_ready === 1'b1, pri_ready === 1'b1, bin_ready === 1'b1};
+          // values here are the ones sampled at the next edge
+          if (eq_rd_ready !== 1'b0) fail($sformatf("%s: eq_rd_ready is %b outside data", what, eq_rd_ready));
+          if (fall_edge < 0) begin
+            if (ready != 3'b111) begin
+              fall_edge = cycle + 1;
+              if (ready != 3'b000)
+                fail($sformatf("%s: readies wb %b pri %b bin %b do not fall together", what, ready[2], ready[1],
+                               ready[0]));
+            end
+          end else if (rise_edge < 0) begin
+            if (ready != 3'b000) begin
+              rise_edge = cycle + 1;
+              if (ready != 3'b111)
+                fail($sformatf("%s: readies wb %b pri %b bin %b do not rise together at %0d", what, ready[2],
+                               ready[1], ready[0], cycle + 1));
+            end
+          end else if (ready != 3'b111 && !fell_again) begin
+            fell_again = 1'b1;
+            fail($sformatf("%s: readies wb %b pri %b bin %b low again at %0d", what, ready[2], ready[1], ready[0],
+                           cycle + 1));
+          end
+        end
+      end
+    join
+    note($sformatf("short_reset: access taken at %0d, rst_core_n low from %0d to %0d, response at %0d, readies low from %0d to %0d",
+                   axi_addr_cycle, low_edge, low_edge + width - 1, axi_resp_cycle, fall_edge,
+                   rise_edge - 1));
+
+    // An access taken before the second stage asserts finishes first. One taken after it waits until
+    // the core has left reset, because the AXI ready was set a clk_cfg edge earlier.
+    if (axi_addr_cycle != start + 6) fail($sformatf("%s: the access was taken at %0d, not at %0d", what,
+                                                    axi_addr_cycle, start + 6));
+    first = axi_addr_cycle <= low_edge + 1;
+    if (dropped || resp !== 2'b00) fail($sformatf("%s: response %b, expected OKAY", what, resp));
+    else if (!write && first && value !== previous)
+      fail($sformatf("%s: EVENTS read returned 0x%h, expected the value before the reset 0x%h", what, value, previous));
+    else if (!write && !first && value !== 32'h0)
+      fail($sformatf("%s: EVENTS read returned 0x%h, expected 0 after the reset", what, value));
+    if (fall_edge != low_edge + 3)
+      fail($sformatf("%s: readies fell at %0d, expected %0d", what, fall_edge, low_edge + 3));
+    if (fall_edge >= 0 && rise_edge < 0)
+      fail($sformatf("%s: readies wb %b pri %b bin %b still low %0d cycles after the response", what, wb_ready,
+                     pri_ready, bin_ready, cycle - axi_resp_cycle));
+    else if (rise_edge > axi_resp_cycle + 24)
+      fail($sformatf("%s: readies rose at %0d, %0d cycles after the response", what, rise_edge,
+                     rise_edge - axi_resp_cycle));
+    read_check(A_EVENTS, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, EVENTS after", what));
+    read_check(A_ACQ_TIMING, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, ACQ_TIMING after", what));
+    read_check(A_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, STATUS after", what));
+    mirror_reset_core();
+    if (write && first) read_check(addr, reset_value(addr), 32'hFFFF_FFFF, $sformatf("%s, pilot entry after", what));
+    if (write && !first) begin
+      read_check(addr, data, 32'hFFFF_FFFF, $sformatf("%s, pilot entry written after the reset", what));
+      write_ok(addr, reset_value(addr));
+    end
+
+    // a full reset brings a core that missed the pulse back for the next trial
+    if ({wb_ready, pri_ready, bin_ready} !== 3'b111) begin
+      rst_core_n = 1'b0;
+      core_cycles(RESET_CYCLES);
+      rst_core_n = 1'b1;
+      core_cycles(16);
+    end
+    reset_model_hold = 1'b0;
+  endtask
+
+  task automatic short_reset_run();
+    int values[$];
+    int last;
+
+    if (!key_all("short_reset", values) || values.size() != 2) begin
+      fail("case.txt: short_reset needs the acquired packet and the packet that follows");
+      return;
+    end
+    for (int write = 0; write < 2; write++)
+      for (int delay = -2; delay <= 4; delay++)
+        for (int width = 1; width <= 4; width++) short_reset_trial(values[0], write[0], delay, width);
+
+    // eq_rd_ready rises in the data of a packet after the last pulse
+    start_packet(values[1]);
+    finish_packet(values[1], last);
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog
   // ------------------------------------------------------------------
 
@@ -2483,7 +2851,7 @@ module whipbird_tb;
     case_dir = {"tests/cases/", test_name};
     case (test_name)
       "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
-      "abort", "reset_axi": begin
+      "abort", "reset_axi", "detect_end", "short_reset": begin
         load_case();
         index_packets();
       end
@@ -2511,6 +2879,14 @@ module whipbird_tb;
 
     p = 0;
     opened = 1'b0;
+    if (test_name == "detect_end") begin
+      detect_end_run();
+      p = pk_count;
+    end
+    if (test_name == "short_reset") begin
+      short_reset_run();
+      p = pk_count;
+    end
     while (p < pk_count) begin
       if (!opened) start_packet(p);
       finish_packet(p, last);

@@ -24,7 +24,7 @@ STEPS = float(wm.TURN)
 PILOT_TOLERANCE = 32
 
 CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
-         "phase", "streams", "polarity", "sram", "abort", "reset_axi"]
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "detect_end", "short_reset"]
 
 # Legacy training fields, subcarriers -26..26
 LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
@@ -843,6 +843,103 @@ def case_reset_axi(case):
     assert trace["start"] == 192, trace["start"]
 
 
+# ------------------------------------------------------------------
+# Detection against an end, short core resets
+# ------------------------------------------------------------------
+
+def stf_until_detection(case, rng, cfo_hz):
+    """Noise and a short training field, cut after the sample that completes the detection."""
+    spec = primary_spec(rng, cfo_hz, lead=40, stf_periods=10, long_training=False, tail=0)
+    samples = primary_packet(rng, spec)
+    probe = copy.deepcopy(case.block)
+    for index, sample in enumerate(samples):
+        if any(kind == "detect" for kind, _ in probe.push_primary(sample)):
+            return spec, samples[:index + 1]
+    raise AssertionError("the training field is never detected")
+
+
+def lane_packet(case, primary=(), wideband=(), bins=(), compare_registers=True):
+    """A packet whose lanes are given item by item, run through the model in the front end's order."""
+    packet = Packet()
+    events_before = case.block.events
+    case.block.events = 0
+    packet.outputs = case.block.run_packet(list(primary), list(wideband), list(bins), [])
+    packet.events = case.block.events
+    case.block.events |= events_before
+    packet.inputs = {"pri": list(primary), "wb": list(wideband), "bin": list(bins), "rd": []}
+    packet.registers = case.block.end_registers()
+    packet.compare_registers = compare_registers
+    packet.residual = 0.0
+    case.writer.packets.append(packet)
+    if compare_registers:
+        case.key("events", "%d %s" % (len(case.writer.packets) - 1, " ".join(event_names(packet.events))))
+    return packet
+
+
+def abort_after(case, packet):
+    """CTRL = 3 once the packet's lanes are done; its registers and events are read after the abort."""
+    events_before = case.block.events
+    case.block.events = 0
+    case.block.write_register(0x004, 3)
+    packet.events |= case.block.events
+    case.block.events |= events_before
+    packet.registers = case.block.end_registers()
+    packet.compare_registers = True
+    case.key("events", "%d %s" % (case.writer.packets.index(packet), " ".join(event_names(packet.events))))
+
+
+def case_detect_end(case):
+    rng = case.rng
+    spec, samples = stf_until_detection(case, rng, 80e3)
+
+    # packet 0: the detection met by CTRL = 3
+    case.configure(0x018, 16, packet=0)
+    packet = lane_packet(case, primary=samples, compare_registers=False)
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect"]
+    abort_after(case, packet)
+    assert dict(packet.registers)[0x008] == 0
+
+    # packet 1: the same samples with POWER_MIN at its top, which must find nothing once the shadows
+    # follow the registers again
+    case.configure(0x018, 0xFFFF, packet=1)
+    packet = lane_packet(case, primary=samples, compare_registers=False)
+    assert packet.outputs["acq"] == []
+    case.block.write_register(0x004, 3)
+    assert case.block.events >> wm.EVENT_BITS["END"] & 1 == 1
+
+    # packet 2: ten training bins start the packet, then the detection and a lone wb_end sample
+    case.configure(0x018, 16, packet=2)
+    bins = []
+    for k in range(10):
+        values = [tuple(int(v) for v in rng.integers(-3000, 3000, 2)) for _ in range(2)]
+        bins.append((1 if k == 0 else 0, values))
+    lone = [(0x4, [(517, -300), (-88, 240)])]
+    packet = lane_packet(case, primary=samples, wideband=lone, bins=bins)
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect"]
+    assert packet.events == (1 << wm.EVENT_BITS["DETECT"]) | (1 << wm.EVENT_BITS["END"]), packet.events
+    assert dict(packet.registers)[0x008] == 0
+    case.key("detect_abort", "0 1")
+    case.key("detect_wb_end", "2 1 2 13")
+
+
+def case_short_reset(case):
+    rng = case.rng
+
+    # packet 0: detection and timing, then an abort, so EVENTS and ACQ_TIMING hold values
+    spec = primary_spec(rng, 90e3, lead=60, data=200)
+    packet = case.packet(primary=spec, training=False, data_symbols=0, reads=0, wideband_none=True,
+                         compare_registers=False)
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+    abort_after(case, packet)
+    registers = dict(packet.registers)
+    assert registers[0x044] != 0 and registers[0x008] == 0
+    case.block.core_reset()
+
+    # packet 1: a packet through training into data after the last short reset
+    case.packet(data_symbols=2, wideband_symbols=2, reads=32)
+    case.key("short_reset", "0 1")
+
+
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
     "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
@@ -856,6 +953,8 @@ TITLES = {
     "sram": "two packets with different channels on the same words",
     "abort": "false detection, abort at a waiting mark, stray bins, a packet ended inside a data symbol",
     "reset_axi": "AXI access around idle core resets, after configuration and pilot table changes",
+    "detect_end": "a detection met by an abort or by a lone wb_end, swept over the cycles between them",
+    "short_reset": "core reset pulses of one to four edges against a core-side access in progress",
 }
 
 
