@@ -2402,6 +2402,7 @@ module whipbird_tb;
   int trial_pri_edge    = -1;
   int trial_detect_edge = -1;
   int trial_wb_edge     = -1;
+  int detect_latency    = -1;
 
   always @(negedge clk_core) begin : trial_edges
     if (trial_watch && pkt >= 0) begin
@@ -2446,6 +2447,19 @@ module whipbird_tb;
       read_check(A_EVENTS, dropped_events, 32'hFF, $sformatf("%s, detection dropped", what));
     end
   endtask
+
+  // acq_detect comes at its usual edge if that is no later than the edge at which the end takes effect
+  function automatic void outcome_check(int end_edge, bit reported, string what);
+    int due;
+    due = trial_pri_edge + detect_latency;
+    if (reported && trial_detect_edge != due)
+      fail($sformatf("%s: acq_detect at %0d, expected at %0d", what, trial_detect_edge, due));
+    else if (reported && trial_detect_edge > end_edge)
+      fail($sformatf("%s: acq_detect at %0d follows the end at %0d", what, trial_detect_edge, end_edge));
+    else if (!reported && due <= end_edge)
+      fail($sformatf("%s: acq_detect dropped, although due at %0d and the end took effect at %0d", what, due,
+                     end_edge));
+  endfunction
 
   // a pilot table write is taken once no packet runs
   task automatic pilot_write_check(int entry, string what);
@@ -2525,6 +2539,7 @@ module whipbird_tb;
       fail($sformatf("detect_end: no acq_detect ahead of an abort %0d cycles after the detection sample", reference));
       return;
     end
+    detect_latency = latency;
     after_end_checks(p, reported, 32'h0, "detect_end reference");
     pilot_write_check(0, "detect_end reference");
     shadow_probe(probe, "detect_end reference");
@@ -2536,6 +2551,8 @@ module whipbird_tb;
       abort_trial(p, reference - target, lead, reported, offset, detect_offset);
       if (offset != target) fail($sformatf("%s: the write was taken at %0d instead", what, offset));
       outcome = {outcome, reported ? "1" : "0"};
+      // with bready high the B handshake is the first clk_cfg edge after bvalid rises
+      outcome_check(axi_resp_cycle, reported, what);
       after_end_checks(p, reported, 32'h0, what);
       pilot_write_check(1 + (target & 31), what);
       shadow_probe(probe, what);
@@ -2567,6 +2584,7 @@ module whipbird_tb;
     if (trial_wb_edge - trial_pri_edge != after)
       fail($sformatf("%s: wb_end was taken at %0d instead", what, trial_wb_edge - trial_pri_edge));
     if (out_idx[ROT] < out_lim[ROT]) fail($sformatf("%s: the wb_end sample did not leave the rotator", what));
+    outcome_check(trial_wb_edge + 1, reported, what);
     after_end_checks(p, reported, 32'h80, what);
     pilot_write_check(32 + after, what);
     shadow_probe(probe, what);
@@ -2591,6 +2609,7 @@ module whipbird_tb;
       return;
     end
     detect_abort_sweep(values[0], values[1]);
+    if (detect_latency < 0) return;
 
     if (!key_all("detect_wb_end", values) || values.size() != 4) begin
       fail("case.txt: detect_wb_end needs the packet, its probe packet and the first and last offset");
@@ -2704,11 +2723,11 @@ module whipbird_tb;
                    axi_addr_cycle, low_edge, low_edge + width - 1, axi_resp_cycle, fall_edge,
                    rise_edge - 1));
 
-    // An access taken before the second stage asserts finishes first. One taken after it waits until
-    // the core has left reset, because the AXI ready was set a clk_cfg edge earlier.
-    if (axi_addr_cycle != start + 6) fail($sformatf("%s: the access was taken at %0d, not at %0d", what,
-                                                    axi_addr_cycle, start + 6));
+    // An access taken before the second stage asserts finishes first. One taken after it, which the
+    // port may still take because its ready was set a clk_cfg edge earlier, waits for the reset.
     first = axi_addr_cycle <= low_edge + 1;
+    if (low_edge + 1 >= start + 6 && !first)
+      fail($sformatf("%s: the access was taken at %0d, not at %0d", what, axi_addr_cycle, start + 6));
     if (dropped || resp !== 2'b00) fail($sformatf("%s: response %b, expected OKAY", what, resp));
     else if (!write && first && value !== previous)
       fail($sformatf("%s: EVENTS read returned 0x%h, expected the value before the reset 0x%h", what, value, previous));
