@@ -269,7 +269,7 @@ xcheck:
 	scripts/xcheck_reset.sh
 
 # Release 1.0's RTL and this RTL side by side, every output port compared
-# in every cycle
+# in every cycle outside the windows that the repairs change on purpose
 lockstep:
 	tests/lockstep/run_lockstep.sh
 

@@ -247,10 +247,13 @@ Script                             Checks                                      S
 ``report_flop_clocks.tcl``         their spread, flops by unit free-running
                                    or gated (``make gate-report``)
 ``tests/lockstep/``                release 1.0's RTL beside this RTL, every    a copy with bit 4 of ``rot_q1``
-``run_lockstep.sh``                output port in every cycle, on case         inverted (cycle 74), with
-                                   stimulus, random traffic and resets         ``bin_ready`` inverted, and
-                                   (``make lockstep``)                         with every gate's enable
-                                                                               stuck or its reset input lost
+``run_lockstep.sh``                output port in every cycle outside the      inverted (cycle 74), with
+                                   repaired windows, on release 1.0's case     ``bin_ready`` inverted, and
+                                   stimulus, random traffic and resets         with every gate's enable
+                                   (``make lockstep``)                         stuck or its reset input lost,
+                                                                               and the repaired RTL with the
+                                                                               wideband head gate also
+                                                                               enabled on skid loads
 ``scripts/bump_sites.tcl``         feed points of the bump sites               (generator)
 ``scripts/view_timing.tcl``,       port slack, setup and clock-to-output       the FF hand-off SDC in place of
 ``scripts/compare_views.tcl``      times and clock latency of the netlist      the SS one; run F3's Liberty
@@ -268,3 +271,30 @@ sign-off run plants a damaged input in a copy and sees each check fail.
 The inputs, and where each fault has been seen to fail so far, are in
 ``tests/cases/faults/README.rst``. The entries call the make targets with
 ``-o`` on the stage stamp, so a copy never runs a flow stage again.
+
+The repaired packet end, detection order, new training in data, reads
+against a training and core reset change ports on purpose in narrow
+windows. The lockstep bench keeps its stimulus out of them and leaves a
+few ports out of the comparison on the edges after a wb_end, as the
+following table lists. Edge E is the wb_end transfer. Only the twelve
+case folders of release 1.0 are replayed, because the later ones drive
+these windows on purpose and are checked by the testbench. The
+``windows:`` line of each seed counts how often every window was met.
+
+=================================  =========================================================================
+Window                             Lockstep bench
+=================================  =========================================================================
+wb_end at edge E                   Apart from the wb_end, no lane transfers from the wb_end offer up to
+                                   E+2 and no read up to E+3. No AXI access is open up to E+6.
+                                   ``wb_ready``, ``pri_ready`` and ``bin_ready`` are not compared at E+1
+                                   and E+2, ``eq_rd_ready`` up to E+3 and ``irq`` up to E+4.
+wb_end on or behind a mark         Such ends are left out of the random wideband items.
+detection against an end           No primary sample is taken for 32 cycles before a wb_end or a
+                                   ``CTRL.ABORT`` write, no bin for 4, and neither until 8 cycles after
+                                   the write.
+new training in data               A training first bin is dropped in smoothing, in data and over the
+                                   last four training words.
+reads against a training           A training first bin waits 12 cycles after the last read.
+core reset against an access       ``rst_core_n`` falls only with no AXI access open, and no access
+                                   starts until the core logic of release 1.0 is in reset.
+=================================  =========================================================================

@@ -272,6 +272,15 @@ module lockstep_tb;
   localparam int TRAINING_BINS = 2048;
   localparam int PILOT_BINS    = 64;
 
+  // Repaired windows, in clk_core edges after a wb_end at edge E or in cycles
+  localparam int END_EDGES    = 2;   // readies masked and lanes idle, as the repaired end is at E+1, 1.0's at E+2
+  localparam int READ_EDGES   = 3;   // eq_rd_ready masked and reads idle, as 1.0 follows its estimator an edge later
+  localparam int IRQ_EDGES    = 4;   // irq masked, as END is set an edge earlier and irq is registered on clk_cfg
+  localparam int AXI_EDGES    = 6;   // no AXI access, as STATUS and EVENTS change an edge earlier
+  localparam int QUIET_CYCLES = 32;  // no primary sample ahead of an end, so that no detection meets it
+  localparam int READ_CLEAR   = 12;  // no training first bin after a read, so that the read is answered first
+  localparam int ABORT_SETTLE = 8;   // primary samples and bins wait after CTRL.ABORT until it reaches the core
+
   localparam logic [11:0] A_ID         = 12'h000;
   localparam logic [11:0] A_CTRL       = 12'h004;
   localparam logic [11:0] A_STATUS     = 12'h008;
@@ -356,6 +365,29 @@ module lockstep_tb;
   bit          mark_free       = 1'b1;
   bit          end_free        = 1'b1;
   int          last_transfer   = 0;
+  int          last_taken      [4] = '{-1000, -1000, -1000, -1000};
+  int          last_mark       = -1000;
+  bit          hs_now          [4] = '{0, 0, 0, 0};
+  int          end_quiet_at    = -1;
+  int          train_read_at   = -1;
+  int          end_edge        = -1000;
+  bit          end_ready       = 1'b0;
+  bit          end_counted     = 1'b0;
+  int          abort_hold      = 0;
+  bit          core_reset_seen = 1'b0;
+
+  // repaired windows, reached and kept out
+  int          n_end_edges     = 0;
+  int          n_end_held      = 0;
+  int          n_end_masked    = 0;
+  int          n_mark_end      = 0;
+  int          n_end_quiet     = 0;
+  int          n_abort_quiet   = 0;
+  int          n_train_data    = 0;
+  int          n_train_read    = 0;
+  int          n_reset_waits   = 0;
+  int          n_core_resets   = 0;
+  int          n_abort_writes  = 0;
 
   // outputs of release 1.0, counted
   longint      taken           [4] = '{0, 0, 0, 0};
@@ -483,22 +515,32 @@ module lockstep_tb;
                name, working, released);
   endfunction
 
-  function automatic void compare_ports();
+  // a port left out on the given edges after a wb_end, no lane offering there
+  function automatic void check_ready(string name, logic working, logic released, int since_end, int edges);
+    if (working === released) return;
+    if (since_end >= 1 && since_end <= edges) begin
+      n_end_masked++;
+      return;
+    end
+    check_port(name, 32'(working), 32'(released));
+  endfunction
+
+  function automatic void compare_ports(int since_end);
     check_port("scan_out",       32'(working_out.scan_out),       32'(release_out.scan_out));
-    check_port("wb_ready",       32'(working_out.wb_ready),       32'(release_out.wb_ready));
+    check_ready("wb_ready",     working_out.wb_ready,     release_out.wb_ready, since_end, END_EDGES);
     check_port("rot_valid",      32'(working_out.rot_valid),      32'(release_out.rot_valid));
     check_port("rot_sym",        32'(working_out.rot_sym),        32'(release_out.rot_sym));
     check_port("rot_i0",         32'(working_out.rot_i0),         32'(release_out.rot_i0));
     check_port("rot_q0",         32'(working_out.rot_q0),         32'(release_out.rot_q0));
     check_port("rot_i1",         32'(working_out.rot_i1),         32'(release_out.rot_i1));
     check_port("rot_q1",         32'(working_out.rot_q1),         32'(release_out.rot_q1));
-    check_port("pri_ready",      32'(working_out.pri_ready),      32'(release_out.pri_ready));
+    check_ready("pri_ready",    working_out.pri_ready,    release_out.pri_ready, since_end, END_EDGES);
     check_port("acq_detect",     32'(working_out.acq_detect),     32'(release_out.acq_detect));
     check_port("acq_timing",     32'(working_out.acq_timing),     32'(release_out.acq_timing));
     check_port("acq_fail",       32'(working_out.acq_fail),       32'(release_out.acq_fail));
     check_port("acq_index",      32'(working_out.acq_index),      32'(release_out.acq_index));
-    check_port("bin_ready",      32'(working_out.bin_ready),      32'(release_out.bin_ready));
-    check_port("eq_rd_ready",    32'(working_out.eq_rd_ready),    32'(release_out.eq_rd_ready));
+    check_ready("bin_ready",    working_out.bin_ready,    release_out.bin_ready, since_end, END_EDGES);
+    check_ready("eq_rd_ready",  working_out.eq_rd_ready,  release_out.eq_rd_ready, since_end, READ_EDGES);
     check_port("eq_est_valid",   32'(working_out.eq_est_valid),   32'(release_out.eq_est_valid));
     check_port("eq_est_i00",     32'(working_out.eq_est_i00),     32'(release_out.eq_est_i00));
     check_port("eq_est_q00",     32'(working_out.eq_est_q00),     32'(release_out.eq_est_q00));
@@ -518,7 +560,7 @@ module lockstep_tb;
     check_port("s_axil_rvalid",  32'(working_out.s_axil_rvalid),  32'(release_out.s_axil_rvalid));
     check_port("s_axil_rdata",   32'(working_out.s_axil_rdata),   32'(release_out.s_axil_rdata));
     check_port("s_axil_rresp",   32'(working_out.s_axil_rresp),   32'(release_out.s_axil_rresp));
-    check_port("irq",            32'(working_out.irq),            32'(release_out.irq));
+    check_ready("irq",          working_out.irq,          release_out.irq, since_end, IRQ_EDGES);
   endfunction
 
   function automatic void note(string text);
@@ -799,15 +841,90 @@ module lockstep_tb;
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // Repaired windows
+  // ------------------------------------------------------------------
+
+  // the next wideband item is a wb_end that may go, or one already offered
+  function automatic bit wb_end_next();
+    logic [67:0] item;
+    if (offer_valid[WB] && !hs_now[WB] && offer_data[WB][50]) return 1'b1;
+    if (lane_empty(WB) || lane_force[WB]) return 1'b0;
+    item = lane_item(WB, lane_pos[WB]);
+    if (!item[50]) return 1'b0;
+    if (gate_wb && !end_free) return 1'b0;
+    return release_out.wb_ready === 1'b1;
+  endfunction
+
+  // Other lanes stay idle from a pending wb_end until edge E+2, so both
+  // designs take the same transfers around the end of the packet. The
+  // wideband lane waits as well, because release 1.0 still rotates a mark
+  // taken at E+1 or E+2 with the ended packet's lock.
+  function automatic bit held_for_end(int lane);
+    if (lane_empty(lane)) return 1'b0;
+    if (lane == WB && (end_ready || cycle > end_edge + END_EDGES - 1)) return 1'b0;
+    if (!end_ready && cycle > end_edge + (lane == RD ? READ_EDGES : END_EDGES) - 1) return 1'b0;
+    if (!end_counted) begin
+      n_end_held++;
+      end_counted = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // primary samples and bins wait while a CTRL.ABORT write is under way
+  function automatic bit withheld(int lane);
+    if (held_for_end(lane)) return 1'b1;
+    return abort_hold > 0 && (lane == PRI || lane == BIN);
+  endfunction
+
+  // A training first bin taken in smoothing or data restarts the packet,
+  // which the repaired RTL does differently from release 1.0. The intake
+  // of release 1.0 lags the port, so the end of training counts as well.
+  function automatic bit training_in_data();
+    if (u_release.est_state === 2'd2 || u_release.est_state === 2'd3) return 1'b1;
+    if (u_release.u_binin.state === 2'd3 || u_release.u_binin.pass_wait === 1'b1) return 1'b1;
+    return u_release.u_binin.state === 2'd2 && u_release.u_binin.words >= 12'(TRAINING_BINS - 4);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Offers
+  // ------------------------------------------------------------------
+
   function automatic bit may_offer(int lane);
     logic [67:0] item;
     if (lane_empty(lane)) return 1'b0;
+    if (withheld(lane)) return 1'b0;
     if (lane_force[lane]) return 1'b1;
     if (lane_hold_until[lane] > cycle) return 1'b0;
+    item = lane_item(lane, lane_pos[lane]);
     if (lane == WB && gate_wb) begin
-      item = lane_item(WB, lane_pos[WB]);
       if (lane_pos[WB] == mark_pos && !mark_free) return 1'b0;
       if (item[50] && !end_free) return 1'b0;
+    end
+
+    // wb_end only after a quiet primary lane, so no detection meets it
+    if (lane == WB && item[50]) begin
+      if (cycle - last_taken[PRI] < QUIET_CYCLES) begin
+        if (end_quiet_at != lane_pos[WB]) n_end_quiet++;
+        end_quiet_at = lane_pos[WB];
+        return 1'b0;
+      end
+      if (cycle - last_taken[BIN] < 4 || cycle - last_taken[RD] < 4 || axi_active) return 1'b0;
+    end
+
+    // training first bins: dropped in data, held while reads are in flight
+    if (lane == BIN && item[66:64] == 3'b001) begin
+      if (training_in_data()) begin
+        n_train_data++;
+        note("training first bin dropped in data");
+        lane_pos[BIN]++;
+        return may_offer(BIN);
+      end
+      if (cycle - last_taken[RD] <= READ_CLEAR) begin
+        if (train_read_at != lane_pos[BIN]) n_train_read++;
+        train_read_at = lane_pos[BIN];
+        return 1'b0;
+      end
     end
     if (gap_left[lane] > 0) begin
       gap_left[lane]--;
@@ -823,7 +940,7 @@ module lockstep_tb;
   always @(posedge clk_core) begin : core_edge
     bit valid_pin [4];
     bit ready_pin [4];
-    bit hs;
+    bit hs        [4];
 
     cycle = cycle + 1;
 
@@ -831,11 +948,13 @@ module lockstep_tb;
     if (!armed && rst_core_n === 1'b1 && rst_cfg_n === 1'b1) armed = 1'b1;
     if (armed && !finishing) begin
       compared++;
-      if (working_out !== release_out) compare_ports();
+      if (working_out !== release_out) compare_ports(cycle - end_edge);
       if (shown > 0) begin
         finishing = 1'b1;
         $display("LOCKSTEP FAIL: %0d output ports differ at cycle %0d (seed %0d, %s, rst_core_n %b, rst_cfg_n %b)",
                  shown, cycle, seed, episode, rst_core_n, rst_cfg_n);
+        $display("last transfers: wb_end %0d, mark %0d, pri %0d, wb %0d, bin %0d, rd %0d", end_edge, last_mark,
+                 last_taken[PRI], last_taken[WB], last_taken[BIN], last_taken[RD]);
         $finish;
       end
     end
@@ -846,10 +965,12 @@ module lockstep_tb;
 
     // transfers, advancing on the handshake of release 1.0
     for (int l = 0; l < 4; l++) begin
-      hs = valid_pin[l] && ready_pin[l];
-      if (hs) begin
+      hs[l] = valid_pin[l] && ready_pin[l];
+      hs_now[l] = hs[l];
+      if (hs[l]) begin
         taken[l]++;
         last_transfer = cycle;
+        last_taken[l] = cycle;
         if (offer_gen[l] == lane_gen[l] && !lane_empty(l)) begin
           if (l == BIN) begin
             logic [67:0] item;
@@ -861,9 +982,21 @@ module lockstep_tb;
           if (chance(gap_pct[l])) gap_left[l] = 1 + below(gap_max[l]);
         end
       end
+    end
 
-      // an offered item stays until it is taken
-      if (offer_valid[l] && !hs && !lane_reload[l]) begin
+    // wb_end and marks as taken
+    if (hs[WB] && wb_end === 1'b1) begin
+      end_edge    = cycle;
+      end_counted = 1'b0;
+      n_end_edges++;
+    end
+    if (hs[WB] && wb_sym === 1'b1) last_mark = cycle;
+    if (u_release.core_rst_n === 1'b0) core_reset_seen = 1'b1;
+    end_ready = wb_end_next();
+
+    // next offers; an offered item stays until it is taken or a window opens
+    for (int l = 0; l < 4; l++) begin
+      if (offer_valid[l] && !hs[l] && !lane_reload[l] && !withheld(l)) begin
       end else if (may_offer(l)) begin
         offer_valid[l] = 1'b1;
         offer_data[l]  = lane_item(l, lane_pos[l]);
@@ -960,7 +1093,7 @@ module lockstep_tb;
       end
     end
 
-    if (!axi_active && axi_pending) begin
+    if (!axi_active && axi_pending && !end_ready && cycle > end_edge + AXI_EDGES) begin
       axi_pending   = 1'b0;
       axi_active    = 1'b1;
       axi_dropped   = 1'b0;
@@ -1004,8 +1137,22 @@ module lockstep_tb;
   // one access through the engine, with the response ready held back hold clk_cfg cycles
   task automatic axi_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input int hold,
                             output logic [31:0] rdata, output logic [1:0] resp, output bit dropped);
+    bit abort;
     while (axi_lock) @(negedge clk_core);
     axi_lock    = 1'b1;
+
+    // A detection or a training begin that meets an abort is ordered
+    // differently by the repaired RTL. Primary samples stop QUIET_CYCLES
+    // ahead of the write, bins a few cycles ahead, and both wait until the
+    // abort has settled.
+    abort = write && addr[11:2] == A_CTRL[11:2] && data[1];
+    if (abort) begin
+      n_abort_writes++;
+      abort_hold++;
+      if (cycle - last_taken[PRI] < QUIET_CYCLES || cycle - last_taken[BIN] < 4) n_abort_quiet++;
+      while (cycle - last_taken[PRI] < QUIET_CYCLES || cycle - last_taken[BIN] < 4) @(negedge clk_core);
+    end
+
     axi_write   = write;
     axi_addr    = addr;
     axi_data    = data;
@@ -1020,6 +1167,10 @@ module lockstep_tb;
     else if (write) n_writes++;
     else n_reads++;
     if (!dropped && resp == 2'b10) n_slverr++;
+    if (abort) begin
+      core_cycles(ABORT_SETTLE);
+      abort_hold--;
+    end
     axi_lock = 1'b0;
   endtask
 
@@ -1143,12 +1294,31 @@ module lockstep_tb;
     if (traffic()) n_core_traffic++;
     else n_core_idle++;
     note($sformatf("rst_core_n low for %0d cycles, lanes %s", hold, traffic() ? "busy" : "idle"));
-    rst_core_n = 1'b0;
-    core_reset_gen++;
+    assert_core_reset();
     core_cycles(hold);
     if (chance(50)) @(negedge clk_core);
     rst_core_n = 1'b1;
     reset_busy = 1'b0;
+  endtask
+
+  // A core reset that meets a core-side access is granted late. Release
+  // 1.0 then loses a short pulse and enters on the grant, the repaired RTL
+  // holds the request and enters an edge later. The pin therefore falls
+  // only with no access open, and none starts until the core is in reset.
+  task automatic assert_core_reset();
+    n_core_resets++;
+    if (axi_lock) n_reset_waits++;
+    while (axi_lock) @(negedge clk_core);
+    axi_lock = 1'b1;
+    rst_core_n = 1'b0;
+    core_reset_seen = 1'b0;
+    core_reset_gen++;
+    fork
+      begin
+        while (!core_reset_seen) @(negedge clk_core);
+        axi_lock = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic reset_cfg(int hold);
@@ -1281,8 +1451,7 @@ module lockstep_tb;
     reset_busy = 1'b1;
     n_core_traffic++;
     note($sformatf("rst_core_n low after bin %0d", lane_pos[BIN]));
-    rst_core_n = 1'b0;
-    core_reset_gen++;
+    assert_core_reset();
     core_cycles(6);
     if (p + 1 < case_packets[c]) begin
       fork
@@ -1521,7 +1690,11 @@ module lockstep_tb;
     end
   endfunction
 
+  // A wb_end on a mark or right behind one would release a waiting mark
+  // in the repaired RTL, so such ends are left out.
   function automatic void random_wideband(int count);
+    logic after_mark;
+    after_mark = 1'b0;
     for (int n = 0; n < count; n++) begin
       logic sym;
       logic kind;
@@ -1529,6 +1702,11 @@ module lockstep_tb;
       sym  = below(48) == 0;
       kind = chance(70);
       last = below(400) == 0;
+      if (last && (sym || after_mark)) begin
+        last = 1'b0;
+        n_mark_end++;
+      end
+      after_mark = sym;
       wb_items.push_back(68'({last, kind, sym, 12'(next_random()), 12'(next_random()), 12'(next_random()),
                               12'(next_random())}));
     end
@@ -1641,6 +1819,13 @@ module lockstep_tb;
              n_core_traffic, n_core_idle, n_cfg_open, n_cfg_idle);
     $display("AXI: %0d writes, %0d reads, %0d SLVERR, %0d dropped by a clk_cfg reset, %0d timed out",
              n_writes, n_reads, n_slverr, n_dropped, n_axi_timeout);
+    $display("windows: wb_end %0d taken, %0d with lanes held, %0d ready cycles masked; ",
+             n_end_edges, n_end_held, n_end_masked,
+             "wb_end on or behind a mark %0d left out; ", n_mark_end,
+             "detection before an end %0d wb_end and %0d of %0d aborts held; ", n_end_quiet, n_abort_quiet,
+             n_abort_writes,
+             "training first bins %0d dropped in data, %0d held behind reads; ", n_train_data, n_train_read,
+             "core resets %0d of %0d delayed behind an AXI access", n_reset_waits, n_core_resets);
 
     // a run that reached too little of the design proves little, so it fails
     missed = "";

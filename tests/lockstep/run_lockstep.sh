@@ -83,20 +83,22 @@ if ! diff "$BUILD/ports.release" "$BUILD/ports.working" >"$BUILD/ports.diff"; th
   fail "the ports of $RTL/whipbird_sync.sv differ from those of release $RELEASE"
 fi
 for port in $(awk '$1 == "output" { print $NF }' "$BUILD/ports.release"); do
-  grep -q "check_port(\"$port\"" "$TB" || fail "output $port is not compared by $TB"
+  grep -q -E "check_(port|ready)\(\"$port\"" "$TB" || fail "output $port is not compared by $TB"
 done
 
 # ------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------
 
+# Only the cases of release 1.0 are replayed. Later cases drive the
+# repaired windows on purpose and belong to the bench.
 : >"$BUILD/cases.txt"
-for folder in tests/cases/*/; do
+for folder in $(git ls-tree -d --name-only "$RELEASE" tests/cases/); do
   if [ -f "$folder/packets.txt" ]; then
-    echo "${folder%/}" >>"$BUILD/cases.txt"
+    echo "$folder" >>"$BUILD/cases.txt"
   fi
 done
-[ -s "$BUILD/cases.txt" ] || fail "no case folder with packets.txt under tests/cases"
+[ "$(wc -l <"$BUILD/cases.txt")" -eq 12 ] || fail "$(wc -l <"$BUILD/cases.txt") case folders of release $RELEASE found, 12 expected"
 
 # ------------------------------------------------------------------
 # Build
@@ -133,13 +135,14 @@ for seed in $seeds; do
   if [ $code -eq 0 ] && [ "$verdict" = "LOCKSTEP PASS" ] && ! grep -q '%Error' "$log"; then
     passed=$((passed + 1))
     printf 'seed %-6s PASS  %4d s  %s\n' "$seed" "$seconds" "$(grep -m 1 'compared with every output' "$log")"
+    grep -m 1 '^windows:' "$log" || fail "no windows line in $log"
   else
     failed=$((failed + 1))
     printf 'seed %-6s FAIL  %4d s  see %s\n' "$seed" "$seconds" "$log"
     if [ $code -ne 0 ]; then
       echo "the simulation exited with $code"
     fi
-    grep -E '^(LOCKSTEP|ERROR|%Error)' "$log" | head -n 12 || true
+    grep -E '^(LOCKSTEP|ERROR|%Error|last transfers)' "$log" | head -n 12 || true
   fi
 done
 
