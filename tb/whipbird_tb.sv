@@ -1083,6 +1083,180 @@ module whipbird_tb;
   end
 
   // ------------------------------------------------------------------
+  // New training in data
+  // ------------------------------------------------------------------
+
+  localparam int  STAGE_STUCK = 2000;
+  localparam real PI          = 3.14159265358979323846;
+
+  int  sin_table [256];
+  int  cos_table [256];
+
+  // offset and wideband line of each rot output line under a mark_offset key
+  int  offset_at    [int];
+  int  offset_line  [int];
+  int  offset_mark  [int];
+  int  offset_checked = 0;
+
+  initial begin
+    for (int k = 0; k < 256; k++) begin
+      sin_table[k] = int'($floor(8191.0 * $sin(2.0 * PI * real'(k) / 1024.0) + 0.5));
+      cos_table[k] = int'($floor(8191.0 * $cos(2.0 * PI * real'(k) / 1024.0) + 0.5));
+    end
+  end
+
+  function automatic logic [23:0] rot_sample(logic [23:0] x, int phase);
+    int     index;
+    int     c;
+    int     s;
+    longint xi;
+    longint xq;
+    index = (((phase & 32'hFFFFF) + 512) >> 10) & 1023;
+    case (index >> 8)
+      0:       begin c =  cos_table[index & 255]; s =  sin_table[index & 255]; end
+      1:       begin c = -sin_table[index & 255]; s =  cos_table[index & 255]; end
+      2:       begin c = -cos_table[index & 255]; s = -sin_table[index & 255]; end
+      default: begin c =  sin_table[index & 255]; s = -cos_table[index & 255]; end
+    endcase
+    xi = longint'($signed(x[23:12]));
+    xq = longint'($signed(x[11:0]));
+    return {12'(sat(rnd(xi * c + xq * s, 13), 12)), 12'(sat(rnd(xq * c - xi * s, 13), 12))};
+  endfunction
+
+  // every line of data symbol m (counted over the data marks of wb.hex) with its offset
+  function automatic void load_mark_offsets(int p);
+    string lines[$];
+    string words[$];
+    offset_at.delete();
+    offset_line.delete();
+    offset_mark.delete();
+    offset_checked = 0;
+    void'(key_lines("mark_offset", p, lines));
+    foreach (lines[i]) begin
+      int marks;
+      int first;
+      split(lines[i], words);
+      if (words.size() != 3) begin
+        fail($sformatf("case.txt: bad mark_offset '%s'", lines[i]));
+        continue;
+      end
+      marks = 0;
+      first = -1;
+      for (int w = pk_in_base[p][WB]; w < pk_in_base[p][WB] + pk_in_n[p][WB]; w++) begin
+        if (first >= 0 && wb_vec[w][48]) break;
+        if (wb_vec[w][48] && wb_vec[w][49]) begin
+          if (marks == number(words[1])) first = w;
+          marks++;
+        end
+        if (first >= 0) begin
+          int line;
+          line = pk_out_base[p][ROT] + (w - pk_in_base[p][WB]);
+          offset_at[line]   = number(words[2]);
+          offset_line[line] = w;
+          offset_mark[line] = number(words[1]);
+        end
+      end
+      if (first < 0) fail($sformatf("mark_offset: packet %0d has no data mark %s", p, words[1]));
+    end
+  endfunction
+
+  // a rot output whose symbol has a mark_offset key, before check_output moves on
+  function automatic void check_mark_offset(logic [48:0] got);
+    int          line;
+    logic [48:0] want;
+    logic [50:0] item;
+    line = out_idx[ROT];
+    if (!offset_at.exists(line)) return;
+    item = wb_vec[offset_line[line]];
+    want = {item[48], rot_sample(item[47:24], offset_at[line]), rot_sample(item[23:0], offset_at[line])};
+    offset_checked++;
+    if (got !== want)
+      fail($sformatf("data mark %0d, wideband line %0d: expected a rotation by its offset %0d to give %s, got %s",
+                     offset_mark[line], offset_line[line] + 1, offset_at[line], fmt_rot(want), fmt_rot(got)));
+  endfunction
+
+  // lanes in turn, each stage's limits reached before the next stage opens
+  task automatic stage_hook(int p);
+    string lines[$];
+    string words[$];
+    logic [31:0] events;
+    logic [1:0]  resp;
+
+    void'(key_lines("stage", p, lines));
+    foreach (lines[i]) begin
+      int wb_stop;
+      int bin_stop;
+      int rd_stop;
+      int words_needed;
+      bit pass_end;
+      int stuck;
+      split(lines[i], words);
+      if (words.size() != 7) begin
+        fail($sformatf("case.txt: bad stage '%s'", lines[i]));
+        continue;
+      end
+      wb_stop      = pk_in_base[p][WB] + number(words[1]);
+      bin_stop     = pk_in_base[p][BIN] + number(words[2]);
+      rd_stop      = pk_in_base[p][RD] + number(words[3]);
+      words_needed = number(words[4]);
+      pass_end     = number(words[5]) != 0;
+      lane_stop[WB]  = wb_stop;
+      lane_stop[BIN] = bin_stop;
+      lane_stop[RD]  = rd_stop;
+      gap_mode[BIN]  = number(words[6]) != 0 ? 0 : gap_default[BIN];
+      stuck = 0;
+      while (live(p) && !(lane_pos[WB] >= wb_stop && lane_pos[BIN] >= bin_stop && lane_pos[RD] >= rd_stop &&
+                          rsmp_seen >= words_needed && (!pass_end || eq_rd_ready === 1'b1))) begin
+        stuck = (lane_pos[WB] < wb_stop && wb_valid === 1'b1 && wb_ready !== 1'b1) ? stuck + 1 : 0;
+        if (stuck > STAGE_STUCK) break;
+        @(negedge clk_core);
+      end
+
+      // A line that waits here waits for bins that the front end gives only after it. The stages
+      // are dropped so that the run goes on and shows what the line then carries.
+      if (stuck > STAGE_STUCK) begin
+        axi_read(A_EVENTS, events, resp);
+        fail($sformatf("packet %0d stage %0d: wideband line %0d (flags %0d) not taken for %0d cycles, EVENTS 0x%h; %s", p,
+                       i, lane_pos[WB] + 1, wb_vec[lane_pos[WB]][50:48], STAGE_STUCK, events, progress_text()));
+        break;
+      end
+    end
+    lane_stop[WB]  = -1;
+    lane_stop[BIN] = -1;
+    lane_stop[RD]  = -1;
+    gap_mode[BIN]  = gap_default[BIN];
+  endtask
+
+  // the new training's first bin is taken before the fit of the symbol ahead of it has ended
+  task automatic in_flight_hook(int p, int bin, int words);
+    int target;
+    target = pk_in_base[p][BIN] + bin;
+    while (live(p) && lane_pos[BIN] <= target) @(negedge clk_core);
+    if (!live(p)) return;
+    note($sformatf("packet %0d: first bin of the new training taken with %0d resampler words seen", p, rsmp_seen));
+    if (rsmp_seen > words)
+      fail($sformatf("packet %0d: %0d resampler words were seen when the new training began, so no fit was in flight",
+                     p, rsmp_seen));
+  endtask
+
+  task automatic retrain_end_checks(int p);
+    int          values[$];
+    logic [31:0] events;
+    logic [1:0]  resp;
+    if (key_numbers("no_wait", p, values)) begin
+      axi_read(A_EVENTS, events, resp);
+      if (resp !== 2'b00 || events[EV_WB_WAIT])
+        fail($sformatf("packet %0d: EVENTS 0x%h resp %b, WB_WAIT must stay clear", p, events, resp));
+    end
+    if (offset_at.size() > 0) begin
+      note($sformatf("packet %0d: %0d rotated samples checked against their data symbol's offset", p, offset_checked));
+      if (offset_checked != offset_at.size())
+        fail($sformatf("packet %0d: %0d of %0d samples with a mark_offset key were checked", p, offset_checked,
+                       offset_at.size()));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Output monitors
   // ------------------------------------------------------------------
 
@@ -1148,6 +1322,7 @@ module whipbird_tb;
       logic [48:0] got;
       int latency;
       got = {rot_sym, rot_i0, rot_q0, rot_i1, rot_q1};
+      check_mark_offset(got);
       check_output(ROT, 144'(got), fmt_rot(got));
       if (wb_accept_q.size() == 0) begin
         fail("rot_valid without an accepted wideband sample");
@@ -1639,6 +1814,7 @@ module whipbird_tb;
     hand_checked = 0;
     hand_valid   = 1'b0;
     if (bins_hand) hand_compute(p);
+    load_mark_offsets(p);
   endfunction
 
   function automatic bit inputs_done();
@@ -1790,6 +1966,7 @@ module whipbird_tb;
       fail($sformatf("packet %0d: no estimate was checked against the bins sent", p));
     if (bins_hand && hand_valid) note($sformatf("packet %0d: %0d estimates checked against the bins sent", p,
                                                 hand_checked));
+    retrain_end_checks(p);
   endtask
 
   function automatic void phase_limit(int p, string line, string key);
@@ -1813,7 +1990,8 @@ module whipbird_tb;
   // ------------------------------------------------------------------
 
   task automatic packet_hooks(int p);
-    int values[$];
+    int    values[$];
+    string lines[$];
     fork
       begin
         if (key_numbers("hold_bins", p, values)) hold_hook(p, values[0], values[1]);
@@ -1832,6 +2010,12 @@ module whipbird_tb;
       end
       begin
         if (has_phase_keys(p)) phase_hook(p);
+      end
+      begin
+        if (key_lines("stage", p, lines) > 0) stage_hook(p);
+      end
+      begin
+        if (key_numbers("in_flight", p, values)) in_flight_hook(p, values[0], values[1]);
       end
     join
   endtask
@@ -2483,7 +2667,7 @@ module whipbird_tb;
     case_dir = {"tests/cases/", test_name};
     case (test_name)
       "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
-      "abort", "reset_axi": begin
+      "abort", "reset_axi", "retrain_data": begin
         load_case();
         index_packets();
       end

@@ -24,7 +24,7 @@ STEPS = float(wm.TURN)
 PILOT_TOLERANCE = 32
 
 CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
-         "phase", "streams", "polarity", "sram", "abort", "reset_axi"]
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "retrain_data"]
 
 # Legacy training fields, subcarriers -26..26
 LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
@@ -843,6 +843,264 @@ def case_reset_axi(case):
     assert trace["start"] == 192, trace["start"]
 
 
+# ------------------------------------------------------------------
+# New training in data
+# ------------------------------------------------------------------
+
+class RetrainBuilder:
+    """One packet with a new training in data, run through the model in lockstep order.
+
+    The front end gives each data symbol as its mark and samples, then its pilot bins, and
+    every step waits for the one before. Each step becomes a stage key of the packet.
+    """
+
+    def __init__(self, block, rng, spec):
+        self.block = block
+        self.rng = rng
+        self.spec = spec
+        self.inputs = {"pri": [], "wb": [], "bin": [], "rd": []}
+        self.outputs = {"acq": [], "rot": [], "est": [], "rsmp": [], "waited_at": None}
+        self.history = []
+        self.stages = []
+        self.mark_offsets = []
+        self.position = {"wb": 0, "bin": 0, "rd": 0}
+        self.data_marks = []
+        self.held_number = None
+        self.in_flight_at = None
+
+    # wideband lines of the whole packet, marks placed by symbol
+    def wideband(self, frequency):
+        spec = self.spec
+        length = spec["symbol_length"]
+        symbols = ["T", "T"] + ["D"] * spec["before"]
+        if spec["wideband_training"]:
+            symbols += ["T", "T"]
+        symbols += ["D"] * spec["after"]
+        total = spec["idle"] + len(symbols) * length
+        data = noise(self.rng, total, 450) * carrier(total, frequency)
+        streams = [quantize(data * gain + noise(self.rng, total, 6), 12) for gain in [1.0, 0.7j]]
+        lines = [[0, [streams[0][t], streams[1][t]]] for t in range(total)]
+        for index, kind in enumerate(symbols):
+            line = spec["idle"] + index * length
+            lines[line][0] = 0x3 if kind == "D" else 0x1
+            if kind == "D":
+                self.data_marks.append(line)
+        lines[-1][0] |= 0x4
+        return [(flags, samples) for flags, samples in lines]
+
+    def push_wideband(self, stop):
+        """Lines up to stop, or up to a mark that waits, which is taken and held."""
+        while self.position["wb"] < stop and self.block.held is None:
+            flags, samples = self.inputs["wb"][self.position["wb"]]
+            out = self.block.push_wideband(flags, samples)
+            if out is None:
+                self.outputs["waited_at"] = self.position["wb"]
+            else:
+                self.outputs["rot"].append((out[1], out[0]))
+            self.position["wb"] += 1
+
+    def push_bins(self, lines, defer_last=False):
+        for index, (flags, values) in enumerate(lines):
+            defer = defer_last and index == len(lines) - 1
+            word = self.block.push_bin(flags & 1, (flags >> 1) & 3, (flags >> 3) & 1, values, defer_fit=defer)
+            if word is not None:
+                self.outputs["rsmp"].append(word % (1 << 24))
+            for mark, rotated in self.block.released:
+                self.outputs["rot"].append((mark, rotated))
+            self.block.released = []
+        self.inputs["bin"] += lines
+        self.position["bin"] += len(lines)
+
+    def push_reads(self, count):
+        words = [int(k) for k in self.rng.integers(0, wm.WORDS, count)]
+        for word in words:
+            self.outputs["est"].append(self.block.read_estimates(word))
+        self.inputs["rd"] += words
+        self.position["rd"] += len(words)
+
+    def stage(self, end_of_training=False, no_gaps=False):
+        self.stages.append("%d %d %d %d %d %d" % (
+            self.position["wb"], self.position["bin"], self.position["rd"], len(self.outputs["rsmp"]),
+            int(end_of_training), int(no_gaps)))
+
+    def training(self, response):
+        self.reference = self.block.rotator.offset
+        self.segment = 0
+        lines = training_bins(self.rng, response, self.spec["training_noise"])
+        self.push_bins(lines)
+        self.response = response
+
+    def data_symbol(self, number, pilots=True, in_flight=False):
+        """Wideband lines of data mark number, then its pilots unless left out."""
+        spec = self.spec
+        last = number + 1 == len(self.data_marks)
+        stop = len(self.inputs["wb"]) - 1 if last else self.data_marks[number + 1]
+        self.push_wideband(stop)
+        self.stage()
+        if self.block.held is not None:
+            self.held_number = number
+            return
+        applied = self.block.rotator.offset
+        self.mark_offsets.append((number, applied))
+        if not pilots:
+            return
+
+        # pilots seen through the offset applied, against the latest training
+        length = spec["symbol_length"]
+        middle = 2 * length + self.segment * length + (length - 1) / 2
+        phase = (self.residual * (middle - (length - 0.5)) + spec["common"][self.part] + self.reference
+                 - applied)
+        slope = spec["slope"][0] + spec["slope"][1] * self.segment
+        config = self.block.packet_config()
+        polarity = polarity_sequence(number + 1, 1)[number]
+        lines = pilot_bins(self.rng, self.response, config, polarity, phase, slope, spec["pilot_noise"])
+        self.push_bins(lines, defer_last=in_flight)
+        self.segment += 1
+        if not in_flight:
+            self.stage()
+
+    def build(self):
+        spec = self.spec
+        block = self.block
+        events_before = block.events
+        block.events = 0
+
+        frequency = 0.0
+        if spec["primary"] is not None:
+            self.inputs["pri"] = primary_packet(self.rng, spec["primary"])
+            for samples in self.inputs["pri"]:
+                self.outputs["acq"].extend(block.push_primary(samples))
+            frequency = steps_per_sample(spec["primary"]["cfo_hz"], WIDEBAND_RATE)
+        self.outputs["acq_trace"] = dict(block.acquisition.trace)
+        locked = block.acquisition.state == wm.ACQ_LOCKED
+        self.residual = frequency - (wm.wrap20(block.acquisition.frequency_word) if locked else 0)
+        self.inputs["wb"] = self.wideband(frequency)
+
+        # training mark and training symbols, first training and its pass
+        self.part = 0
+        self.push_wideband(self.data_marks[0])
+        config = block.packet_config()
+        self.training(channel(self.rng, 4, 20000) * occupied(config))
+        self.stage(end_of_training=True)
+
+        before = spec["before"]
+        pilots = before if spec["pilots_before"] is None else spec["pilots_before"]
+        for number in range(before):
+            in_flight = spec["in_flight"] and number == before - 1
+            self.data_symbol(number, pilots=number < pilots, in_flight=in_flight)
+            if number == 0:
+                self.push_reads(spec["reads"])
+        self.history += block.pilot.history
+        rsmp_before = len(self.outputs["rsmp"])
+
+        # new training, with its own symbols on the wideband lane where given
+        self.part = 1
+        if spec["wideband_training"] and block.held is None:
+            self.push_wideband(self.data_marks[before])
+        if spec["in_flight"]:
+            self.in_flight_at = (self.position["bin"], rsmp_before)
+        self.training(channel(self.rng, 4, 20000) * occupied(config))
+        self.stage(end_of_training=True, no_gaps=spec["in_flight"])
+        if self.held_number is not None:
+            assert block.held is None
+            self.mark_offsets.append((self.held_number, block.rotator.offset))
+
+        for number in range(before, before + spec["after"]):
+            self.data_symbol(number)
+            if number == before:
+                self.push_reads(spec["reads"])
+        self.history += block.pilot.history
+        self.push_wideband(len(self.inputs["wb"]))
+
+        packet = Packet()
+        packet.inputs = self.inputs
+        self.outputs["pilot_history"] = self.history
+        packet.outputs = self.outputs
+        packet.events = block.events
+        block.events |= events_before
+        packet.registers = block.end_registers()
+        packet.residual = self.residual
+        packet.compare_registers = True
+        return packet
+
+
+RETRAIN_DEFAULT = {
+    "primary": None,
+    "symbol_length": 64,
+    "idle": 16,
+    "before": 4,
+    "after": 6,
+    "wideband_training": False,
+    "pilots_before": None,
+    "in_flight": False,
+    "common": (0.1 * STEPS, -0.07 * STEPS),
+    "slope": (0.6, 0.25),
+    "training_noise": 12,
+    "pilot_noise": 12,
+    "reads": 32,
+}
+
+
+def retrain_packet(case, rng, **options):
+    spec = dict(RETRAIN_DEFAULT)
+    spec.update(options)
+    builder = RetrainBuilder(case.block, rng, spec)
+    packet = builder.build()
+    index = len(case.writer.packets)
+    case.writer.packets.append(packet)
+
+    names = event_names(packet.events)
+    case.key("events", "%d %s" % (index, " ".join(names)))
+    for line in builder.stages:
+        case.key("stage", "%d %s" % (index, line))
+    if builder.in_flight_at is not None:
+        case.key("in_flight", "%d %d %d" % ((index,) + builder.in_flight_at))
+    if spec["primary"] is None:
+        # no lock, so theta stays 0 and a symbol leaves rotated by its offset alone
+        assert "NO_LOCK" in names
+        for number, offset in builder.mark_offsets:
+            case.key("mark_offset", "%d %d %d" % (index, number, offset))
+        if "WB_WAIT" not in names:
+            case.key("no_wait", "%d" % index)
+    return packet, builder
+
+
+def case_retrain_data(case):
+    rng = case.rng
+
+    # Four data symbols, a new training and six more. Marks 0 and 1 after it keep the offset in
+    # force, and from mark 2 on the constant error of the new training is removed.
+    packet, builder = retrain_packet(case, rng, slope=(0.0, 0.0), training_noise=0, pilot_noise=0)
+    offsets = dict(builder.mark_offsets)
+    in_force = offsets[3]
+    assert offsets[4] == offsets[5] == in_force != 0
+    for m in range(6, 10):
+        assert abs(wm.wrap20(offsets[m] - in_force + int(0.07 * STEPS))) <= 2 * PILOT_TOLERANCE, offsets
+    assert len(packet.outputs["rsmp"]) == 10
+    intercepts = [wm.wrap20(h["intercept"]) for h in packet.outputs["pilot_history"]]
+    assert all(abs(i) <= PILOT_TOLERANCE for i in intercepts[6:]), intercepts
+    assert abs(intercepts[4] - wm.wrap20(int(-0.07 * STEPS))) <= 2 * PILOT_TOLERANCE, intercepts
+    case.key("phase_zero", "0 6 %d" % PILOT_TOLERANCE)
+
+    # locked, 80-sample symbols, and the new training's symbols on the wideband lane with marks
+    packet, builder = retrain_packet(case, rng, primary=primary_spec(rng, 80e3), symbol_length=80, before=5,
+                                     after=5, wideband_training=True, common=(-0.05 * STEPS, 0.12 * STEPS))
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+
+    # The mark of data symbol 4 waits for the fit of symbol 2, whose bins never come, and the new
+    # training releases it with the offset in force.
+    packet, builder = retrain_packet(case, rng, symbol_length=48, before=5, pilots_before=2, after=5)
+    assert packet.outputs["waited_at"] == builder.data_marks[4]
+    offsets = dict(builder.mark_offsets)
+    assert offsets[4] == offsets[5] == offsets[6] == offsets[3] != 0
+
+    # the new training's first bin follows the last pilot of data symbol 3 while its fit runs
+    packet, builder = retrain_packet(case, rng, in_flight=True, after=5, common=(0.2 * STEPS, 0.05 * STEPS))
+    assert len(packet.outputs["rsmp"]) == 3 + 5
+    offsets = dict(builder.mark_offsets)
+    assert offsets[4] == offsets[5] == offsets[3] != 0
+
+
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
     "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
@@ -856,6 +1114,7 @@ TITLES = {
     "sram": "two packets with different channels on the same words",
     "abort": "false detection, abort at a waiting mark, stray bins, a packet ended inside a data symbol",
     "reset_axi": "AXI access around idle core resets, after configuration and pilot table changes",
+    "retrain_data": "new training in data, data symbols as marks and samples then pilots",
 }
 
 
