@@ -728,9 +728,10 @@ class Block:
         if first and kind == 0 and self.estimator.state != EST_SMOOTHING:
             self.start_packet()
         config = self.packet_config()
+        in_data = self.estimator.state == EST_DATA
         event, payload = self.estimator.push(first, kind, polarity, bins, config)
         if event == "train_start":
-            self.restart_tracking()
+            self.restart_tracking(in_data)
         elif event == "smooth_done":
             self.set_event("SMOOTH_DONE")
         elif event == "bin_order":
@@ -751,12 +752,14 @@ class Block:
         self.pending_fit = None
         return self.pilot.push(symbol_bins, symbol_polarity, self.estimator.estimates, config)
 
-    def restart_tracking(self):
-        """A new training: pilot tracking and the count of data marks restart."""
+    def restart_tracking(self, in_data):
+        """A new training: pilot tracking restarts, and in data the count of data marks too."""
         # A fit in flight gives no offset and no resampler word. The model keeps PHASE and SLOPE of
         # the last completed fit, while the block may already show those of the dropped one.
         self.pending_fit = None
         self.pilot.restart(self.rotator.offset)
+        if not in_data:
+            return
         self.rotator.data_marks = 0
 
         # a waiting mark leaves with no update and is not counted

@@ -420,3 +420,16 @@ def test_deferred_fit_matches_direct_fit():
     assert data_pilots(deferred, offset, defer_fit=True) is None
     assert deferred.complete_fit() == word
     assert deferred.pilot.offsets == direct.pilot.offsets
+
+
+def test_training_restart_outside_data_keeps_count():
+    # the wideband lane runs ahead into data while the first training is still taking bins
+    block = wm.Block()
+    block.push_wideband(0x1, WIDEBAND_SAMPLE)
+    block.push_bin(1, 0, 0, [(100, 0), (0, 100)])
+    data_mark(block)
+    data_mark(block)
+    assert block.rotator.data_marks == 2
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.rotator.data_marks == 2
+    assert block.estimator.state == wm.EST_DATA
