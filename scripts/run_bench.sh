@@ -9,7 +9,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-CASES_ALL="workload rst_core rst_cfg stalls collisions axi phase streams polarity sram abort reset_axi retrain_data"
+CASES_ALL="workload rst_core rst_cfg stalls collisions axi phase streams polarity sram abort reset_axi retrain_data retrain_queue"
 PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
 OBJ=$BUILD/obj

@@ -1257,6 +1257,61 @@ module whipbird_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // New training behind queued pilots
+  // ------------------------------------------------------------------
+
+  // idle cycles on the bin lane between bin B-1 and bin B of a packet
+  task automatic bin_pause_hook(int p, int bin, int cycles);
+    int target;
+    int earlier;
+    target = pk_in_base[p][BIN] + bin;
+    while (live(p) && lane_pos[BIN] < target - 1) @(negedge clk_core);
+    if (!live(p)) return;
+    if (lane_pos[BIN] >= target) begin
+      fail($sformatf("packet %0d: bin %0d was offered before its pause could begin", p, bin));
+      return;
+    end
+
+    // The hold is set while bin B-1 is current, because the next bin is offered at the edge
+    // that takes it.
+    lane_hold[BIN] = 1'b1;
+    while (live(p) && lane_pos[BIN] < target) @(negedge clk_core);
+    earlier = cycle;
+    repeat (cycles - 1) @(negedge clk_core);
+    lane_hold[BIN] = 1'b0;
+    fork
+      pause_check(p, bin, earlier, cycles);
+    join_none
+
+    // bin B is offered at the next edge, so a following pause may set the hold after it
+    @(negedge clk_core);
+  endtask
+
+  task automatic pause_check(int p, int bin, int earlier, int cycles);
+    while (live(p) && lane_pos[BIN] <= pk_in_base[p][BIN] + bin) @(negedge clk_core);
+    if (!live(p)) return;
+    note($sformatf("packet %0d: bin %0d taken at cycle %0d, bin %0d at %0d", p, bin - 1, earlier, bin, cycle));
+    if (cycle - earlier < cycles + 1)
+      fail($sformatf("packet %0d: bin %0d was taken %0d cycles after bin %0d, %0d idle cycles asked", p, bin,
+                     cycle - earlier, bin - 1, cycles));
+  endtask
+
+  // pauses of a packet in the order listed
+  task automatic bin_pauses(int p);
+    string lines[$];
+    string words[$];
+    void'(key_lines("bin_pause", p, lines));
+    foreach (lines[i]) begin
+      split(lines[i], words);
+      if (words.size() != 3) begin
+        fail($sformatf("case.txt: bad bin_pause '%s'", lines[i]));
+        continue;
+      end
+      bin_pause_hook(p, number(words[1]), number(words[2]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Output monitors
   // ------------------------------------------------------------------
 
@@ -2017,6 +2072,9 @@ module whipbird_tb;
       begin
         if (key_numbers("in_flight", p, values)) in_flight_hook(p, values[0], values[1]);
       end
+      begin
+        if (key_lines("bin_pause", p, lines) > 0) bin_pauses(p);
+      end
     join
   endtask
 
@@ -2667,7 +2725,7 @@ module whipbird_tb;
     case_dir = {"tests/cases/", test_name};
     case (test_name)
       "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
-      "abort", "reset_axi", "retrain_data": begin
+      "abort", "reset_axi", "retrain_data", "retrain_queue": begin
         load_case();
         index_packets();
       end

@@ -24,7 +24,8 @@ STEPS = float(wm.TURN)
 PILOT_TOLERANCE = 32
 
 CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
-         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "retrain_data"]
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "retrain_data",
+         "retrain_queue"]
 
 # Legacy training fields, subcarriers -26..26
 LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
@@ -1101,6 +1102,39 @@ def case_retrain_data(case):
     assert offsets[4] == offsets[5] == offsets[3] != 0
 
 
+# ------------------------------------------------------------------
+# Pilot bin queued ahead of a new training
+# ------------------------------------------------------------------
+
+# Idle bin cycles ahead of pilot bins 53 to 63 of data symbol 2. They place its last pilot bin
+# where pilot tracking has stopped taking bins, so that bin still waits in the intake queue when
+# the training's first bin is accepted.
+QUEUE_LEADS = [
+    [0, 3, 0, 3, 1, 3, 2, 0, 0, 0, 0],
+    [0, 0, 3, 3, 3, 3, 1, 0, 0, 0, 1],
+]
+QUEUE_GAPS = [0, 1, 2, 3]
+
+
+def case_retrain_queue(case):
+    rng = case.rng
+
+    for lead in QUEUE_LEADS:
+        for gap in QUEUE_GAPS:
+            packet, builder = retrain_packet(case, rng, before=3, in_flight=True, after=5,
+                                             common=(0.15 * STEPS, -0.1 * STEPS))
+            index = len(case.writer.packets) - 1
+            first = builder.in_flight_at[0]
+            for back, idle in zip(range(len(lead), -1, -1), lead + [gap]):
+                if idle:
+                    case.key("bin_pause", "%d %d %d" % (index, first - back, idle))
+
+            # the fit of data symbol 2 gives nothing, and marks 0 and 1 after the training keep its offset
+            assert len(packet.outputs["rsmp"]) == 2 + 5
+            offsets = dict(builder.mark_offsets)
+            assert offsets[3] == offsets[4] == offsets[2] != 0
+
+
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
     "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
@@ -1115,6 +1149,7 @@ TITLES = {
     "abort": "false detection, abort at a waiting mark, stray bins, a packet ended inside a data symbol",
     "reset_axi": "AXI access around idle core resets, after configuration and pilot table changes",
     "retrain_data": "new training in data, data symbols as marks and samples then pilots",
+    "retrain_queue": "new training right behind back-to-back pilots, swept over a gap",
 }
 
 
