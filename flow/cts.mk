@@ -2,9 +2,9 @@
 # cts.mk  scan chains, clock trees and repair of whipbird_sync
 # ------------------------------------------------------------------
 
-# Each clock pin gets its buffer and the SRAM clock pins are taken off the
-# net before the tree. After it, the SRAMs join the register tree, clk_cfg
-# is balanced to clk_core from the pins, and the SDC is read again so that
+# The SRAM clock pins are taken off the net before the tree. After it, the
+# SRAMs join the register tree, each clock pin gets its buffer, clk_cfg is
+# balanced to clk_core from the pins, and the SDC is read again so that
 # port budgets follow the tree.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

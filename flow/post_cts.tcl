@@ -98,9 +98,34 @@ foreach inst [$block getInsts] {
 # Clock pin buffers
 # ------------------------------------------------------------------
 
-# The trees hang from the pin buffers that pre_cts.tcl inserted. Repair
-# must neither size nor remove them, nor buffer the wire from the pin.
+# Each clock port gets one buffer at its pin, in front of its built tree
+# (flow/clock_pins.tcl). Put in before the tree, the buffer left the tree
+# builder cloning no clock gates and adding 160 delay buffers against 82,
+# and the clk_core tree came out 130 ps slower. insert_buffer appends a
+# number to the names that it is given, so the buffer and its net are
+# renamed. It also refuses the parasitics that the SRAM connections above
+# left stale (EST-0104), so they are estimated again first.
 source $::env(WS_FLOW_DIR)/cfg_stage.tcl
+estimate_parasitics -placement
+set core [$block getCoreArea]
+foreach clock $clock_pins::clocks {
+  set port [$block findBTerm $clock]
+  set pin  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, [$pin xMin])) / double($dbu)}]
+  set y [expr {max([$core yMin] + $dbu, min([$core yMax] - 2 * $dbu, [$pin yMin])) / double($dbu)}]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_pins::cell \
+    -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_buffered
+
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  $buffer rename ${clock}_pin_buffer
+  $output rename ${clock}_buffered
+  $output setSigType CLOCK
+  puts [format "post_cts: %s drives %s at (%.2f, %.2f) um" $clock ${clock}_pin_buffer $x $y]
+}
+
+# Repair must neither size nor remove the pin buffers, nor buffer the
+# wire from the pin.
 foreach clock $clock_pins::clocks {
   [$block findInst ${clock}_pin_buffer] setDoNotTouch 1
   [[$block findBTerm $clock] getNet] setDoNotTouch 1

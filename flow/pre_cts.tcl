@@ -1,36 +1,6 @@
 # ------------------------------------------------------------------
-# pre_cts.tcl  pin buffers, SRAM clock pins and clock wires
+# pre_cts.tcl  SRAM clock pins and clock wires before the tree
 # ------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# ------------------------------------------------------------------
-# Clock pin buffers
-# ------------------------------------------------------------------
-
-# Each clock port gets one buffer at its pin (flow/clock_pins.tcl), and
-# the tree is built from its output. insert_buffer appends a number to
-# the names that it is given, so the buffer and its net are renamed.
-source $::env(WS_FLOW_DIR)/clock_pins.tcl
-set core [$block getCoreArea]
-foreach clock $clock_pins::clocks {
-  set port [$block findBTerm $clock]
-  set pin  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, [$pin xMin])) / double($dbu)}]
-  set y [expr {max([$core yMin] + $dbu, min([$core yMax] - 2 * $dbu, [$pin yMin])) / double($dbu)}]
-  insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_pins::cell \
-    -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_buffered
-
-  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
-  set output [[$buffer findITerm Y] getNet]
-  $buffer rename ${clock}_pin_buffer
-  $output rename ${clock}_buffered
-  [$port getNet] setSigType CLOCK
-  $output setSigType CLOCK
-  puts [format "pre_cts: %s drives %s at (%.2f, %.2f) um" $clock ${clock}_pin_buffer $x $y]
-}
-clock_pins::check pre_cts 0
 
 # ------------------------------------------------------------------
 # SRAM clock pins
@@ -43,7 +13,7 @@ clock_pins::check pre_cts 0
 # tree in its place, so that the gate and its SRAM stay one branch.
 # Each instance taken off keeps the name of its clock net as a property.
 set taken 0
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
