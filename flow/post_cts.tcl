@@ -104,7 +104,8 @@ foreach inst [$block getInsts] {
 # and the clk_core tree came out 130 ps slower. insert_buffer appends a
 # number to the names that it is given, so the buffer and its net are
 # renamed. It also refuses the parasitics that the SRAM connections above
-# left stale (EST-0104), so they are estimated again first.
+# left stale (EST-0104), so they are estimated again first. Supply pins
+# are connected before dont_touch, since global_connect skips such cells.
 source $::env(WS_FLOW_DIR)/cfg_stage.tcl
 estimate_parasitics -placement
 set core [$block getCoreArea]
@@ -123,6 +124,7 @@ foreach clock $clock_pins::clocks {
   $output setSigType CLOCK
   puts [format "post_cts: %s drives %s at (%.2f, %.2f) um" $clock ${clock}_pin_buffer $x $y]
 }
+global_connect
 
 # Repair must neither size nor remove the pin buffers, nor buffer the
 # wire from the pin.
