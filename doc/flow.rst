@@ -34,9 +34,10 @@ Placement       ``flow/place.mk``,                   density, scan chains stitch
                 ``flow/port_buffers.tcl``,           legalization, supply pins of added cells,
                 ``flow/gate_place.tcl``,             a timing summary
                 ``flow/post_place.tcl``
-Clock trees     ``flow/cts.mk``,                     SRAM gates off the tree and back on the
-                ``flow/pre_cts.tcl``,                register tree at x4 size, ``clk_cfg`` delay
-                ``flow/post_cts.tcl``                stage, SDC read again, setup and hold repair
+Clock trees     ``flow/cts.mk``,                     one buffer at each clock pin, SRAM gates
+                ``flow/pre_cts.tcl``,                off the tree and back on the register tree
+                ``flow/post_cts.tcl``,               at x4 size, ``clk_cfg`` delay stage, SDC
+                ``flow/clock_pins.tcl``              read again, setup and hold repair
 Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed on global-route
                 ``flow/post_grt.tcl``,               parasitics, M2 to M7, fill
                 ``flow/cfg_stage.tcl``
@@ -118,15 +119,29 @@ driver is nearest the pin. A leaf is a net that drives registers or clock
 gates, since most registers of release 1.1 sit behind gates. The SRAM's
 gate then takes the x4 size of its flavour, because ``ICGx1`` drove the
 macro's clock pin with 390 ps of slew against the 320 ps limit at global
-route (run H1). ``clk_cfg``
-reaches about 320 registers and has a much shorter tree than ``clk_core``,
-so a chain of ``BUFx4`` at its root brings its mean arrival at SS to that
-of ``clk_core``, less the shift that routing is expected to bring. The
-chain is sized by measurement: the second buffer gives the delay of one
-stage, and buffers are added while the gap to the aim exceeds half a
-stage. The SDC is then read again with ``::clock_tree_built`` set, so the
-port budgets count from the mean arrival of the built tree, and setup and
-hold are repaired with margins of 10 and 15 ps.
+route (run H1).
+
+Each clock pin drives one ``BUFx4_ASAP7_75t_L``, which
+``flow/post_cts.tcl`` places at the pin in front of the built tree, so
+that the chip's clock driver sees the same load on ``clk_core`` and
+``clk_cfg``. The buffer goes in after the tree. With it in place before
+the tree, the tree builder cloned no clock gates, added 160 delay buffers
+against 82, and the ``clk_core`` tree came out 130 ps slower at SS. Each
+pin buffer and its input net are then dont_touch, and
+``flow/clock_pins.tcl`` stops the stage unless each clock port drives its
+own pin buffer alone. That check runs in the tree stage, at every trim and
+at the end of the routed repair stage. ``clk_cfg`` reaches about 320
+registers and has a much shorter tree than ``clk_core``, so a chain of
+``BUFx4`` behind its pin buffer brings its insertion delay at SS, counted
+from the pin buffer's input, to that of ``clk_core``, less the shift that
+routing is expected to bring. The chain is sized by measurement: the first
+buffer gives the delay of one stage, and buffers are added while the gap
+to the aim exceeds half a stage. Chain buffers go in with
+``insert_buffer -load_pins``, since ``insert_buffer -net`` refuses the
+output net of a dont_touch driver (RSZ-3003). The SDC is then read again
+with ``::clock_tree_built`` set, so the port budgets count from the mean
+arrival of the built tree, and setup and hold are repaired with margins of
+10 and 15 ps.
 
 The chain is sized on placement parasitics, which do not see what
 routing does to the two trees (run F1: ``clk_core`` 442 ps at placement

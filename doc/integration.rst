@@ -156,6 +156,23 @@ edges at the pins is taken from the margin of the paths between the
 domains. The block follows the ``clk_cfg`` phase itself and needs no phase
 signal from the chip (Whipbird-SYNC specification, Section 10.1).
 
+Each clock pin drives one ``BUFx4_ASAP7_75t_L`` and nothing else
+(``clk_core_pin_buffer`` and ``clk_cfg_pin_buffer``), placed at the pin.
+Both trees start at these buffers, and the block balances them from the
+buffers' inputs. The chip's clock driver therefore sees the same load at
+both pins and has the same delay into both, whatever driver the chip
+uses. The load of each pin is the input capacitance of the buffer, given
+below from the ASAP7 LVT Liberty files, and a wire of under 3 um from the
+pin.
+
+======  ===================================
+Corner  Input capacitance of each clock pin
+======  ===================================
+SS      0.53 fF
+TT      0.55 fF
+FF      0.60 fF
+======  ===================================
+
 In scan shift both clocks run at 100 MHz in phase, so the chip's divider
 must be bypassed in that mode. The clocks of each mode are given below
 (``constraints/func.sdc``, ``constraints/shift.sdc``).
@@ -197,16 +214,18 @@ F3   FF      225.4 ps             71.4 ps              228.9 ps            4.0 p
 ===  ======  ===================  ===================  ==================  ==================
 
 ``clk_cfg`` reaches far fewer registers than ``clk_core`` and has a much
-shorter tree. A chain of buffers (``clk_cfg_delay_*``) at its root brings
-its mean arrival at SS to that of ``clk_core`` (Whipbird-SYNC flow,
-Section 4). The chain is built after the tree on placement parasitics,
-trimmed on global-route parasitics after the flow's global route, and
-trimmed again on the extraction in the routed repair stage. Each trim
-reports the gap at SS with the FF gap beside it (``cfg_stage_grt.txt`` and
-``cfg_stage_eco.txt`` in the reports). The chip aligns the two clocks at
-the pins and leaves the balance of the two trees to the block. The gap of
-each run is given below as the ``clk_cfg`` mean less the ``clk_core``
-mean.
+shorter tree. A chain of buffers (``clk_cfg_delay_*``) behind its pin
+buffer brings its insertion delay at SS, counted from the pin buffer's
+input, to that of ``clk_core`` (Whipbird-SYNC flow, Section 4). The chain
+is built after the tree on placement parasitics, trimmed on global-route
+parasitics after the flow's global route, and trimmed again on the
+extraction in the routed repair stage. Each trim reports the gap at SS
+with the FF gap beside it (``cfg_stage_grt.txt`` and ``cfg_stage_eco.txt``
+in the reports). The chip aligns the two clocks at the pins and leaves the
+balance of the two trees to the block. The gap of each run is given below
+as the ``clk_cfg`` mean less the ``clk_core`` mean. Runs F1 to F3 had no
+pin buffers, and their means include the delay of the constraints' driving
+cell at each pin.
 
 =====================  =======  ==========  ==========  =======================================
 Run and step           Buffers  Gap at SS   Gap at FF   Source
@@ -231,6 +250,25 @@ removed two buffers and resized one, which left it 1.9 ps early at SS and
 estimated parasitics, F2's routed shift plus 10 ps. F3's extraction then
 put ``clk_cfg`` 1.8 ps late at SS and 3.4 ps late at FF, inside the 5 ps
 band in which the routed repair stage leaves the chain as it is.
+
+A ``clk_core`` edge that reaches its pin earlier than the ``clk_cfg`` edge
+takes the difference from the setup slack of the paths from ``clk_cfg`` to
+``clk_core`` and from the hold slack of the paths from ``clk_core`` to
+``clk_cfg``. A late one takes it from the other two. The misalignment that
+the block tolerates in each direction is therefore the lesser of those two
+slacks at each corner, which ``scripts/report_clocks.tcl`` gives (``make
+clock-report``). The figures below come from a trial run of the current
+flow on release 1.1, at its clock tree stage with placement parasitics,
+where the ``clk_cfg`` chain still aims 65 ps early at SS. The sign-off run
+of the final database gives the figures that hold.
+
+======  ==================  ==================
+Corner  ``clk_core`` early  ``clk_core`` late
+======  ==================  ==================
+SS      23.8 ps             17.5 ps
+TT      77.2 ps             38.5 ps
+FF      58.3 ps             16.5 ps
+======  ==================  ==================
 
 4 Port budgets
 ==============
