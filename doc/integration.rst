@@ -256,18 +256,20 @@ takes the difference from the setup slack of the paths from ``clk_cfg`` to
 ``clk_core`` and from the hold slack of the paths from ``clk_core`` to
 ``clk_cfg``. A late one takes it from the other two. The misalignment that
 the block tolerates in each direction is therefore the lesser of those two
-slacks at each corner, which ``scripts/report_clocks.tcl`` gives (``make
-clock-report``). The figures below come from a trial run of the current
-flow on release 1.1, at its clock tree stage with placement parasitics,
-where the ``clk_cfg`` chain still aims 65 ps early at SS. The sign-off run
-of the final database gives the figures that hold.
+slacks at each corner, which ``scripts/report_clocks.tcl`` gives
+(``make clock-report``). The figures below come from a trial run of the
+current flow on release 1.1, at its global route with global-route
+parasitics, where the ``clk_cfg`` chain still aims 65 ps early at SS. The
+SS setup figure is the worst setup of that database (``u_regs.w_full`` to
+``u_chest1.u_write_gate.u_icg/ENA``). The sign-off run of the final
+database gives the figures that hold.
 
 ======  ==================  ==================
 Corner  ``clk_core`` early  ``clk_core`` late
 ======  ==================  ==================
-SS      23.8 ps             17.5 ps
-TT      77.2 ps             38.5 ps
-FF      58.3 ps             16.5 ps
+SS      2.0 ps              35.7 ps
+TT      73.7 ps             41.8 ps
+FF      56.6 ps             18.4 ps
 ======  ==================  ==================
 
 4 Port budgets
