@@ -62,16 +62,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rst_core",
+      "+test=rst_core +then=short_reset",
       "+test=rst_cfg",
-      "+test=stalls",
+      "+test=stalls +then=end_edge",
       "+test=collisions",
       "+test=axi",
-      "+test=phase",
+      "+test=phase +then=retrain_data",
       "+test=streams",
       "+test=polarity",
-      "+test=sram",
-      "+test=abort",
+      "+test=sram +then=read_train",
+      "+test=abort +then=detect_end",
       "+test=reset_axi"
     ]
   },

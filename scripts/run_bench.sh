@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 #
 # Usage: scripts/run_bench.sh [CASE...]   (every case when none is given)
+#        scripts/run_bench.sh --signoff   (the runs of design.json)
 
 set -u
 
@@ -14,7 +15,13 @@ PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
 OBJ=$BUILD/obj
 
-cases="${*:-$CASES_ALL}"
+# one line of plusargs per run
+if [ "${1:-}" = "--signoff" ]; then
+  runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+else
+  runs=$(for name in ${*:-$CASES_ALL}; do echo "+test=$name"; done)
+fi
+cases=$(echo "$runs" | tr ' ,' '\n\n' | sed -n -E 's/^\+(test|then)=//p; s/^([a-z_]+)$/\1/p' | sort -u)
 
 # ------------------------------------------------------------------
 # Inputs
@@ -57,10 +64,12 @@ fi
 
 passed=0
 failed=0
-for name in $cases; do
+while read -r plusargs; do
+  name=$(echo "$plusargs" | sed -e 's/^+test=//' -e 's/ +/,/g')
   log="$BUILD/run.$name.log"
   start=$(date +%s.%N)
-  "$OBJ/whipbird_tb" +verilator+seed+1 "+test=$name" "+period_ns=$PERIOD_NS" >"$log" 2>&1
+  # shellcheck disable=SC2086
+  "$OBJ/whipbird_tb" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS" >"$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # the verdict is the last line before the simulator's own report
@@ -72,7 +81,7 @@ for name in $cases; do
     failed=$((failed + 1))
     printf '%-12s FAIL  %6.1f s  %s\n' "$name" "$seconds" "$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log")"
   fi
-done
+done <<<"$runs"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -224,6 +224,12 @@ module whipbird_tb;
   int          taps       = 5;
   int          max_cycles = 0;
 
+  // cases played in this run, the first named by +test
+  string       case_list   [$];
+  bit          case_failed [$];
+  int          case_index  = 0;
+  int          case_errors = 0;
+
   string       key_name  [$];
   string       key_value [$];
 
@@ -3228,7 +3234,7 @@ module whipbird_tb;
     gap_default = gap_mode;
   endtask
 
-  task automatic finish_run();
+  task automatic finish_case();
     real wb_rate;
     real bin_rate;
     real lane_rate;
@@ -3250,32 +3256,268 @@ module whipbird_tb;
       $display("FIGURE read_latency_cycles %0d", max_read_latency);
       $display("FIGURE smoothing_cycles %0d", max_smoothing);
     end
-    $display("FIGURE cycles %0d", cycle);
+    // the first case alone gives the run's cycle figure
+    if (case_index == 0) $display("FIGURE cycles %0d", cycle);
+    if (case_list.size() > 1) begin
+      case_failed.push_back(errors > case_errors);
+      $display("CASE %s %s, %0d errors", test_name, errors > case_errors ? "FAIL" : "PASS", errors - case_errors);
+    end
+  endtask
+
+  task automatic finish_run();
+    string names;
+    string failed;
+    names  = "";
+    failed = "";
+    foreach (case_list[i]) begin
+      names = {names, i > 0 ? " " : "", case_list[i]};
+      if (i < case_failed.size() && case_failed[i]) failed = {failed, failed != "" ? " " : "", case_list[i]};
+    end
     finishing = 1'b1;
+    if (case_list.size() > 1) $display("cases run: %s", names);
     if (errors == 0) $display("BENCH PASS");
+    else if (case_list.size() > 1) $display("BENCH FAIL: %0d errors in cases %s", errors, failed);
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
   endtask
 
-  initial begin : main
+  // ------------------------------------------------------------------
+  // Cases in sequence
+  // ------------------------------------------------------------------
+
+  function automatic bit known_case(string name);
+    case (name)
+      "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
+      "abort", "reset_axi", "end_edge", "read_train", "retrain_data", "detect_end", "short_reset":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // +test names the first case, +then a comma list of the cases played after it
+  function automatic void read_case_list();
+    string text;
+    int    start;
+    case_list.delete();
+    case_list.push_back(test_name);
+    if (!$value$plusargs("then=%s", text)) return;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) case_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Every variable that a case reads goes back to its value at time 0. The lanes and the AXI master
+  // are idle here, because the case before has run to its end.
+  task automatic clear_bench();
+    // the next core edge must also be a rising clk_cfg edge, as at time 0
+    @(negedge clk_core);
+    if (clk_cfg !== 1'b0) @(negedge clk_core);
+
+    // case data
+    key_name.delete();
+    key_value.delete();
+    pri_vec.delete();
+    wb_vec.delete();
+    bin_vec.delete();
+    rd_vec.delete();
+    rot_vec.delete();
+    est_vec.delete();
+    acq_vec.delete();
+    rsmp_vec.delete();
+    pk_count = 0;
+    pk_in_n.delete();
+    pk_in_base.delete();
+    pk_out_n.delete();
+    pk_out_base.delete();
+    pk_first_mark.delete();
+    pk_first_train.delete();
+    pk_last_train.delete();
+    pk_data_symbols.delete();
+    cfg_packet.delete();
+    cfg_addr.delete();
+    cfg_data.delete();
+    exp_packet.delete();
+    exp_addr.delete();
+    exp_data.delete();
+    taps = 5;
+
+    // reset models
+    cycle             = 0;
+    judge             = 1'b0;
+    rc1               = 1'b1;
+    rc2               = 1'b1;
+    rc3               = 1'b1;
+    rc3_last          = 1'b1;
+    core_seen_reset   = 1'b0;
+    core_reset_age    = 0;
+    core_release_edge = 0;
+    first_transfers   = 0;
+    reset_sample_edge = 0;
+    reset_model_hold  = 1'b0;
+    cc1               = 1'b1;
+    cc2               = 1'b1;
+    cc3               = 1'b1;
+    cc3_last          = 1'b1;
+    cfg_seen_reset    = 1'b0;
+    cfg_release_next  = 1'b0;
+    cfg_drop_gen      = 0;
+
+    // lanes
+    lane_pos    = '{0, 0, 0, 0};
+    lane_lim    = '{0, 0, 0, 0};
+    lane_stop   = '{-1, -1, -1, -1};
+    lane_run    = '{0, 0, 0, 0};
+    lane_hold   = '{0, 0, 0, 0};
+    lane_force  = '{0, 0, 0, 0};
+    lane_reload = '{0, 0, 0, 0};
+    gap_mode    = '{1, 1, 1, 1};
+    gap_default = '{1, 1, 1, 1};
+    gap_pct     = '{20, 20, 20, 20};
+    gap_max     = '{6, 6, 6, 6};
+    rate        = '{1.0, 1.0, 1.0, 1.0};
+    burst       = '{64, 64, 64, 64};
+    tokens      = '{0.0, 0.0, 0.0, 0.0};
+    burst_left  = '{0, 0, 0, 0};
+    gap_left    = '{0, 0, 0, 0};
+    lane_seed   = '{1, 2, 3, 4};
+    junk_seed   = 32'h1234_5678;
+    junk_inputs = 1'b1;
+    offered     = '{0, 0, 0, 0};
+    accepted    = '{0, 0, 0, 0};
+    pri_valid_n = 1'b0;
+    pri_data_n  = '0;
+    wb_valid_n  = 1'b0;
+    wb_data_n   = '0;
+    bin_valid_n = 1'b0;
+    bin_data_n  = '0;
+    rd_valid_n  = 1'b0;
+    rd_data_n   = '0;
+    inject_req   = 1'b0;
+    inject_data  = '0;
+    injecting    = 1'b0;
+    inject_cycle = 0;
+
+    // outputs and the current packet
+    out_idx             = '{0, 0, 0, 0};
+    out_lim             = '{0, 0, 0, 0};
+    pkt                 = -1;
+    end_hold            = 0;
+    mark_need           = 0;
+    acq_seen            = 0;
+    detect_seen         = 1'b0;
+    rsmp_seen           = 0;
+    syms_started        = 0;
+    last_data_bin_cycle = -1000000;
+    smooth_start        = 0;
+    smooth_on           = 1'b0;
+    training_start      = 0;
+    training_on         = 1'b0;
+    in_data             = 1'b0;
+    rd_collisions       = 0;
+    progress_cycle      = 0;
+    wb_low_cycle        = 0;
+    wb_wait_flagged     = -1;
+    wb_accept_q.delete();
+    wb_index_q.delete();
+    bin_stall = '{0, 0, 0};
+    rd_accept_q.delete();
+    rd_quiet_q.delete();
+    rd_addr_q.delete();
+
+    // figures and computed estimates
+    max_rot_latency  = 0;
+    max_read_latency = 0;
+    max_smoothing    = 0;
+    read_samples     = 0;
+    bins_hand        = 1'b0;
+    hand_valid       = 1'b0;
+    hand_checked     = 0;
+    line_checked     = 0;
+    foreach (hand_est[k]) hand_est[k] = '0;
+    for (int a = 0; a < 2; a++)
+      for (int s = 0; s < 2; s++) begin
+        line_on[a][s] = 1'b0;
+        for (int n = 0; n < 4; n++) line_value[a][s][n] = 0;
+      end
+
+    // registers, intercepts and the AXI master
+    for (int i = 0; i < 32; i++) begin
+      mirror[i] = '0;
+      shadow[i] = '0;
+    end
+    for (int j = 0; j < 64; j++) pilot_mirror[j] = '0;
+    phase_watch = 1'b0;
+    phase_read  = 0;
+    phase_seen.delete();
+    slope_seen.delete();
+    axi_lock       = 1'b0;
+    axi_hold_resp  = 1'b0;
+    axi_addr_cycle = 0;
+    axi_resp_cycle = 0;
+    axi_timeout    = 4000;
+    axi_count      = 0;
+    ar_open        = 0;
+    aw_open        = 0;
+    w_open         = 0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr  = '0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_wdata   = '0;
+    s_axil_wstrb   = '0;
+    s_axil_bready  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr  = '0;
+    s_axil_rready  = 1'b0;
+
+    // packet ends, training restarts, mark offsets and trials
+    follow_on       = 1'b0;
+    follow_in       = '{0, 0, 0, 0};
+    follow_out      = '{0, 0, 0, 0};
+    follow_delay    = '{0, 0, 0, 0};
+    follow_taken    = '{0, 0, 0, 0};
+    follow_edge     = -1;
+    follow_train    = -1;
+    follow_rd_watch = 1'b0;
+    restart_bin       = -1;
+    restart_trigger   = -1;
+    restart_reads     = -1;
+    restart_edge      = -1;
+    restart_read_edge = -1;
+    restart_waiting   = 0;
+    restart_during    = 0;
+    offset_at.delete();
+    offset_line.delete();
+    offset_mark.delete();
+    offset_checked    = 0;
+    trial_watch       = 1'b0;
+    trial_pri_edge    = -1;
+    trial_detect_edge = -1;
+    trial_wb_edge     = -1;
+    detect_latency    = -1;
+  endtask
+
+  // one case from its files to the checks after its last packet
+  task automatic play_case();
     int values[$];
     int total;
     int last;
     int p;
     bit opened;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    void'($value$plusargs("period_ns=%f", period_ns));
     case_dir = {"tests/cases/", test_name};
-    case (test_name)
-      "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
-      "abort", "reset_axi", "end_edge", "read_train", "retrain_data", "detect_end", "short_reset": begin
-        load_case();
-        index_packets();
-      end
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
-    if (errors > 0) begin
+    case_errors = errors;
+    if (known_case(test_name)) begin
+      load_case();
+      index_packets();
+    end else begin
+      fail($sformatf("unknown test '%s'", test_name));
+    end
+    if (errors > case_errors) begin
       $display("BENCH FAIL: no usable case for test '%s'", test_name);
       $finish;
       wait (1'b0);
@@ -3319,7 +3561,32 @@ module whipbird_tb;
     if (test_name == "axi") w1c_and_irq_checks();
     if (test_name == "collisions") event_clear_sweep();
     core_cycles(16);
-    finish_run();
+    finish_case();
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    read_case_list();
+    for (int i = 1; i < case_list.size(); i++)
+      if (!known_case(case_list[i])) fail($sformatf("unknown case '%s' in +then", case_list[i]));
+    if (errors > 0) begin
+      $display("BENCH FAIL: no usable case list");
+      $finish;
+    end else begin
+      // each further case starts from a core and clk_cfg reset with the bench as at time 0
+      foreach (case_list[i]) begin
+        case_index = i;
+        if (i > 0) begin
+          clear_bench();
+          test_name = case_list[i];
+          $display("cycle 0: case %0d of %0d, %s, after a core and clk_cfg reset", i + 1, case_list.size(),
+                   test_name);
+        end
+        play_case();
+      end
+      finish_run();
+    end
   end
 
 endmodule
