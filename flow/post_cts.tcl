@@ -193,6 +193,18 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------
 
+# The functional case analysis holds scan_mode at 0, so the resizer takes
+# each net behind a reset bypass mux for a constant and leaves it as
+# synthesis drew it (run K1 at global route: an INVx1 with 30 loads of
+# the core in-reset term, 1.5 ns of slew). In shift those nets carry the
+# reset pins to the logic, so they are repaired with the case analysis
+# lifted.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 global_connect
