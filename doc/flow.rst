@@ -125,8 +125,9 @@ Each clock pin drives one ``BUFx4_ASAP7_75t_L``, which
 ``flow/post_cts.tcl`` places at the pin in front of the built tree, so
 that the chip's clock driver sees the same load on ``clk_core`` and
 ``clk_cfg``. The buffer goes in after the tree. With it in place before
-the tree, the tree builder cloned no clock gates, added 160 delay buffers
-against 82, and the ``clk_core`` tree came out 130 ps slower at SS. Each
+the tree, the tree builder cloned no clock gates, added 169 delay buffers
+against 86, and the mean ``clk_core`` arrival at SS rose from 469 to
+600 ps on the same placement (run C1, ``runs/repairs_k1.rst``). Each
 pin buffer and its input net are then dont_touch, and
 ``flow/clock_pins.tcl`` stops the stage unless each clock port drives its
 own pin buffer alone. That check runs in the tree stage, at every trim and
@@ -141,7 +142,12 @@ to the aim exceeds half a stage. Chain buffers go in with
 output net of a dont_touch driver (RSZ-3003). The SDC is then read again
 with ``::clock_tree_built`` set, so the port budgets count from the mean
 arrival of the built tree, and setup and hold are repaired with margins of
-10 and 15 ps.
+10 and 15 ps. Before that repair, slew, capacitance and fanout are
+repaired once more with the case analysis of ``scan_mode`` lifted. The
+functional case analysis makes each net behind a reset bypass mux a
+constant, which the resizer leaves alone, while in shift those nets carry
+the reset pins to the logic (run K1: an ``INVx1`` with 30 loads and
+1.5 ns of slew at global route).
 
 The chain is sized on placement parasitics, which do not see what
 routing does to the two trees (run F1: ``clk_core`` 442 ps at placement

@@ -1,0 +1,151 @@
+.. ------------------------------------------------------------------
+.. repairs_k1.rst  repairs of release 1.1 and their layout run
+.. ------------------------------------------------------------------
+
+====================================================================
+Run record: repairs of release 1.1, clock pin buffers and run K1
+====================================================================
+
+1 What was run
+==============
+
+Five faults of the RTL of ``db25b71`` and one of the clock balance were
+repaired together, so that one layout carries all of them. Each RTL fault
+has a directed case of the testbench that fails on ``db25b71`` and passes
+on the repaired RTL. The flow was tried on the RTL of ``db25b71`` with the
+clock pin buffers first (run C1), and run K1 then built the repaired block
+from synthesis in a fresh worktree, ``build/`` an empty link, with ``make
+finish NUM_CORES=8`` and then ``make signoff``.
+
+======  ==================================================  ==============================
+Run     What                                                Reached
+======  ==================================================  ==============================
+C1      ``db25b71`` with the clock pin buffers, 4 threads,   global route
+        first with the buffers placed before the tree,
+        then after it
+K1      ``a29f345`` from synthesis, 8 threads. Stopped in    clock tree repair (stopped)
+        the tree's repair, whose pin buffers stood before
+        the tree as in C1's first try
+K1      ``9da34a3``, rerun from the clock tree, pin          detailed route (stopped)
+        buffers after the tree. Stopped in detailed
+        routing for the slew of Section 4
+K1      ``@@``, rerun from the clock tree                    @@
+======  ==================================================  ==============================
+
+2 Repairs and their cases
+=========================
+
+The table below gives each repair with the case that shows it. The cases
+run inside the twelve sign-off runs (``tests/cases/README.rst``, Section
+8), and each fails on ``db25b71`` with the first error given.
+
+====  ===============================  ==============  =============================================
+Item  Repair                           Case            First error on ``db25b71``
+====  ===============================  ==============  =============================================
+1     the end by ``wb_end`` is taken   ``end_edge``    ``eq_rd_ready is high at edge E+1 after the
+      at the port transfer in every                    wb_end transfer at edge 8491``
+      unit
+2     an end wins over a begin and     ``detect_end``  ``packet 0 end: register 0x008 read
+      sets ``END`` where they meet                     0x00000020, expected 0x00000000``
+3     a new training in data restarts  ``retrain_data``  ``eq_rd_ready is high 1 cycles after a
+      the count of data marks, the                     first training bin``, then the mark waits
+      loop starts from the offset in                   (``WB_WAIT``) in its own run
+      force
+3     a data bin queued ahead of a     ``retrain_queue``  the wideband lane waits for good, as in
+      new training leaves without a                    ``retrain_data``
+      take
+4     reads accepted in data are       ``read_train``  ``eq_rd_ready is high 1 cycles after a
+      answered before a new training                   first training bin (cycle 8548)``
+      writes
+5     a core reset request is held     ``short_reset``  ``readies wb 1 pri 0 bin 1 do not rise
+      until granted                                    together at 1309``
+====  ===============================  ==============  =============================================
+
+``retrain_queue`` also passes on the RTL of ``496f590``, which lacks the
+intake's repair. There the queued pilot bin is taken by the restarted
+pilot tracking as tone 0 and issues a pilot read during the new training,
+but the next data symbol's first bin restarts the sums, so no port shows
+it. A probe on the intake queue in a scratch copy saw the bin queued in 7
+of the case's 8 packets. The case therefore checks the rule at the ports
+only.
+
+The lockstep check against release 1.0 (``make lockstep``) failed on the
+repaired RTL at the first ``wb_end`` of each seed, where ``eq_rd_ready``
+now falls two edges earlier. Its stimulus now keeps out of the windows in
+which the repairs change a port on purpose, and masks the ports there
+(``doc/flow.rst``). It passes on the repaired RTL (4 seeds of 500,000
+cycles, and seeds 5 to 40) and fails on two planted clock-gate faults.
+A fault that shows only inside a masked window passes it, so those
+windows rest on the directed cases alone.
+
+3 Clock pin buffers
+===================
+
+Each clock pin now drives one ``BUFx4_ASAP7_75t_L`` (``flow/clock_pins.tcl``),
+so the chip's driver sees the same load at both pins, and the ``clk_cfg``
+delay stage behind its pin buffer is trimmed on insertion delays counted
+from the buffers' inputs. Run C1 first put the buffers in before the
+tree. The tree builder then cloned none of the estimators' pass gates,
+added 169 delay buffers instead of 86, and the mean ``clk_core`` arrival
+at SS rose from 469 to 600 ps on the same placement. With the buffers put
+in right after the tree, in front of its root, the stage met timing.
+
+=================================  =============  =============  =============
+Figure                             H2 (1.1)       C1, before     C1, after
+                                                  the tree       the tree
+=================================  =============  =============  =============
+Delay buffers of the tree builder  82             169            86
+Setup after the tree's repair      +9.78 ps       -296.59 ps     +10.59 ps
+Hold after the tree's repair       +14.55 ps      +14.77 ps      +14.55 ps
+Hold buffers                       9,039          11,506         9,271
+Setup at global route              -4.67 ps       not run        +2.00 ps
+Hold at global route               +15.01 ps      not run        +15.00 ps
+=================================  =============  =============  =============
+
+The first start of K1 had taken the flow of C1's first try, and its tree
+repair stood at -282 ps on ``u_chest0.u_pass_gate.u_icg/ENA`` when it
+was stopped and started again from the tree with the corrected flow.
+Two more faults of the flow were found in C1 and mended before K1's
+tree: the pin buffers' supply pins were left open because
+``global_connect`` skips dont_touch cells, and the arrival read for the
+trim had no timing update behind it.
+
+4 Clock tree and global route
+=============================
+
+K1's tree stage on ``9da34a3`` ended at setup -12.88 ps on one endpoint
+(``u_pilot.u_intake_gate.u_icg/ENA``), hold +13.88 ps, with 8,002 hold
+buffers. Global route had no overflow (757,817 um), and after the
+``clk_cfg`` trim ``scripts/report_stage_paths.tcl`` gave setup +1.59 ps
+and hold +15.01 ps (``runs/reports/K1_grt_paths.txt``).
+
+The same report listed 30 pins over the 320 ps slew limit, the worst at
+1,782 ps:
+
+::
+
+  _192623_/A1                           320.00 1782.22 -1462.22 (VIOLATED)
+  _160728_/Y                            320.00 1510.03 -1190.03 (VIOLATED)
+
+``_160728_`` is an ``INVx1`` that drives the core in-reset term
+(``~(scan_mode & rst_core_n)``, merged by synthesis into clock-gate
+enables and pilot-table resets) to 30 loads across the die. The
+functional case analysis holds ``scan_mode`` at 0, so that net is a
+constant to the resizer, which left it as synthesis drew it, while in
+shift it carries ``rst_core_n`` to the logic. The repaired synchronizer
+gives synthesis a different cone, which is why H2 had no such net. The
+tree stage now repairs slew, capacitance and fanout once more with the
+case analysis of ``scan_mode`` lifted (``flow/post_cts.tcl``), and K1 was
+stopped in detailed routing and started again from the tree.
+
+@@
+
+5 Routing and sign-off
+======================
+
+@@
+
+6 What failed and what was not run
+==================================
+
+@@
