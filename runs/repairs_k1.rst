@@ -20,17 +20,23 @@ finish NUM_CORES=8`` and then ``make signoff``.
 ======  ==================================================  ==============================
 Run     What                                                Reached
 ======  ==================================================  ==============================
-C1      ``db25b71`` with the clock pin buffers, 4 threads,   global route
+C1      ``db25b71`` with the clock pin buffers, 4 threads,  global route
         first with the buffers placed before the tree,
         then after it
-K1      ``a29f345`` from synthesis, 8 threads. Stopped in    clock tree repair (stopped)
-        the tree's repair, whose pin buffers stood before
-        the tree as in C1's first try
-K1      ``9da34a3``, rerun from the clock tree, pin          detailed route (stopped)
-        buffers after the tree. Stopped in detailed
-        routing for the slew of Section 4
-K1      ``@@``, rerun from the clock tree                    @@
+K1      ``496f590`` from synthesis, 8 threads. Stopped in   placement (stopped)
+        placement for the bin intake's repair
+K1      ``a29f345`` from synthesis. Stopped in the tree's   clock tree (stopped)
+        repair, whose pin buffers stood before the tree
+        as in C1's first try
+K1      ``9da34a3`` from the clock tree, pin buffers after  detailed route (stopped)
+        the tree. Stopped in detailed routing for the
+        slew of Section 4
+K1      ``ff2a282`` from the clock tree                     @@
 ======  ==================================================  ==============================
+
+Every start after the second has the RTL of ``a29f345``, so the stages up
+to placement are those of the second start. The later stages and the
+sign-off are those of the last start.
 
 2 Repairs and their cases
 =========================
@@ -117,10 +123,8 @@ K1's tree stage on ``9da34a3`` ended at setup -12.88 ps on one endpoint
 (``u_pilot.u_intake_gate.u_icg/ENA``), hold +13.88 ps, with 8,002 hold
 buffers. Global route had no overflow (757,817 um), and after the
 ``clk_cfg`` trim ``scripts/report_stage_paths.tcl`` gave setup +1.59 ps
-and hold +15.01 ps (``runs/reports/K1_grt_paths.txt``).
-
-The same report listed 30 pins over the 320 ps slew limit, the worst at
-1,782 ps:
+and hold +15.01 ps. The same report listed 30 pins over the 320 ps slew
+limit, the worst at 1,782 ps:
 
 ::
 
@@ -136,9 +140,31 @@ shift it carries ``rst_core_n`` to the logic. The repaired synchronizer
 gives synthesis a different cone, which is why H2 had no such net. The
 tree stage now repairs slew, capacitance and fanout once more with the
 case analysis of ``scan_mode`` lifted (``flow/post_cts.tcl``), and K1 was
-stopped in detailed routing and started again from the tree.
+stopped in detailed routing and started again from the tree. That repair
+added 7 buffers and resized 2 cells on 3 nets, and a check of the tree
+database found no slew, capacitance or fanout violator with ``scan_mode``
+at 0 or at 1.
 
-@@
+The table below gives the last start beside run H2 (``db25b71``'s RTL
+less the repairs, without pin buffers).
+
+===============================  =============  =============
+Figure                           H2             K1
+===============================  =============  =============
+Cells after synthesis            108,715        109,185
+Setup after the tree's repair    +9.78 ps       +8.06 ps
+Hold after the tree's repair     +14.55 ps      +13.88 ps
+Hold buffers                     9,039          8,002
+``clk_cfg`` delay stage          \-             8 buffers
+Global route overflow            0              0
+Global route wire length         757,102 um     757,877 um
+Setup at global route            -4.67 ps       -3.37 ps
+Hold at global route             +15.01 ps      +15.01 ps
+===============================  =============  =============
+
+The worst path at global route ends at ``u_acq.u_phase.phase[19]``, and
+no pin is over a slew, capacitance or fanout limit
+(``runs/reports/K1_grt_paths.txt``).
 
 5 Routing and sign-off
 ======================
