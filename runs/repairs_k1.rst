@@ -31,7 +31,7 @@ K1      ``a29f345`` from synthesis. Stopped in the tree's   clock tree (stopped)
 K1      ``9da34a3`` from the clock tree, pin buffers after  detailed route (stopped)
         the tree. Stopped in detailed routing for the
         slew of Section 4
-K1      ``ff2a282`` from the clock tree                     @@
+K1      ``ff2a282`` from the clock tree                     routed repair (stopped)
 ======  ==================================================  ==============================
 
 Every start after the second has the RTL of ``a29f345``, so the stages up
@@ -169,9 +169,22 @@ no pin is over a slew, capacitance or fanout limit
 5 Routing and sign-off
 ======================
 
-@@
+Detailed routing of the last start took 2 h 59 min on 8 threads, peaked at
+43.7 GB and ended with 0 violations (22,328 after the first pass). The
+routed repair stage (``flow/eco.tcl``) then stopped on its own check:
+
+::
+
+  Error: eco.tcl, 225 eco: 120442 nets with wires, 120451 before the repair
+
+Nine nets lost their wires in that stage. The cause has not been looked
+into, so there is no final database, and no sign-off, views, scan shift
+or final report of release 1.1 has been run.
 
 6 What failed and what was not run
 ==================================
 
-@@
+The starts stopped by hand and their reasons are in Section 1. Not run on
+the repaired design: the routed repair, leakage recovery and final views,
+``make signoff`` and every check in it, the CI time of this commit, gate
+simulation of the folded bench runs and a mutant draw with ``--seed 1``.

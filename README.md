@@ -12,37 +12,71 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 
 ## Release 1.1 in progress
 
-The current commit carries the RTL of release 1.1, which lowers the
+The current commit carries the RTL of release 1.1. It lowers the
 workload power by clock gating: every register bank that loads under a
 condition, and each SRAM, is clocked only in the cycles that use it
-(`doc/spec.rst` Section 10.5). Release 1.1 is not signed off. Its first
-full run (H2) was in detailed routing when this was written, so the table
-of targets further below still gives release 1.0, commit `870276a`,
-which stays buildable from that commit. `signoff/pending` lists the
-targets of 1.1 not yet shown. The table gives what 1.1 has measured so
-far, each figure with its run.
+(`doc/spec.rst` Section 10.5). It also repairs five faults of the RTL
+and the balance of the two clocks:
+
+- A packet end by `wb_end` is taken at the port transfer in every unit,
+  so every transfer after it belongs to the next packet (`doc/spec.rst`
+  Sections 4 and 6).
+- A detection that meets an end is reported with `DETECT` and `END` both
+  set, or dropped if its test is still running, and the packet flag
+  always clears (Section 4).
+- A new training in data restarts the count of data marks, so no mark
+  waits for the fit of its own symbol, and a data bin queued ahead of the
+  training leaves the bin intake without reaching pilot tracking
+  (Sections 6, 7.3 and 9).
+- Equalizer reads accepted in data are answered before a new training
+  writes the SRAMs, and `eq_rd_ready` is low from the edge after the
+  training's first bin (`doc/interface.rst` Section 3).
+- A core reset request is held until it is granted, however short the
+  pulse on `rst_core_n` (Section 10.4).
+- Each clock pin drives one `BUFx4_ASAP7_75t_L`, so the balance of the
+  two trees no longer depends on the chip's clock driver
+  (`doc/integration.rst` Section 3).
+
+Each RTL repair has a directed case of the testbench that fails on the
+RTL of `db25b71` and passes now, and the six cases run inside the twelve
+sign-off runs (`runs/repairs_k1.rst`, Section 2). Release 1.1 is not
+signed off. Its layout run K1 (commit `ff2a282`, the RTL and flow of
+this commit) routed the block with 0 detailed-route violations, and its
+routed repair stage then stopped on its own check that no net lost its
+wires (120,442 nets with wires against 120,451 before the repair), so
+there is no final database yet and the
+table of targets further below still gives release 1.0, commit
+`870276a`, which stays buildable from that commit. `signoff/pending`
+lists the targets of 1.1 not yet shown. No ECO or metal change of an
+earlier layout is needed, since K1 builds the block from synthesis.
+
+The table gives what release 1.1 has measured so far, each figure with
+its run.
 
 | Figure | 1.0 | 1.1 so far | Run |
 |---|---|---|---|
 | Free-running `clk_core` flops | 6,022 | 314 | F6 and H1 synthesis (`runs/reports/H1_flop_clocks.txt`) |
 | Clock gates | 9 | 186 | F6 and H1 synthesis |
-| Power on the workload, TT | 51.16 mW (sign-off) | 22.52 mW (estimate, clock tree stage) | F6 sign-off `power`; H2 (`runs/gating_h1.rst`, Section 4) |
+| Cells after synthesis | 117,469 | 109,185 | F5 and K1 synthesis |
+| Power on the workload, TT | 51.16 mW (sign-off) | 22.52 mW (estimate, clock tree stage, before the repairs) | F6 sign-off `power`; H2 (`runs/gating_h1.rst`, Section 4) |
 | Standard cells | 19.24 mW (sign-off) | 5.69 mW (estimate) | F6; H2 |
 | SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; H2 |
 | Workload energy | 5,955.8 nJ | 2,622 nJ (estimate) | F6; H2 |
-| `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on RTL, `d69286a` |
-| Every output port against 1.0 in every cycle | \- | equal, 4 seeds of 500,000 cycles | `make lockstep` on the RTL of `376250f` |
-| Coverage, lines and branches | passes | 98.9% and 98.0% | sign-off `coverage`, `d69286a` |
-| Mutants, default draw | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, `d69286a` |
-| Mutants, `--seed 1` | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | sign-off `mutants --seed 1`, `d69286a` |
-| Setup and hold at global route | -12.5 and +15.0 ps | -4.7 and +15.0 ps | F6 and H1, `scripts/report_stage_paths.tcl` |
-| Global route overflow | 0 | 0 | F6 and H1 |
+| `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on the repaired RTL, `84cb80a` |
+| Bench, 12 runs | 12 cases | 12 runs playing 18 cases, all pass | sign-off `bench`, `84cb80a` |
+| Every output port against 1.0 in every cycle | \- | equal outside the repaired windows, 4 seeds of 500,000 cycles | `make lockstep`, `d963a60` |
+| Coverage, lines and branches | passes | 98.9% and 98.1% | sign-off `coverage`, `84cb80a` |
+| Mutants, default draw | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, `84cb80a` |
+| Setup and hold after the tree's repair | -7.14 and +14.79 ps | +8.06 and +13.88 ps | F6 and K1 (`runs/repairs_k1.rst`, Section 4) |
+| Setup and hold at global route | -12.5 and +15.0 ps | -3.4 and +15.0 ps | F6 and K1, `scripts/report_stage_paths.tcl` |
+| Global route overflow | 0 | 0 | F6 and K1 |
 
 The power of 1.1 is an estimate by `scripts/power_estimate.sh` before
-routing, which read 51.78 mW on release 1.0's global route and 51.15 mW
-on its final database, against sign-off's 51.16 mW. The SRAMs' part rests on their abstract views, and a
-compiled SRAM gates its clock internally, so the real saving there is
-smaller (`doc/integration.rst` Section 8.1).
+routing and before the repairs, which read 51.78 mW on release 1.0's
+global route and 51.15 mW on its final database, against sign-off's
+51.16 mW. The SRAMs' part rests on their abstract views, and a compiled
+SRAM gates its clock internally, so the real saving there is smaller
+(`doc/integration.rst` Section 8.1).
 
 ## Targets and results
 
@@ -201,9 +235,25 @@ flat-timing script.
 ## Open items
 
 Release 1.0 passes every check on run F5. For release 1.1,
-`signoff/pending` lists the power targets, which have only a pre-route
-estimate so far. What is still open or rests on a limited base:
+`signoff/pending` lists the targets not yet shown. What is still open or
+rests on a limited base:
 
+- Release 1.1 with its repairs is not signed off. Run K1's routed repair
+  stage stopped on 9 nets that lost their wires (`flow/eco.tcl`, its net
+  check), which is not diagnosed yet (`runs/repairs_k1.rst`, Section 5).
+- The clock pin misalignment that the cross-domain paths tolerate is
+  known only from run C1's global route, 2.0 ps with `clk_core` early at
+  SS (`doc/integration.rst` Section 3). The final database gives the
+  figure that holds.
+- After an end by `CTRL.ABORT` in data, `eq_rd_ready` stays high for one
+  more cycle, so a read can be taken on the edge after the end (the
+  interface document's figure of one cycle covers it).
+- A new training inside training while a data mark of count 2 or more
+  waits is not covered by the rule for a new training in data and is not
+  tested. Mutant survivors of the repaired RTL are listed, not reasoned,
+  in `tests/cases/README.rst` Section 5.
+- Lockstep against release 1.0 masks the ports in the windows the
+  repairs change, so a fault seen only there rests on the directed cases.
 - Release 1.1 has not been routed, extracted or signed off: slack per
   mode and corner, electrical, gate-level simulation, `equiv`, `rtl`,
   power, IR drop, DRC, LVS, the Vt mix and TT leakage after recovery,
