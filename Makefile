@@ -42,7 +42,7 @@ PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl flow/pr
                   flow/port_buffers.tcl
 CTS_FILES      := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_pins.tcl flow/cfg_stage.tcl
 ROUTE_FILES    := flow/route.mk flow/post_grt.tcl flow/cfg_stage.tcl flow/clock_pins.tcl
-ECO_FILES      := flow/eco.tcl flow/cfg_stage.tcl flow/clock_pins.tcl flow/extract.tcl flow/extract_session.tcl \
+ECO_FILES      := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/cfg_stage.tcl flow/clock_pins.tcl flow/extract.tcl flow/extract_session.tcl \
                   flow/port_buffers.tcl flow/same_layout.tcl
 RECOVER_FILES  := flow/vt_recover.tcl flow/extract.tcl flow/extract_session.tcl flow/same_layout.tcl
 FINAL_FILES    := flow/pre_final.tcl
@@ -151,12 +151,15 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 # Repair on the routed database, timed with its extraction: the clk_cfg
-# delay stage, slew, setup and hold. It writes 5_4_eco.odb; the route
-# stage's own result stays as 5_3_fillcell.odb.
+# delay stage, port buffers, hold buffers (flow/eco.tcl), then the route
+# of the changed nets and threshold swaps (flow/eco_route.tcl). It writes
+# 5_4_eco.odb; the route stage's own result stays as 5_3_fillcell.odb.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q '^eco: wrote 5_4_eco.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
+	grep -q '^eco: wrote 5_4_eco_edit.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	grep -q '^eco: wrote 5_4_eco.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco_route.log
 	touch $@
 
 # Leakage recovery: LVT logic to RVT where slack allows at both corners,
