@@ -93,9 +93,12 @@ puts "eco: $moved port buffers moved to their pins"
 # the four misses (-9.2 ps at SS) ran from scan_in ports through their
 # RVT port buffers straight to the chain heads' SI pins, with no LVT cell
 # to swap. Each endpoint under the margin gets one BUFx2_ASAP7_75t_R in
-# front of it, placed at its register, and the round is timed again; a
-# new net is timed without wire until it is routed. An endpoint whose
-# setup slack is under 50 ps gets none and stays in the log.
+# front of it, placed at its register. One round only: the net that a
+# buffer splits loses its extracted wire in the timer, so a second round
+# reads no measurement (K1's first try of this stage: +0.6 ps before the
+# buffer, -30.7 ps after it). Threshold swaps on the new extraction in
+# flow/eco_route.tcl take what is left. An endpoint whose setup slack is
+# under 50 ps gets none and stays in the log.
 proc hold_buffers {margin limit rounds} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -133,7 +136,7 @@ proc hold_buffers {margin limit rounds} {
   }
   return $added
 }
-set hold_added [hold_buffers 5.0 100 3]
+set hold_added [hold_buffers 5.0 100 1]
 puts "eco: $hold_added hold buffers added"
 detailed_placement
 

@@ -177,9 +177,47 @@ routed repair stage (``flow/eco.tcl``) then stopped on its own check:
 
   Error: eco.tcl, 225 eco: 120442 nets with wires, 120451 before the repair
 
-Nine nets lost their wires in that stage. The cause has not been looked
-into, so there is no final database, and no sign-off, views, scan shift
-or final report of release 1.1 has been run.
+Nine nets lost their wires in that stage. Its log shows the
+``clk_cfg`` delay stage (SS gap -15.9 ps on the routed extraction)
+trimmed by threshold swaps of all 8 of its buffers, and no other edit: 0
+port buffers moved, 0 nets routed again, 0 threshold swaps for setup or
+hold. The trim ran under incremental global routing, which routes a
+swapped cell's nets again globally and takes their wires, as run F3 had
+seen for the later swaps; the 8 buffers of the stage have 9 nets. That
+cause was read from the log and the script, not reproduced.
+
+The same log read hold -9.2 ps on the routed extraction. A probe on the
+routed database (``5_3_fillcell.odb`` with the stage's SPEF, one
+``report_checks`` a corner) put the four misses at SS, all from
+``scan_in`` ports through their RVT port buffer straight to a chain
+head's ``SI`` pin:
+
+::
+
+  u_acq.acq_state[0]$_SDFFE_PP0P_/SI      -9.20 ps   (FF -2.23 ps)
+  u_acq.tag_valid[3]$_SDFF_PP0_/SI        -4.16 ps   (FF -0.07 ps)
+  u_pilot.req_read[0]$_SDFFE_PP0P_/SI     -3.95 ps
+  u_acq.u_detect.busy[1]$_SDFF_PN0_/SI    -2.85 ps
+
+The worst has 21.6 ps of wire after its port buffer and its register's
+clock 62 ps after the port budget's reference. With no LVT cell on these
+paths, threshold swaps cannot mend them, which the stage's "0 threshold
+swaps for hold" agrees with. Read with the shift mode's SDC on the same
+database, the four paths met hold by 15.9 ps and more at SS; the probe
+read that SDC on top of the flow's, so its figures only point the way.
+
+The routed repair stage was mended in ``f01e90d``: the threshold trim of
+the delay stage runs before incremental global routing starts, endpoints
+under the 5 ps hold margin get a ``BUFx2_ASAP7_75t_R`` in front, and the
+stage is two sessions, the second (``flow/eco_route.tcl``) routing the
+changed nets without an extraction loaded, then extracting and swapping
+thresholds on the extraction. Its first try on K1 chose buffers in three
+rounds and was stopped before its route: after one buffer, the net it
+splits is timed without its extracted wire, so the second round read
+-30.7 ps at ``u_acq.in_sample[37]`` where the first had read +0.6 ps,
+and 26 buffers went in for 13 endpoints. The stage now chooses in one
+round (``cb`` below), and K1 was continued from its routed database with
+it (``make signoff NUM_CORES=8``).
 
 6 What failed and what was not run
 ==================================

@@ -40,11 +40,15 @@ and the balance of the two clocks:
 Each RTL repair has a directed case of the testbench that fails on the
 RTL of `db25b71` and passes now, and the six cases run inside the twelve
 sign-off runs (`runs/repairs_k1.rst`, Section 2). Release 1.1 is not
-signed off. Its layout run K1 (commit `ff2a282`, the RTL and flow of
-this commit) routed the block with 0 detailed-route violations, and its
-routed repair stage then stopped on its own check that no net lost its
-wires (120,442 nets with wires against 120,451 before the repair), so
-there is no final database yet and the
+signed off. Its layout run K1 (commit `ff2a282`) routed the block with 0
+detailed-route violations, and its routed repair stage then stopped on
+its own check that no net lost its wires (120,442 nets with wires
+against 120,451 before the repair): the stage's threshold trim of the
+`clk_cfg` delay stage ran under incremental global routing. The stage
+was mended in `f01e90d` (that trim first, hold buffers for misses no
+swap can mend, the route in a session of its own), and K1 continues from
+its routed database with it. Until that run is signed off there is no
+final database of 1.1, and the
 table of targets further below still gives release 1.0, commit
 `870276a`, which stays buildable from that commit. `signoff/pending`
 lists the targets of 1.1 not yet shown. No ECO or metal change of an
@@ -240,7 +244,9 @@ rests on a limited base:
 
 - Release 1.1 with its repairs is not signed off. Run K1's routed repair
   stage stopped on 9 nets that lost their wires (`flow/eco.tcl`, its net
-  check), which is not diagnosed yet (`runs/repairs_k1.rst`, Section 5).
+  check); the cause, read from its log, was mended in `f01e90d`
+  (`runs/repairs_k1.rst`, Section 5), and the mended stage has not yet
+  finished on K1.
 - The clock pin misalignment that the cross-domain paths tolerate is
   known only from run C1's global route, 2.0 ps with `clk_core` early at
   SS (`doc/integration.rst` Section 3). The final database gives the
@@ -276,11 +282,12 @@ rests on a limited base:
   beside it for its first 8 minutes; earlier setups took 1,276 s to
   1,391 s. Synthesis and global placement, with its two timing-driven
   passes, set the time (section "Test command" above).
-- The routed repair stage repairs by threshold swaps only, so it cannot
-  add a hold or slew buffer. A repair with buffers needs a detailed route,
-  which on run F3 ran out of the machine's 47 GB with the extraction
-  loaded in the same session; with the extraction now in a session of its
-  own this has not been tried again.
+- The routed repair stage mends hold only by threshold swaps and by one
+  `BUFx2_ASAP7_75t_R` in front of each endpoint under the margin, chosen
+  in one round, since the timer loses the wire of a net that a buffer
+  splits; it adds no slew or setup buffer. Its route
+  runs in a session without the extraction, after run F3 ran out of the
+  machine's 47 GB with both in one session.
 - The `clk_cfg` aim rests on two runs' shift (F2 +55.6 ps, F3 +55.9 ps at
   SS), finding R4-2 of the design review.
 - The Liberty views are scalar in their checks and hold at the clock and
