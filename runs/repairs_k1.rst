@@ -216,7 +216,7 @@ rounds and was stopped before its route: after one buffer, the net it
 splits is timed without its extracted wire, so the second round read
 -30.7 ps at ``u_acq.in_sample[37]`` where the first had read +0.6 ps,
 and 26 buffers went in for 13 endpoints. The stage now chooses in one
-round (``cb`` below), and K1 was continued from its routed database with
+round (``951e371``), and K1 was continued from its routed database with
 it (``make signoff NUM_CORES=8``).
 
 6 What failed and what was not run
