@@ -24,7 +24,8 @@ holds the hand-off views with their check) and ``closure_f5.rst`` (F5,
 placement runs G0 to G2), and the hand-off views of F2
 with their check in ``views_f2.rst``. Release 1.0 rebuilt for its power
 by part and unit is run F6 (``power_f6.rst``), and release 1.1's first
-runs are T2 and H1 (``gating_h1.rst``).
+runs are T2 and H1 (``gating_h1.rst``); its repairs were laid out in
+runs C1 and K1 (``repairs_k1.rst``).
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -111,4 +112,21 @@ H2     ``85af546``, SRAM     clock      +9.8      0            +14.6     \-     
        gates at x4           tree
 H2     (same run)            global     -4.7      -6           +15.0     0         \-     \-          \-      ``gating_h1.rst``
                              route
+C1     ``db25b71``, clock    clock      -296.6    \-           +14.8     \-        \-     \-          \-      ``repairs_k1.rst``
+       pin buffers before    tree
+       the tree, 4 threads
+C1     (same placement),     clock      +10.6     \-           +14.6     \-        \-     \-          \-      ``repairs_k1.rst``
+       buffers after the     tree
+       tree
+C1     (same run)            global     +2.0      \-           +15.0     \-        \-     \-          \-      ``repairs_k1.rst``
+                             route
+K1     ``ff2a282``           clock      +8.1      \-           +13.9     \-        \-     \-          \-      ``repairs_k1.rst``
+       (release 1.1 RTL      tree
+       with the repairs)
+K1     (same run)            global     -3.4      -3           +15.0     0         \-     \-          \-      ``repairs_k1.rst``
+                             route
+K1     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``repairs_k1.rst``
+                             route
+K1     (same run)            routed     +11.4     0            -9.2      \-        \-     \-          \-      ``repairs_k1.rst``
+                             extracted
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
