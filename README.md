@@ -168,10 +168,12 @@ CI times, each a clean clone's `.ci/run` with an empty HOME:
 | clone, 21 December 2026 | 8, 6 | this one, with run F5's global routing beside it (load near 15) | 414 | 1,137 | 189 | 1,330 |
 | clone of `065090a`, 21 December 2026 | 8, 4 | this one, with the end of run F5's sign-off beside it for its first 8 minutes | 557 | 1,034 | 185 | 1,225 |
 | clone of `6dcc742` (1.1 RTL), 21 December 2026 | 8, 4 | this one, with run H2's clock tree stage on 8 threads beside it throughout | 616 | 1,162 | 225 | 1,398 |
+| landing CI of `53fb970` (1.1 RTL with the repairs), 22 December 2026 | 8, 4 | CI | | | | 925 |
 
-All six are over the 20-minute aim. The last, of release 1.1's RTL, ran
-beside an 8-thread flow run and is not comparable with the 1,225 s of
-release 1.0, so whether 1.1 keeps CI at 1.0's time is still open. The critical path is synthesis
+The first six are over the 20-minute aim. The landing CI of `53fb970`,
+which carries release 1.1's RTL with the repairs, took 925 s, within the
+aim and under release 1.0's 1,225 s; it is one run, and its steps' times
+are not on record. The critical path is synthesis
 (one thread), the floorplan and global placement, then the early run,
 while the sign-off checks beside them end long before. Global placement
 spends most of its time in its two timing-driven passes; with one pass
@@ -274,14 +276,12 @@ rests on a limited base:
 - Mutant survivors of the seed 1 draw on the 1.1 RTL that the prover did
   not decide are reasoned in `tests/cases/README.rst` Section 5, not
   proved.
-- CI time of release 1.1 on a quiet machine: the one clean clone so far
-  took 1,398 s beside a flow run (section "Test command").
 
-- CI is over the 20-minute aim: a clean clone of the current CI setup
-  (8 flow and 4 sign-off threads) took 1,225 s here, with another check
-  beside it for its first 8 minutes; earlier setups took 1,276 s to
-  1,391 s. Synthesis and global placement, with its two timing-driven
-  passes, set the time (section "Test command" above).
+- CI time rests on one run within the 20-minute aim: the landing CI of
+  `53fb970` took 925 s, while every clean clone on this machine, beside
+  other runs, took 1,225 s to 1,398 s. Synthesis and global placement,
+  with its two timing-driven passes, set the time (section "Test
+  command" above).
 - The routed repair stage mends hold only by threshold swaps and by one
   `BUFx2_ASAP7_75t_R` in front of each endpoint under the margin, chosen
   in one round, since the timer loses the wire of a net that a buffer
