@@ -45,27 +45,27 @@ The table below gives each repair with the case that shows it. The cases
 run inside the twelve sign-off runs (``tests/cases/README.rst``, Section
 8), and each fails on ``db25b71`` with the first error given.
 
-====  ===============================  ==============  =============================================
-Item  Repair                           Case            First error on ``db25b71``
-====  ===============================  ==============  =============================================
-1     the end by ``wb_end`` is taken   ``end_edge``    ``eq_rd_ready is high at edge E+1 after the
-      at the port transfer in every                    wb_end transfer at edge 8491``
+====  ===============================  =================  =============================================
+Item  Repair                           Case                 First error on ``db25b71``
+====  ===============================  =================  =============================================
+1     the end by ``wb_end`` is taken   ``end_edge``         ``eq_rd_ready is high at edge E+1 after the
+      at the port transfer in every                         wb_end transfer at edge 8491``
       unit
-2     an end wins over a begin and     ``detect_end``  ``packet 0 end: register 0x008 read
-      sets ``END`` where they meet                     0x00000020, expected 0x00000000``
-3     a new training in data restarts  ``retrain_data``  ``eq_rd_ready is high 1 cycles after a
-      the count of data marks, the                     first training bin``, then the mark waits
-      loop starts from the offset in                   (``WB_WAIT``) in its own run
+2     an end wins over a begin and     ``detect_end``       ``packet 0 end: register 0x008 read
+      sets ``END`` where they meet                          0x00000020, expected 0x00000000``
+3     a new training in data restarts  ``retrain_data``     ``eq_rd_ready is high 1 cycles after a
+      the count of data marks, the                          first training bin``, then the mark waits
+      loop starts from the offset in                        (``WB_WAIT``) in its own run
       force
-3     a data bin queued ahead of a     ``retrain_queue``  the wideband lane waits for good, as in
-      new training leaves without a                    ``retrain_data``
+3     a data bin queued ahead of a     ``retrain_queue``    the wideband lane waits for good, as in
+      new training leaves without a                         ``retrain_data``
       take
-4     reads accepted in data are       ``read_train``  ``eq_rd_ready is high 1 cycles after a
-      answered before a new training                   first training bin (cycle 8548)``
+4     reads accepted in data are       ``read_train``       ``eq_rd_ready is high 1 cycles after a
+      answered before a new training                        first training bin (cycle 8548)``
       writes
-5     a core reset request is held     ``short_reset``  ``readies wb 1 pri 0 bin 1 do not rise
-      until granted                                    together at 1309``
-====  ===============================  ==============  =============================================
+5     a core reset request is held     ``short_reset``      ``readies wb 1 pri 0 bin 1 do not rise
+      until granted                                         together at 1309``
+====  ===============================  =================  =============================================
 
 ``retrain_queue`` also passes on the RTL of ``496f590``, which lacks the
 intake's repair. There the queued pilot bin is taken by the restarted
@@ -217,12 +217,32 @@ splits is timed without its extracted wire, so the second round read
 -30.7 ps at ``u_acq.in_sample[37]`` where the first had read +0.6 ps,
 and 26 buffers went in for 13 endpoints. The stage now chooses in one
 round (``951e371``), and K1 was continued from its routed database with
-it (``make signoff NUM_CORES=8``).
+it (``make signoff NUM_CORES=8``). Its first session read the same routed
+timing and gap, trimmed the delay stage by threshold swaps to -3.5 ps
+before incremental global routing, and put buffers in front of 13
+endpoints under the 5 ps margin (30 nets to route again):
+
+::
+
+  eco: routed   setup     11.4 ps (tns        0.0), hold     -9.2 ps (tns      -20.2)
+  eco: hold u_regs.w_data[14]$_DFF_P_/D            +1.9 ps   (and w_data[23], [13], [20]: +2.6 to +3.6 ps)
+  eco: hold u_acq.acq_state[0]$_SDFFE_PP0P_/SI     -9.2 ps
+  eco: hold u_acq.tag_valid[3]$_SDFF_PP0_/SI       -4.2 ps
+  eco: hold u_pilot.req_read[0]$_SDFFE_PP0P_/SI    -4.0 ps
+  eco: hold u_acq.u_detect.busy[1]$_SDFF_PN0_/SI   -2.9 ps
+  eco: hold u_acq.in_sample[37]$_DFF_P_/D          +0.6 ps
+  eco: hold u_chest1.we_q$_SDFF_PN0_/D             +1.9 ps   (and 3 more, +3.3 to +4.5 ps)
+  eco: 13 hold buffers added
+  eco: 30 nets routed again
+
+The second session's detailed route of those nets walked the whole die
+(10% of its first pass after 7 minutes, 23.2 GB on 8 threads) and had
+not ended when this record was written.
 
 6 What failed and what was not run
 ==================================
 
 The starts stopped by hand and their reasons are in Section 1. Not run on
-the repaired design: the routed repair, leakage recovery and final views,
-``make signoff`` and every check in it, the CI time of this commit, gate
-simulation of the folded bench runs and a mutant draw with ``--seed 1``.
+the repaired design to its end: the routed repair (Section 5). Not run:
+leakage recovery and final views,
+``make signoff`` and every check in it, gate simulation of the folded bench runs and a mutant draw with ``--seed 1``.
