@@ -94,9 +94,44 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# On a routed block the router can stop with DRT-1231, a pin without an
+# access point, on a net that no edit touched (run K1:
+# u_regs.u_core.g_pilot[17].entry[3]'s SE pin, 20% into the first pass,
+# over 70 um from the nearest new buffer). The wires of the nets so named,
+# read from this session's log, are taken off and the route runs again.
+proc route_eco {route_args tries} {
+  set block [ord::get_db_block]
+  set log [file join $::env(LOG_DIR) 5_4_eco_route.log]
+  set taken {}
+  for {set try 1} {$try <= $tries} {incr try} {
+    if {![catch {detailed_route {*}$route_args} message]} { return }
+    if {![string match *DRT-1231* $message]} { error $message }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { error "eco: no pin in '$pin'" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+      set net [[$inst findITerm $term] getNet]
+      if {$net ne "NULL" && [$net getName] ni $taken} { lappend nets $net }
+    }
+    if {![llength $nets]} {
+      error "eco: DRT-1231 again on nets whose wires were taken off ($taken)"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend taken [$net getName]
+    }
+    puts "eco: route try $try stopped on DRT-1231, wires of [llength $nets] more nets taken off: [join $taken { }]"
+  }
+  error "eco: detailed route stopped $tries times"
+}
+
 if {$eco_touched > 0} {
   read_guides $::env(RESULTS_DIR)/5_4_eco_edit.guide
-  detailed_route {*}$route_args
+  route_eco $route_args 4
 }
 
 filler_placement $::env(FILL_CELLS)
