@@ -236,8 +236,23 @@ endpoints under the 5 ps margin (30 nets to route again):
   eco: 30 nets routed again
 
 The second session's detailed route of those nets walked the whole die
-(10% of its first pass after 7 minutes, 23.2 GB on 8 threads) and had
-not ended when this record was written.
+(10% of its first pass after 7 minutes, 23.2 GB on 8 threads) and
+stopped 14 minutes in, at 20% with 0 violations and 35.6 GB:
+
+::
+
+  [ERROR DRT-1231] Pin u_regs.u_core.g_pilot\[17\].entry\[3\]$_SDFF_PN0_/SE does not have access point
+  Error: eco_route.tcl, 100 DRT-1231
+
+That flop is over 70 um from the nearest new buffer, and its ``SE`` net
+(41 pins) was not edited. A standalone ``pin_access`` on the edited
+database (10 min 28 s on 8 threads) found an access point on every
+standard-cell pin and none on the 646 SRAM pins, whose access points it
+keeps elsewhere, so it cannot name such pins ahead. Since ``807621d`` the
+route session reads the pins named by DRT-1231 in its log, takes their
+nets' wires off and routes again, up to four times, and K1 was continued
+once more with it. That retry had not run to its end when this record
+was written.
 
 6 What failed and what was not run
 ==================================

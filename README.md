@@ -46,8 +46,9 @@ its own check that no net lost its wires (120,442 nets with wires
 against 120,451 before the repair): the stage's threshold trim of the
 `clk_cfg` delay stage ran under incremental global routing. The stage
 was mended in `f01e90d` (that trim first, hold buffers for misses no
-swap can mend, the route in a session of its own), and K1 continues from
-its routed database with it. Until that run is signed off there is no
+swap can mend, the route in a session of its own) and `807621d` (a route
+stopped by DRT-1231 runs again), and K1 continues from its routed
+database with it. Until that run is signed off there is no
 final database of 1.1, and the
 table of targets further below still gives release 1.0, commit
 `870276a`, which stays buildable from that commit. `signoff/pending`
@@ -247,8 +248,10 @@ rests on a limited base:
 - Release 1.1 with its repairs is not signed off. Run K1's routed repair
   stage stopped on 9 nets that lost their wires (`flow/eco.tcl`, its net
   check); the cause, read from its log, was mended in `f01e90d`
-  (`runs/repairs_k1.rst`, Section 5), and the mended stage has not yet
-  finished on K1.
+  (`runs/repairs_k1.rst`, Section 5). The mended stage's route then
+  stopped on DRT-1231 (a pin without an access point) on a net that no
+  edit touched; since `807621d` the stage takes such nets' wires off and
+  routes again. That has not yet run to its end on K1.
 - The clock pin misalignment that the cross-domain paths tolerate is
   known only from run C1's global route, 2.0 ps with `clk_core` early at
   SS (`doc/integration.rst` Section 3). The final database gives the
