@@ -42,8 +42,9 @@ Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed o
                 ``flow/post_grt.tcl``,               parasitics, M2 to M7, fill
                 ``flow/cfg_stage.tcl``
 Routed repair   ``flow/eco.tcl``,                    extraction at both corners, ``clk_cfg``
-                ``flow/same_layout.tcl``             chain trimmed, port buffers, setup and
-                                                     hold by threshold swaps
+                ``flow/eco_route.tcl``,              chain trimmed, port buffers, hold
+                ``flow/eco_common.tcl``,             buffers, route of the changed nets,
+                ``flow/same_layout.tcl``             setup and hold by threshold swaps
 Recovery        ``flow/vt_recover.tcl``              LVT logic to RVT where slack allows
 Final           ``flow/pre_final.tcl``               M8 and M9 resistance for the IR analysis,
                                                      final database, DEF, netlist, SPEF, GDS
@@ -187,22 +188,33 @@ moves every port buffer over 20 um from its pin back next to it before
 legalization (247 on F2's placement), and repair then buffers the net
 behind it.
 
-``make eco`` repairs the routed database. ``flow/eco.tcl`` extracts
-parasitics and reads them into both corners, trims the ``clk_cfg`` chain
-when its SS gap is over 5 ps (Section 4), moves port buffers that repair
-pulled away from their pins back next to them, and repairs setup and hold
+``make eco`` repairs the routed database in two OpenROAD sessions. The
+first, ``flow/eco.tcl``, extracts parasitics and reads them into both
+corners, trims the ``clk_cfg`` chain when its SS gap is over 5 ps
+(Section 4), threshold swaps first and before incremental global routing
+starts (under it, a swapped cell's nets lose their wires: run K1, 9
+nets), moves port buffers that repair pulled away from their pins back
+next to them, and puts one ``BUFx2_ASAP7_75t_R`` in front of each hold
+endpoint under the 5 ps margin whose setup slack is 50 ps or more. That
+choice is made in one round, since the timer loses the extracted wire of
+a net that a buffer splits (run K1). It then takes the wires off every
+net whose pins changed and writes ``5_4_eco_edit.odb`` with its guides.
+The second, ``flow/eco_route.tcl``, holds no extraction while it routes,
+since a detailed route with the extraction loaded needed more than the
+machine's 47 GB (run F3). It routes the changed nets, if any; the router
+walks the whole die even for a few. When the router stops on DRT-1231 (a
+pin without an access point) on a net that no edit touched, as on run
+K1, the wires of the nets named in the session's log are taken off and
+the route runs again, up to four times. Without a route it checks that
+every net keeps its wires. It then extracts again, or reads the first
+session's extraction when nothing was routed, and repairs setup and hold
 by threshold swaps of the same layout, which keep the routing: a path
 under the 5 ps margin gets the faster (setup) or slower (hold) twin of
 each logic cell on it, kept only while the other check at the cell's
-outputs stays over the margin. It adds no buffer, since a detailed route
-with the extraction loaded needs more than the machine's 47 GB (run F3).
-Only after a trim or a port-buffer move are the wires of the changed nets
-destroyed and the design routed again; otherwise the stage checks that
-every net keeps its wires, and reads its extraction again for its last
-slack line: without it, the line read -489.7 ps on run F3, most likely
-from estimated parasitics left on the timer's nets by incremental global
-routing, and with it +4.6 ps on run F4, as the recovery stage's fresh
-extraction reads. It writes ``5_4_eco.odb``, and the route
+outputs stays over the margin. The swaps are timed on the extraction,
+not on the estimated parasitics that an ended incremental global route
+leaves on the timer's nets (run F3: -489.7 ps there, +4.6 ps on the
+extraction). It writes ``5_4_eco.odb``, and the route
 stage's own result stays as ``5_3_fillcell.odb``. This stage and the
 recovery stage extract a copy of the database in an OpenROAD session of
 their own (``flow/extract.tcl``) and only read the SPEF, since
