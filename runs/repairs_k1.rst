@@ -251,8 +251,15 @@ standard-cell pin and none on the 646 SRAM pins, whose access points it
 keeps elsewhere, so it cannot name such pins ahead. Since ``807621d`` the
 route session reads the pins named by DRT-1231 in its log, takes their
 nets' wires off and routes again, up to four times, and K1 was continued
-once more with it. That retry had not run to its end when this record
-was written.
+once more with it. Its route stopped at the same pin after 14 minutes
+again, and the session went on as intended:
+
+::
+
+  eco: route try 1 stopped on DRT-1231, wires of 1 more nets taken off: net10500
+
+The second route of that session had not run to its end when this
+record was written.
 
 6 What failed and what was not run
 ==================================
