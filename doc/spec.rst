@@ -157,8 +157,9 @@ packet begin with its training mark, and the bins of each symbol are
 offered only after that symbol's mark was accepted. The bins of data
 symbol ``m`` must not wait for wideband samples of symbol ``m+2``. Pilot
 tracking holds at most 16 offsets that no mark has taken, so a front end
-that runs its bins further ahead of the marks finds ``bin_ready`` low
-before the last bin of the 17th data symbol.
+that runs its bins further ahead of the marks finds ``bin_ready`` low, at
+the latest once the last bin of the 17th data symbol was accepted, until
+a mark takes an offset.
 
 5 Acquisition
 =============
