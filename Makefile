@@ -154,12 +154,20 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # delay stage, port buffers, hold buffers (flow/eco.tcl), then the route
 # of the changed nets and threshold swaps (flow/eco_route.tcl). It writes
 # 5_4_eco.odb; the route stage's own result stays as 5_3_fillcell.odb.
+ECO_LOG := $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco
+
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_4_eco_route_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q '^eco: wrote 5_4_eco_edit.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	grep -q '^eco: wrote 5_4_eco.odb' $(WORK_HOME)/logs/asap7/whipbird_sync/$(FLOW_VARIANT)/5_4_eco_route.log
+	grep -q '^eco: wrote 5_4_eco_edit.odb' $(ECO_LOG).log
+	for session in 1 2 3; do \
+	  named=$$(cat $(RESULTS)/5_4_eco_route_nets.txt 2>/dev/null | wc -l || true); \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; then break; fi; \
+	  cp $(ECO_LOG)_route.log $(ECO_LOG)_route_$$session.log; \
+	  if [ $$session -eq 3 ] || [ $$(cat $(RESULTS)/5_4_eco_route_nets.txt 2>/dev/null | wc -l || true) -le $$named ]; then exit 1; fi; \
+	  echo "eco: route session $$session ended after DRT-1231, next session takes the named wires off first"; \
+	done
+	grep -q '^eco: wrote 5_4_eco.odb' $(ECO_LOG)_route.log
 	touch $@
 
 # Leakage recovery: LVT logic to RVT where slack allows at both corners,

@@ -99,10 +99,20 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # u_regs.u_core.g_pilot[17].entry[3]'s SE pin, 20% into the first pass,
 # over 70 um from the nearest new buffer). The wires of the nets so named,
 # read from this session's log, are taken off and the route runs again.
-proc route_eco {route_args tries} {
+# The names are also kept in 5_4_eco_route_nets.txt, so that a session
+# that the router ends for good is followed by one that takes those wires
+# off before its first route (Makefile, eco.done).
+set nets_file [file join $::env(RESULTS_DIR) 5_4_eco_route_nets.txt]
+
+proc take_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+proc route_eco {route_args tries nets_file taken} {
   set block [ord::get_db_block]
   set log [file join $::env(LOG_DIR) 5_4_eco_route.log]
-  set taken {}
   for {set try 1} {$try <= $tries} {incr try} {
     if {![catch {detailed_route {*}$route_args} message]} { return }
     if {![string match *DRT-1231* $message]} { error $message }
@@ -120,18 +130,33 @@ proc route_eco {route_args tries} {
     if {![llength $nets]} {
       error "eco: DRT-1231 again on nets whose wires were taken off ($taken)"
     }
+    set stream [open $nets_file a]
     foreach net $nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts $stream [$net getName]
       lappend taken [$net getName]
     }
+    close $stream
+    take_wires $nets
     puts "eco: route try $try stopped on DRT-1231, wires of [llength $nets] more nets taken off: [join $taken { }]"
   }
   error "eco: detailed route stopped $tries times"
 }
 
 if {$eco_touched > 0} {
+  set taken {}
+  if {[file exists $nets_file]} {
+    set stream [open $nets_file]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: no net $name in $nets_file" }
+      take_wires [list $net]
+      lappend taken $name
+    }
+    close $stream
+    puts "eco: wires of [llength $taken] nets named by DRT-1231 in an earlier session taken off: [join $taken { }]"
+  }
   read_guides $::env(RESULTS_DIR)/5_4_eco_edit.guide
-  route_eco $route_args 4
+  route_eco $route_args 4 $nets_file $taken
 }
 
 filler_placement $::env(FILL_CELLS)
