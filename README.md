@@ -261,8 +261,7 @@ rests on a limited base:
   interface document's figure of one cycle covers it).
 - A new training inside training while a data mark of count 2 or more
   waits is not covered by the rule for a new training in data and is not
-  tested. Mutant survivors of the repaired RTL are listed, not reasoned,
-  in `tests/cases/README.rst` Section 5.
+  tested.
 - Lockstep against release 1.0 masks the ports in the windows the
   repairs change, so a fault seen only there rests on the directed cases.
 - Release 1.1 has not been routed, extracted or signed off: slack per
@@ -276,9 +275,13 @@ rests on a limited base:
   free-running ones coarsely: run H1 needed 9,894 hold buffers against
   7,130, and its worst path at global route (-4.7 ps) launches 135 ps
   later than it captures.
-- Mutant survivors of the seed 1 draw on the 1.1 RTL that the prover did
-  not decide are reasoned in `tests/cases/README.rst` Section 5, not
-  proved.
+- Mutant survivors that the prover did not decide are argued in
+  `tests/cases/README.rst` Section 5, not proved. Four of the five of the
+  default draw on the repaired RTL (26 of 30 and 19 of 20, the first at
+  its bar) change no port in any sequence, and the fifth acts only while
+  `scan_mode` is high, where the specification defines no function of
+  the AXI port. Those of the seed 1 draw on the 1.1 RTL are reasoned
+  there too.
 
 - CI time rests on one run within the 20-minute aim: the landing CI of
   `53fb970` took 925 s, while every clean clone on this machine, beside
