@@ -68,7 +68,7 @@
       "+test=collisions",
       "+test=axi",
       "+test=phase +then=retrain_data",
-      "+test=streams",
+      "+test=streams +then=retrain_train",
       "+test=polarity +then=retrain_queue",
       "+test=sram +then=read_train",
       "+test=abort +then=detect_end",

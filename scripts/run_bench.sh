@@ -10,7 +10,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-CASES_ALL="workload rst_core rst_cfg stalls collisions axi phase streams polarity sram abort reset_axi end_edge read_train retrain_data detect_end short_reset retrain_queue"
+CASES_ALL="workload rst_core rst_cfg stalls collisions axi phase streams polarity sram abort reset_axi end_edge read_train retrain_data detect_end short_reset retrain_queue retrain_train"
 PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
 OBJ=$BUILD/obj

@@ -297,6 +297,7 @@ module whipbird_tb;
   int          lane_pos    [4] = '{0, 0, 0, 0};
   int          lane_lim    [4] = '{0, 0, 0, 0};
   int          lane_stop   [4] = '{-1, -1, -1, -1};
+  int          lane_gate   [4] = '{-1, -1, -1, -1};
   bit          lane_run    [4] = '{0, 0, 0, 0};
   bit          lane_hold   [4] = '{0, 0, 0, 0};
   bit          lane_force  [4] = '{0, 0, 0, 0};
@@ -900,6 +901,7 @@ module whipbird_tb;
     if (lane_force[lane]) return 1'b1;
     if (lane_hold[lane]) return 1'b0;
     if (lane_stop[lane] >= 0 && pos >= lane_stop[lane]) return 1'b0;
+    if (lane_gate[lane] >= 0 && pos >= lane_gate[lane]) return 1'b0;
     if (lane == WB) begin
       if (pkt >= 0 && pos == pk_first_mark[pkt] && acq_seen < mark_need) return 1'b0;
       if (follow_on && pos < follow_in[WB]) begin
@@ -1376,6 +1378,52 @@ module whipbird_tb;
       end
       bin_pause_hook(p, number(words[1]), number(words[2]));
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // New training inside a training
+  // ------------------------------------------------------------------
+
+  // wideband line L and bin B of a packet taken D edges apart, the bin later for D > 0
+  task automatic meet_hook(int p, int line, int bin, int delta);
+    int wb_at;
+    int bin_at;
+    int wb_edge;
+    int bin_edge;
+    int first;
+    int second;
+    wb_at  = pk_in_base[p][WB] + line;
+    bin_at = pk_in_base[p][BIN] + bin;
+    lane_gate[WB]  = wb_at;
+    lane_gate[BIN] = bin_at;
+    while (live(p) && !(lane_pos[WB] >= wb_at && lane_pos[BIN] >= bin_at)) @(negedge clk_core);
+    if (!live(p)) return;
+
+    // Both lanes run without gaps here, so that each item is offered on the edge after its gate opens.
+    gap_mode[WB]  = 0;
+    gap_mode[BIN] = 0;
+    first  = (delta >= 0) ? WB : BIN;
+    second = (delta >= 0) ? BIN : WB;
+    wb_edge  = -1;
+    bin_edge = -1;
+    lane_gate[first] = -1;
+    for (int waited = 0; live(p) && (wb_edge < 0 || bin_edge < 0) && waited <= STAGE_STUCK; waited++) begin
+      if (waited == magnitude(delta)) lane_gate[second] = -1;
+      @(negedge clk_core);
+      if (wb_edge < 0 && lane_pos[WB] > wb_at) wb_edge = cycle;
+      if (bin_edge < 0 && lane_pos[BIN] > bin_at) bin_edge = cycle;
+    end
+    lane_gate[WB]  = -1;
+    lane_gate[BIN] = -1;
+    gap_mode[WB]   = gap_default[WB];
+    gap_mode[BIN]  = gap_default[BIN];
+    if (!live(p)) return;
+
+    note($sformatf("train_meet: wideband line %0d taken at edge %0d, bin %0d at edge %0d", line + 1, wb_edge, bin + 1,
+                   bin_edge));
+    if (wb_edge < 0 || bin_edge < 0 || bin_edge - wb_edge != delta)
+      fail($sformatf("train_meet: packet %0d needs bin %0d taken %0d edges after wideband line %0d, taken at edges %0d and %0d",
+                     p, bin + 1, delta, line + 1, bin_edge, wb_edge));
   endtask
 
   // ------------------------------------------------------------------
@@ -1892,6 +1940,7 @@ module whipbird_tb;
       lane_pos[l]    = pk_in_base[p][l];
       lane_lim[l]    = pk_in_base[p][l] + pk_in_n[p][l];
       lane_stop[l]   = -1;
+      lane_gate[l]   = -1;
       lane_hold[l]   = 1'b0;
       lane_run[l]    = 1'b1;
       lane_reload[l] = 1'b1;
@@ -2148,6 +2197,9 @@ module whipbird_tb;
       end
       begin
         if (key_lines("bin_pause", p, lines) > 0) bin_pauses(p);
+      end
+      begin
+        if (key_numbers("train_meet", p, values)) meet_hook(p, values[0], values[1], values[2]);
       end
     join
   endtask
@@ -3347,7 +3399,7 @@ module whipbird_tb;
     case (name)
       "workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi", "phase", "streams", "polarity", "sram",
       "abort", "reset_axi", "end_edge", "read_train", "retrain_data", "detect_end", "short_reset",
-      "retrain_queue":
+      "retrain_queue", "retrain_train":
         return 1'b1;
       default:
         return 1'b0;
@@ -3430,6 +3482,7 @@ module whipbird_tb;
     lane_pos    = '{0, 0, 0, 0};
     lane_lim    = '{0, 0, 0, 0};
     lane_stop   = '{-1, -1, -1, -1};
+    lane_gate   = '{-1, -1, -1, -1};
     lane_run    = '{0, 0, 0, 0};
     lane_hold   = '{0, 0, 0, 0};
     lane_force  = '{0, 0, 0, 0};

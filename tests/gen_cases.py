@@ -24,7 +24,8 @@ STEPS = float(wm.TURN)
 PILOT_TOLERANCE = 32
 
 CASES = ["workload", "rst_core", "rst_cfg", "stalls", "collisions", "axi",
-         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "end_edge", "read_train", "retrain_data", "detect_end", "short_reset", "retrain_queue"]
+         "phase", "streams", "polarity", "sram", "abort", "reset_axi", "end_edge", "read_train", "retrain_data", "detect_end", "short_reset", "retrain_queue",
+         "retrain_train"]
 
 # Legacy training fields, subcarriers -26..26
 LEGACY_STF = [0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
@@ -1063,11 +1064,16 @@ class RetrainBuilder:
             self.position["wb"], self.position["bin"], self.position["rd"], len(self.outputs["rsmp"]),
             int(end_of_training), int(no_gaps)))
 
-    def training(self, response):
+    def training(self, response, after_first=None):
         self.reference = self.block.rotator.offset
         self.segment = 0
         lines = training_bins(self.rng, response, self.spec["training_noise"])
-        self.push_bins(lines)
+        if after_first is None:
+            self.push_bins(lines)
+        else:
+            self.push_bins(lines[:1])
+            after_first()
+            self.push_bins(lines[1:])
         self.response = response
 
     def data_symbol(self, number, pilots=True, in_flight=False):
@@ -1084,8 +1090,13 @@ class RetrainBuilder:
         self.mark_offsets.append((number, applied))
         if not pilots:
             return
+        self.symbol_pilots(number, applied, in_flight)
+        if not in_flight:
+            self.stage()
 
-        # pilots seen through the offset applied, against the latest training
+    def symbol_pilots(self, number, applied, in_flight=False):
+        """Pilot bins of data mark number, seen through the offset applied, against the latest training."""
+        spec = self.spec
         length = spec["symbol_length"]
         middle = 2 * length + self.segment * length + (length - 1) / 2
         phase = (self.residual * (middle - (length - 0.5)) + spec["common"][self.part] + self.reference
@@ -1096,8 +1107,6 @@ class RetrainBuilder:
         lines = pilot_bins(self.rng, self.response, config, polarity, phase, slope, spec["pilot_noise"])
         self.push_bins(lines, defer_last=in_flight)
         self.segment += 1
-        if not in_flight:
-            self.stage()
 
     def build(self):
         spec = self.spec
@@ -1164,6 +1173,102 @@ class RetrainBuilder:
         return packet
 
 
+class TrainInTrainBuilder(RetrainBuilder):
+    """A training cut by a new training while data mark 2 of the running count waits.
+
+    The front end gives the cut training's first bins, then the wideband lane up to the third data
+    mark after it, which waits for an offset. The new training follows, then the pilots of the marks
+    already taken, and from the waiting mark on each data symbol in turn. With spec["meet"] set, the
+    waiting mark and the new training's first bin share a stage and are taken that many edges apart,
+    the mark first for a positive count, and the model takes them in that order.
+    """
+
+    def build(self):
+        spec = self.spec
+        block = self.block
+        events_before = block.events
+        block.events = 0
+
+        frequency = 0.0
+        if spec["primary"] is not None:
+            self.inputs["pri"] = primary_packet(self.rng, spec["primary"])
+            for samples in self.inputs["pri"]:
+                self.outputs["acq"].extend(block.push_primary(samples))
+            frequency = steps_per_sample(spec["primary"]["cfo_hz"], WIDEBAND_RATE)
+        self.outputs["acq_trace"] = dict(block.acquisition.trace)
+        locked = block.acquisition.state == wm.ACQ_LOCKED
+        self.residual = frequency - (wm.wrap20(block.acquisition.frequency_word) if locked else 0)
+        self.inputs["wb"] = self.wideband(frequency)
+        config = block.packet_config()
+
+        # a whole training and its data symbols, where the cut training is one in data
+        self.part = 0
+        before = spec["before"]
+        if before:
+            self.push_wideband(self.data_marks[0])
+            self.training(channel(self.rng, 4, 20000) * occupied(config))
+            self.stage(end_of_training=True)
+            for number in range(before):
+                self.data_symbol(number)
+            self.history += block.pilot.history
+
+        # first bins of the cut training, then marks 0 and 1 of the count and mark 2, which waits
+        self.push_wideband(self.data_marks[before])
+        lines = training_bins(self.rng, channel(self.rng, 4, 20000) * occupied(config), spec["training_noise"])
+        self.push_bins(lines[:spec["cut"]])
+        self.stage()
+        waiting = before + 2
+        taken = {}
+        for number in range(before, waiting):
+            self.push_wideband(self.data_marks[number + 1])
+            taken[number] = block.rotator.offset
+        self.meet_at = (self.data_marks[waiting], self.position["bin"])
+
+        def take_waiting():
+            self.push_wideband(self.data_marks[waiting + 1])
+            assert self.outputs["waited_at"] == self.data_marks[waiting] and block.waiting == "wait_offset"
+
+        meet = spec["meet"]
+        if meet is None or meet >= 0:
+            take_waiting()
+        if meet is None:
+            self.stage()
+
+        # the new training keeps the count, and the mark waits through it
+        self.part = 1
+        response = channel(self.rng, 4, 20000) * occupied(config)
+        self.training(response, after_first=take_waiting if meet is not None and meet < 0 else None)
+        self.stage(end_of_training=True)
+        assert block.held is not None and block.rotator.data_marks == 2
+
+        # the first fit gives OFS(2), which releases the waiting mark
+        for number in range(before, waiting):
+            self.mark_offsets.append((number, taken[number]))
+            self.symbol_pilots(number, taken[number])
+            if number == before:
+                assert block.pilot.offset(2) is not None
+                rotated, mark = block.resume_wideband()
+                self.outputs["rot"].append((mark, rotated))
+            self.stage()
+            if number == before:
+                self.push_reads(spec["reads"])
+        for number in range(waiting, len(self.data_marks)):
+            self.data_symbol(number)
+        self.history += block.pilot.history
+        self.push_wideband(len(self.inputs["wb"]))
+
+        packet = Packet()
+        packet.inputs = self.inputs
+        self.outputs["pilot_history"] = self.history
+        packet.outputs = self.outputs
+        packet.events = block.events
+        block.events |= events_before
+        packet.registers = block.end_registers()
+        packet.residual = self.residual
+        packet.compare_registers = True
+        return packet
+
+
 RETRAIN_DEFAULT = {
     "primary": None,
     "symbol_length": 64,
@@ -1178,13 +1283,15 @@ RETRAIN_DEFAULT = {
     "training_noise": 12,
     "pilot_noise": 12,
     "reads": 32,
+    "cut": None,
+    "meet": None,
 }
 
 
-def retrain_packet(case, rng, **options):
+def retrain_packet(case, rng, builder_class=RetrainBuilder, **options):
     spec = dict(RETRAIN_DEFAULT)
     spec.update(options)
-    builder = RetrainBuilder(case.block, rng, spec)
+    builder = builder_class(case.block, rng, spec)
     packet = builder.build()
     index = len(case.writer.packets)
     case.writer.packets.append(packet)
@@ -1368,6 +1475,62 @@ def case_retrain_queue(case):
             assert offsets[3] == offsets[4] == offsets[2] != 0
 
 
+# ------------------------------------------------------------------
+# New training inside a training, a data mark waiting
+# ------------------------------------------------------------------
+
+MEET_EDGES = [-3, -2, -1, 0, 1, 2, 3]
+
+
+def case_retrain_train(case):
+    rng = case.rng
+
+    # Marks 0 to 2 during the packet's first training, cut after 3,000 bins. Mark 2 waits through
+    # the new training, and its offset is OFS(2) of the restarted tracking, from an offset of 0.
+    packet, builder = retrain_packet(case, rng, builder_class=TrainInTrainBuilder, before=0, after=7, cut=3000,
+                                     common=(0.0, 0.1 * STEPS), slope=(0.0, 0.0), training_noise=0, pilot_noise=0)
+    offsets = dict(builder.mark_offsets)
+    assert offsets[0] == offsets[1] == 0
+    assert abs(wm.wrap20(offsets[2] - int(0.1 * STEPS))) <= 2 * PILOT_TOLERANCE, offsets
+    assert len(packet.outputs["rsmp"]) == 7
+    assert "WB_WAIT" in event_names(packet.events)
+    case.key("phase_zero", "0 2 %d" % PILOT_TOLERANCE)
+
+    # locked, 80-sample symbols, the first training cut inside its first symbol
+    packet, builder = retrain_packet(case, rng, builder_class=TrainInTrainBuilder, primary=primary_spec(rng, 60e3),
+                                     symbol_length=80, before=0, after=6, cut=700,
+                                     common=(0.0, -0.08 * STEPS))
+    assert [kind for kind, _ in packet.outputs["acq"]] == ["detect", "timing"]
+    assert len(packet.outputs["rsmp"]) == 6
+
+    # A new training in data after four data symbols is cut in turn. Marks 0 and 1 of the restarted
+    # count keep the offset in force, which also starts the tracking of the last training.
+    packet, builder = retrain_packet(case, rng, builder_class=TrainInTrainBuilder, before=4, after=6, cut=2500,
+                                     common=(0.12 * STEPS, -0.05 * STEPS))
+    offsets = dict(builder.mark_offsets)
+    assert offsets[4] == offsets[5] == offsets[3] != 0
+    history = packet.outputs["pilot_history"]
+    assert history[4]["phase"] == (offsets[3] + history[4]["intercept"]) % wm.TURN
+    assert offsets[6] == history[4]["offset_next"] != offsets[3]
+    assert len(packet.outputs["rsmp"]) == 4 + 6
+
+    # the new training's first bin as the packet's second bin
+    packet, builder = retrain_packet(case, rng, builder_class=TrainInTrainBuilder, before=0, after=5, cut=1,
+                                     common=(0.0, 0.2 * STEPS))
+    offsets = dict(builder.mark_offsets)
+    assert offsets[0] == offsets[1] == 0 != offsets[2]
+
+    # The waiting mark and the new training's first bin taken 3 edges apart either way, or together.
+    # Taken in either order, they give the same outputs.
+    for meet in MEET_EDGES:
+        packet, builder = retrain_packet(case, rng, builder_class=TrainInTrainBuilder, before=0, after=4, cut=2100,
+                                         meet=meet, common=(0.0, -0.15 * STEPS))
+        index = len(case.writer.packets) - 1
+        case.key("train_meet", "%d %d %d %d" % ((index,) + builder.meet_at + (meet,)))
+        offsets = dict(builder.mark_offsets)
+        assert offsets[0] == offsets[1] == 0 != offsets[2]
+
+
 TITLES = {
     "workload": "three full packets offered at 320 MS/s per antenna in bursts",
     "rst_core": "core reset alone in the training of packet 0 and the data of packet 2, the next packets complete",
@@ -1388,6 +1551,7 @@ TITLES = {
     "short_reset": "core reset pulses of one to four edges against a core-side access in progress",
     "retrain_data": "new training in data, data symbols as marks and samples then pilots",
     "retrain_queue": "new training right behind back-to-back pilots, swept over a gap",
+    "retrain_train": "new training inside a training while data mark 2 waits for its offset",
 }
 
 

@@ -433,3 +433,38 @@ def test_training_restart_outside_data_keeps_count():
     feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
     assert block.rotator.data_marks == 2
     assert block.estimator.state == wm.EST_DATA
+
+
+def test_training_restart_outside_data_keeps_waiting_mark():
+    # a new training in data restarts the count and is cut in its first symbol
+    block = retrain_packet()
+    for _ in range(4):
+        offset = data_mark(block)
+        data_pilots(block, offset)
+    in_force = block.rotator.offset
+    block.push_bin(1, 0, 0, [(100, 0), (0, 100)])
+    assert block.rotator.data_marks == 0
+
+    # marks 0 and 1 keep the offset, mark 2 waits for OFS(2)
+    assert data_mark(block) == in_force
+    assert data_mark(block) == in_force
+    assert block.push_wideband(0x3, WIDEBAND_SAMPLE) is None
+    assert block.waiting == "wait_offset"
+
+    # the new training outside data keeps the count and the waiting mark
+    feed_training(block, RETRAIN_Y1, RETRAIN_Y2)
+    assert block.estimator.state == wm.EST_DATA
+    assert block.held is not None and block.released == []
+    assert block.rotator.data_marks == 2
+    assert block.pilot.offsets == {0: in_force, 1: in_force}
+
+    # the first fit after its pass releases mark 2 with OFS(2) of the restarted tracking
+    assert block.resume_wideband() is None and block.held is not None
+    assert data_pilots(block, in_force) is not None
+    first = block.pilot.history[0]
+    assert first["phase"] == (in_force + first["intercept"]) % wm.TURN
+    phase = (block.rotator.theta + first["offset_next"]) % wm.TURN
+    rotated, mark = block.resume_wideband()
+    assert mark == 1 and rotated == [wm.rot(x[0], x[1], phase) for x in WIDEBAND_SAMPLE]
+    assert block.rotator.offset == first["offset_next"]
+    assert block.rotator.data_marks == 3

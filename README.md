@@ -259,9 +259,14 @@ rests on a limited base:
 - After an end by `CTRL.ABORT` in data, `eq_rd_ready` stays high for one
   more cycle, so a read can be taken on the edge after the end (the
   interface document's figure of one cycle covers it).
-- A new training inside training while a data mark of count 2 or more
-  waits is not covered by the rule for a new training in data and is not
-  tested.
+- A new training inside a training keeps the NCO's count of data marks,
+  so a data mark 2 that waits goes on waiting through it and takes
+  `OFS(2)` of the restarted pilot tracking (`doc/spec.rst` Sections 6,
+  7.3 and 9). The `retrain_train` case tests this in eleven packets,
+  with the new training's first bin taken from 3 edges before to 3
+  edges after the waiting mark, and passes on the RTL of `a29f345` in
+  run `+test=streams` (`tests/cases/README.rst` Section 4.4). Like the
+  other cases it judges the ports only.
 - Lockstep against release 1.0 masks the ports in the windows the
   repairs change, so a fault seen only there rests on the directed cases.
 - Release 1.1 has not been routed, extracted or signed off: slack per
