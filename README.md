@@ -68,7 +68,7 @@ its run.
 | SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; H2 |
 | Workload energy | 5,955.8 nJ | 2,622 nJ (estimate) | F6; H2 |
 | `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on the repaired RTL, `84cb80a` |
-| Bench, 12 runs | 12 cases | 12 runs playing 18 cases, all pass | sign-off `bench`, `84cb80a` |
+| Bench, 12 runs | 12 cases | 12 runs playing 19 cases, all pass | sign-off `bench`, `f4e71fc` |
 | Every output port against 1.0 in every cycle | \- | equal outside the repaired windows, 4 seeds of 500,000 cycles | `make lockstep`, `d963a60` |
 | Coverage, lines and branches | passes | 98.9% and 98.1% | sign-off `coverage`, `84cb80a` |
 | Mutants, default draw | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, `84cb80a` |
