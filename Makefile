@@ -160,11 +160,11 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $@ $(RESULTS)/5_4_eco_route_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^eco: wrote 5_4_eco_edit.odb' $(ECO_LOG).log
-	for session in 1 2 3; do \
+	for session in 1 2 3 4; do \
 	  named=$$(cat $(RESULTS)/5_4_eco_route_nets.txt 2>/dev/null | wc -l || true); \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; then break; fi; \
 	  cp $(ECO_LOG)_route.log $(ECO_LOG)_route_$$session.log; \
-	  if [ $$session -eq 3 ] || [ $$(cat $(RESULTS)/5_4_eco_route_nets.txt 2>/dev/null | wc -l || true) -le $$named ]; then exit 1; fi; \
+	  if [ $$session -eq 4 ] || [ $$(cat $(RESULTS)/5_4_eco_route_nets.txt 2>/dev/null | wc -l || true) -le $$named ]; then exit 1; fi; \
 	  echo "eco: route session $$session ended after DRT-1231, next session takes the named wires off first"; \
 	done
 	grep -q '^eco: wrote 5_4_eco.odb' $(ECO_LOG)_route.log

@@ -204,12 +204,11 @@ since a detailed route with the extraction loaded needed more than the
 machine's 47 GB (run F3). It routes the changed nets, if any; the router
 walks the whole die even for a few. When the router stops on DRT-1231 (a
 pin without an access point) on a net that no edit touched, as on run
-K1, the wires of the nets named in the session's log are taken off and
-the route runs again, up to four times. Those nets are also written to
-``5_4_eco_route_nets.txt``, and when a session ends on an error after
-naming more of them, ``make`` starts the session again, up to three
-times, and the new session takes their wires off before its first
-route. Without a route it checks that
+K1, the nets named in the session's log are written to
+``5_4_eco_route_nets.txt`` and the session ends. ``make`` then starts it
+again, up to four sessions in all and only while each names more nets,
+and the new session takes those nets' wires off before its first route.
+Without a route it checks that
 every net keeps its wires. It then extracts again, or reads the first
 session's extraction when nothing was routed, and repairs setup and hold
 by threshold swaps of the same layout, which keep the routing: a path

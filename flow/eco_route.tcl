@@ -97,49 +97,39 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # On a routed block the router can stop with DRT-1231, a pin without an
 # access point, on a net that no edit touched (run K1:
 # u_regs.u_core.g_pilot[17].entry[3]'s SE pin, 20% into the first pass,
-# over 70 um from the nearest new buffer). The wires of the nets so named,
-# read from this session's log, are taken off and the route runs again.
-# The names are also kept in 5_4_eco_route_nets.txt, so that a session
-# that the router ends for good is followed by one that takes those wires
-# off before its first route (Makefile, eco.done).
+# over 70 um from the nearest new buffer). The nets so named, read from
+# this session's log, are added to 5_4_eco_route_nets.txt and the session
+# ends; the next one (Makefile, eco.done) takes their wires off before its
+# first route. Run K2's routed repair came from such a second session, and
+# routing again in the same session, after the error, is not used, so that
+# a rebuild takes the same path.
 set nets_file [file join $::env(RESULTS_DIR) 5_4_eco_route_nets.txt]
 
-proc take_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-
-proc route_eco {route_args tries nets_file taken} {
+proc route_eco {route_args nets_file taken} {
   set block [ord::get_db_block]
-  set log [file join $::env(LOG_DIR) 5_4_eco_route.log]
-  for {set try 1} {$try <= $tries} {incr try} {
-    if {![catch {detailed_route {*}$route_args} message]} { return }
-    if {![string match *DRT-1231* $message]} { error $message }
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { error "eco: no pin in '$pin'" }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-      set net [[$inst findITerm $term] getNet]
-      if {$net ne "NULL" && [$net getName] ni $taken} { lappend nets $net }
+  if {![catch {detailed_route {*}$route_args} message]} { return }
+  if {![string match *DRT-1231* $message]} { error $message }
+
+  set stream [open [file join $::env(LOG_DIR) 5_4_eco_route.log]]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { error "eco: no pin in '$pin'" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set net [[$inst findITerm $term] getNet]
+    if {$net ne "NULL" && [$net getName] ni $taken && [$net getName] ni $names} {
+      lappend names [$net getName]
     }
-    if {![llength $nets]} {
-      error "eco: DRT-1231 again on nets whose wires were taken off ($taken)"
-    }
-    set stream [open $nets_file a]
-    foreach net $nets {
-      puts $stream [$net getName]
-      lappend taken [$net getName]
-    }
-    close $stream
-    take_wires $nets
-    puts "eco: route try $try stopped on DRT-1231, wires of [llength $nets] more nets taken off: [join $taken { }]"
   }
-  error "eco: detailed route stopped $tries times"
+  if {![llength $names]} {
+    error "eco: DRT-1231 again on nets whose wires were taken off ($taken)"
+  }
+  set stream [open $nets_file a]
+  foreach name $names { puts $stream $name }
+  close $stream
+  error "eco: route stopped on DRT-1231, nets for the next session: [join $names { }]"
 }
 
 if {$eco_touched > 0} {
@@ -149,14 +139,14 @@ if {$eco_touched > 0} {
     foreach name [split [string trim [read $stream]] "\n"] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "eco: no net $name in $nets_file" }
-      take_wires [list $net]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       lappend taken $name
     }
     close $stream
     puts "eco: wires of [llength $taken] nets named by DRT-1231 in an earlier session taken off: [join $taken { }]"
   }
   read_guides $::env(RESULTS_DIR)/5_4_eco_edit.guide
-  route_eco $route_args 4 $nets_file $taken
+  route_eco $route_args $nets_file $taken
 }
 
 filler_placement $::env(FILL_CELLS)
