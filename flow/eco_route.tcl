@@ -82,10 +82,15 @@ proc vt_fix {side margin} {
 # Detailed routing, fill, supplies
 # ------------------------------------------------------------------
 
-# The router walks the whole die even for a few nets (about an hour here),
-# so it runs only when a net lost its wires: after a trim of the clk_cfg
-# stage, a move of port buffers or a hold buffer. It follows the guides
-# that the first session's incremental global route wrote.
+# The route runs only when a net lost its wires: after a trim of the
+# clk_cfg stage, a move of port buffers or a hold buffer. It then takes
+# every signal wire off and routes the whole block again from the guides
+# that the first session's incremental global route wrote. Routing only
+# the changed nets on top of the kept wires walked the whole die as well,
+# and on run K2 (13 hold buffers, 31 nets) it left 1,256 violations after
+# its first pass and 1,227 halfway through the next, mostly M1 and M2
+# spacing, where the block's own route had come down from 22,328 to
+# 2,043 in the same passes.
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -133,6 +138,15 @@ proc route_eco {route_args nets_file taken} {
 }
 
 if {$eco_touched > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets taken off for the route"
   set taken {}
   if {[file exists $nets_file]} {
     set stream [open $nets_file]
