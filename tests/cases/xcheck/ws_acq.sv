@@ -19,6 +19,7 @@ module ws_acq (
   input  logic [15:0] cfg_power_min,
   input  logic [9:0]  cfg_timing_min,
   input  logic        packet_end,
+  input  logic        abort,
   output logic        acq_detect,
   output logic        acq_timing,
   output logic        acq_fail,
@@ -57,6 +58,7 @@ module ws_acq (
   logic [2:0] state;
   logic [3:0] step;
   logic       restart;
+  logic       renew;
   logic       detect_now;
   logic       fail_now;
   logic       timing_now;
@@ -80,6 +82,11 @@ module ws_acq (
 
   assign accept = pri_valid & pri_ready;
 
+  // A sample accepted in the cycle after a wb_end transfer opens the next
+  // search. One accepted with an abort or a failure belongs to the search
+  // that ends and is discarded.
+  assign renew = accept & restart & ~abort & ~fail_now;
+
   // Samples reach the metric only in search and coarse. Capture, fine and
   // locked discard it, and search starts again from cleared sums.
   assign metric_on = state == SEARCH || state == COARSE;
@@ -90,7 +97,7 @@ module ws_acq (
       in_valid <= 1'b0;
     end else begin
       in_write <= accept;
-      in_valid <= accept & ~restart & metric_on;
+      in_valid <= (accept & ~restart & metric_on) | renew;
     end
   end
 
@@ -109,7 +116,7 @@ module ws_acq (
     end else begin
       sample_count <= sample_count + 16'(accept);
       if (restart) begin
-        search_count <= '0;
+        search_count <= 6'(renew);
       end else if (accept && search_count != 6'd32) begin
         search_count <= search_count + 6'd1;
       end
@@ -119,8 +126,8 @@ module ws_acq (
   always_ff @(posedge input_clk) begin
     in_sample <= {pri_q1, pri_i1, pri_q0, pri_i0};
     in_index  <= sample_count[8:0];
-    in_early  <= search_count < 6'd16;
-    in_tested <= search_count >= 6'd31;
+    in_early  <= renew || search_count < 6'd16;
+    in_tested <= !renew && search_count >= 6'd31;
   end
 
   // ------------------------------------------------------------------
@@ -261,7 +268,7 @@ module ws_acq (
     if (!rst_n) begin
       det_count <= '0;
     end else if (restart) begin
-      det_count <= accept ? sample_count + 16'd1 : sample_count;
+      det_count <= accept && !renew ? sample_count + 16'd1 : sample_count;
     end else begin
       det_count <= det_count + 16'd1;
     end
