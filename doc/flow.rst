@@ -43,7 +43,7 @@ Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed o
                 ``flow/cfg_stage.tcl``
 Routed repair   ``flow/eco.tcl``,                    extraction at both corners, ``clk_cfg``
                 ``flow/eco_route.tcl``,              chain trimmed, port buffers, hold
-                ``flow/eco_common.tcl``,             buffers, route of the changed nets,
+                ``flow/eco_common.tcl``,             buffers, route of the whole block,
                 ``flow/same_layout.tcl``             setup and hold by threshold swaps
 Recovery        ``flow/vt_recover.tcl``              LVT logic to RVT where slack allows
 Final           ``flow/pre_final.tcl``               M8 and M9 resistance for the IR analysis,
@@ -201,8 +201,12 @@ a net that a buffer splits (run K1). It then takes the wires off every
 net whose pins changed and writes ``5_4_eco_edit.odb`` with its guides.
 The second, ``flow/eco_route.tcl``, holds no extraction while it routes,
 since a detailed route with the extraction loaded needed more than the
-machine's 47 GB (run F3). It routes the changed nets, if any; the router
-walks the whole die even for a few. When the router stops on DRT-1231 (a
+machine's 47 GB (run F3). When an edit took any wire off, it takes every
+signal net's wires off and routes the whole block again from the guides
+of the first session's incremental global route (run K2: 63 minutes, 0
+violations). Routing only the changed nets on top of the kept wires
+walked the whole die as well and, on run K2, stood at 1,227 violations
+in its second pass. When the router stops on DRT-1231 (a
 pin without an access point) on a net that no edit touched, as on run
 K1, the nets named in the session's log are written to
 ``5_4_eco_route_nets.txt`` and the session ends. ``make`` then starts it

@@ -258,8 +258,9 @@ again, and the session went on as intended:
 
   eco: route try 1 stopped on DRT-1231, wires of 1 more nets taken off: net10500
 
-The second route of that session had not run to its end when this
-record was written.
+The second route of that session had not run to its end when K1's
+databases were lost with the machine. Run K2 built the block again from
+an empty build and took the stage further (``signoff_k2.rst``).
 
 6 What failed and what was not run
 ==================================

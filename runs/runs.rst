@@ -25,7 +25,8 @@ placement runs G0 to G2), and the hand-off views of F2
 with their check in ``views_f2.rst``. Release 1.0 rebuilt for its power
 by part and unit is run F6 (``power_f6.rst``), and release 1.1's first
 runs are T2 and H1 (``gating_h1.rst``); its repairs were laid out in
-runs C1 and K1 (``repairs_k1.rst``).
+runs C1 and K1 (``repairs_k1.rst``), and run K2 rebuilt it from an empty
+build through sign-off (``signoff_k2.rst``).
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -129,4 +130,18 @@ K1     (same run)            detailed   \-        \-           \-        \-     
                              route
 K1     (same run)            routed     +11.4     0            -9.2      \-        \-     \-          \-      ``repairs_k1.rst``
                              extracted
+K2     ``6fab444`` to        clock      +8.1      \-           +13.9     \-        \-     \-          \-      ``signoff_k2.rst``
+       ``d63a5cf``, one      tree
+       ``make signoff``
+       from an empty build
+K2     (same run)            global     -3.4      -3           +15.0     0         \-     \-          \-      ``signoff_k2.rst``
+                             route
+K2     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``signoff_k2.rst``
+                             route
+K2     (same run)            routed     +13.3     0            +1.4      \-        0      \-          \-      ``signoff_k2.rst``
+                             repair,
+                             routed
+                             again
+K2     (same run)            recovered  +10.0     0            +1.6      \-        \-     16,290.6    52.31%  ``signoff_k2.rst``
+                             final
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

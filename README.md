@@ -10,13 +10,12 @@ flat ASAP7 block at 1.0625 GHz with six SRAM macros.
 
 ![routed layout](runs/figures/routed.png)
 
-## Release 1.1 in progress
+## Release 1.1
 
-The current commit carries the RTL of release 1.1. It lowers the
-workload power by clock gating: every register bank that loads under a
-condition, and each SRAM, is clocked only in the cycles that use it
-(`doc/spec.rst` Section 10.5). It also repairs five faults of the RTL
-and the balance of the two clocks:
+Release 1.1 lowers the workload power by clock gating: every register
+bank that loads under a condition, and each SRAM, is clocked only in the
+cycles that use it (`doc/spec.rst` Section 10.5). It also repairs five
+faults of the RTL and the balance of the two clocks:
 
 - A packet end by `wb_end` is taken at the port transfer in every unit,
   so every transfer after it belongs to the next packet (`doc/spec.rst`
@@ -38,89 +37,64 @@ and the balance of the two clocks:
   (`doc/integration.rst` Section 3).
 
 Each RTL repair has a directed case of the testbench that fails on the
-RTL of `db25b71` and passes now, and the six cases run inside the twelve
-sign-off runs (`runs/repairs_k1.rst`, Section 2). Release 1.1 is not
-signed off. Its layout run K1 (commit `ff2a282`) routed the block with 0
-detailed-route violations, and its routed repair stage then stopped on
-its own check that no net lost its wires (120,442 nets with wires
-against 120,451 before the repair): the stage's threshold trim of the
-`clk_cfg` delay stage ran under incremental global routing. The stage
-was mended in `f01e90d` (that trim first, hold buffers for misses no
-swap can mend, the route in a session of its own) and `807621d` (a route
-stopped by DRT-1231 runs again), and K1 continues from its routed
-database with it. Until that run is signed off there is no
-final database of 1.1, and the
-table of targets further below still gives release 1.0, commit
-`870276a`, which stays buildable from that commit. `signoff/pending`
-lists the targets of 1.1 not yet shown. No ECO or metal change of an
-earlier layout is needed, since K1 builds the block from synthesis.
+RTL of `db25b71` and passes now, and the cases run inside the twelve
+sign-off runs (`runs/repairs_k1.rst`, Section 2). Run K2
+(`runs/signoff_k2.rst`) built release 1.1 from an empty build with one
+`make signoff NUM_CORES=8` through routing, the routed repair stage,
+leakage recovery, the hand-off views and the whole sign-off run. The
+sign-off passed 27 checks and failed two, so release 1.1 is not signed
+off:
 
-The table gives what release 1.1 has measured so far, each figure with
-its run.
+- `clocks`: three registers on port paths sit too far from the mean
+  `clk_core` arrival. The worst, `u_chest1.bypass` (head of scan chain
+  13), is 66.1 ps late at SS against the bar of 47.1 ps, on a leaf of
+  the `u_regs` branch that takes 106 ps. The next layout run must mend that leaf.
+- `faults`: the reset check's failing RTL copy predated the repairs and
+  no longer compiled. It was taken again from the repaired file, and the
+  check then passed alone on K2's build.
 
-| Figure | 1.0 | 1.1 so far | Run |
-|---|---|---|---|
-| Free-running `clk_core` flops | 6,022 | 314 | F6 and H1 synthesis (`runs/reports/H1_flop_clocks.txt`) |
-| Clock gates | 9 | 186 | F6 and H1 synthesis |
-| Cells after synthesis | 117,469 | 109,185 | F5 and K1 synthesis |
-| Power on the workload, TT | 51.16 mW (sign-off) | 22.52 mW (estimate, clock tree stage, before the repairs) | F6 sign-off `power`; H2 (`runs/gating_h1.rst`, Section 4) |
-| Standard cells | 19.24 mW (sign-off) | 5.69 mW (estimate) | F6; H2 |
-| SRAMs | 31.93 mW (sign-off) | 16.83 mW (estimate) | F6; H2 |
-| Workload energy | 5,955.8 nJ | 2,622 nJ (estimate) | F6; H2 |
-| `bench_cycles` | 123,575 | 123,575 | sign-off `bench` on the repaired RTL, `84cb80a` |
-| Bench, 12 runs | 12 cases | 12 runs playing 19 cases, all pass | sign-off `bench`, `f4e71fc` |
-| Every output port against 1.0 in every cycle | \- | equal outside the repaired windows, 4 seeds of 500,000 cycles | `make lockstep`, `d963a60` |
-| Coverage, lines and branches | passes | 98.9% and 98.1% | sign-off `coverage`, `84cb80a` |
-| Mutants, default draw | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, `84cb80a` |
-| Setup and hold after the tree's repair | -7.14 and +14.79 ps | +8.06 and +13.88 ps | F6 and K1 (`runs/repairs_k1.rst`, Section 4) |
-| Setup and hold at global route | -12.5 and +15.0 ps | -3.4 and +15.0 ps | F6 and K1, `scripts/report_stage_paths.tcl` |
-| Global route overflow | 0 | 0 | F6 and K1 |
-
-The power of 1.1 is an estimate by `scripts/power_estimate.sh` before
-routing and before the repairs, which read 51.78 mW on release 1.0's
-global route and 51.15 mW on its final database, against sign-off's
-51.16 mW. The SRAMs' part rests on their abstract views, and a compiled
-SRAM gates its clock internally, so the real saving there is smaller
-(`doc/integration.rst` Section 8.1).
+The targets table below gives K2 beside release 1.0. No ECO or metal
+change of an earlier layout is needed, since K2 builds the block from
+synthesis. Release 1.0, commit `870276a`, stays buildable from that
+commit.
 
 ## Targets and results
 
-The table gives each target of the specification with the measured result
-and the run that gave it. Run F5 (`runs/closure_f5.rst`) is one call of
-`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 10"` in a clean
-checkout of commit `3bef535` (RTL `621842e`), `build/` an empty link: it
-rebuilt every result from the committed files, and its whole `signoff run
-signoff/whipbird_sync.toml --record` ended `SIGNOFF PASS` (30 passed; not
-applicable: frozen, antenna, levels, record), with the project's own
-checks passing on the same database. Later commits change only how CI
-and the placement stage call the flow, with the same results
-(`runs/closure_f5.rst`, Section 5). Timing rests on the SRAMs'
-typical-only views and is an estimate.
+The table gives each target with release 1.0's result (run F5, one
+`make signoff` in a clean checkout of commit `3bef535`, RTL `621842e`,
+`SIGNOFF PASS`, `runs/closure_f5.rst`) and release 1.1's (run K2, one
+`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 12"` from an empty
+build, last started on `d63a5cf`, `runs/signoff_k2.rst`). Timing rests
+on the SRAMs' typical-only views and is an estimate, as is the SRAMs'
+part of the power.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Lane throughput (`bench_lane_msps`) | at least 320 MS/s | 535 MS/s | bench `test=workload` |
-| Rotator latency | at most 6 cycles | 6 | bench `test=workload` |
-| Read latency | at most 5 cycles | 5 | bench `test=workload` |
-| Smoothing after the last training bin | at most 4,500 cycles | 4,112 | bench `test=workload` |
-| Bench, 12 runs | all pass | 12 of 12 on RTL, synthesized and final netlists | F5 sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | passes | F5 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | F5 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
-| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | F5 synthesis and final report |
-| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um (61,725.9 um2), 53.15% | F5 final report, sign-off `goals` |
-| Setup and hold, every mode and corner | slack at least 0 | passes: setup +4.7 ps, hold +0.4 ps, worst over modes and corners | F5 sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | passes | F5 sign-off `electrical` |
-| Port registers near the mean arrival | sign-off `clocks` | passes | F5 sign-off `clocks` |
-| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985 (`clk_core`), 1 x 335 (`clk_cfg`); shift simulation passes | F5 placement, `make scan-shift` |
-| Routing | M2 to M7, no overflow, no DRC | no overflow, 0 router markers; passes | F5 global and detailed route, sign-off `routing` |
-| DRC | no marker beyond a stock block's | passes | F5 sign-off `drc` |
-| LVS | passes | passes | F5 sign-off `lvs` |
-| Static IR drop | 2% per rail | VSS 1.07% (7.5 mV), VDD 1.00% (7.0 mV) | F5 sign-off `ir` (`runs/figures/F5_ir_map.png`) |
-| Power on the workload | reported | 51.2 mW at TT | F5 sign-off `power` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells (59.0% of area) after recovery, 72.7% before | F5 final report |
-| TT leakage | reported before and after recovery | 0.843 mW before, 0.835 mW after (standard cells 69.2 to 61.6 uW; 0.773 mW SRAM estimate) | F5 final report |
-| `rtl` check | passes | passes (42 of 47,417 compare points on random cycles) | F5 sign-off `rtl` |
-| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes: netlist, SPEF and SDC within 0.04 ps, Liberty within 2.98 ps (10 ps margin) | F5 `make views-check` |
+| Target | Limit | 1.0, F5 | 1.1, K2 | Run of 1.1 |
+|---|---|---|---|---|
+| Lane throughput (`bench_lane_msps`) | at least 320 MS/s | 535 MS/s | 535 MS/s | K2 sign-off `bench`, `test=workload` |
+| Rotator latency | at most 6 cycles | 6 | 6 | K2 sign-off `bench` |
+| Read latency | at most 5 cycles | 5 | 5 | K2 sign-off `bench` |
+| Smoothing after the last training bin | at most 4,500 cycles | 4,112 | 4,112 | K2 sign-off `bench` |
+| Bench, 12 runs | all pass | 12 cases, all pass on RTL, synthesized and final netlists | 12 runs playing 19 cases, all pass on RTL and both netlists | K2 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | 98.9% and 98.1% | K2 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | K2 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
+| Power on the workload, TT | at most 36.0 mW in 1.1 | 51.16 mW | 22.24 mW | K2 sign-off `power` |
+| Standard cells' power | at most 12.0 mW in 1.1 | 19.24 mW | 5.39 mW | K2 sign-off `power` (total less `macro_power_mw`) |
+| Workload energy | at most 4,191 nJ in 1.1 | 5,955.8 nJ | 2,588.6 nJ | K2 sign-off `power` |
+| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | 109,179 synthesized, 121,130 final | K2 sign-off `size`, final report |
+| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um, 53.15% | 226.8 x 272.16 um, 52.31% | K2 final report, sign-off `goals` |
+| Setup and hold, every mode and corner | slack at least 0 | setup +4.7 ps, hold +0.4 ps | setup +10.0 ps, hold +1.6 ps | K2 sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passes | passes | K2 sign-off `electrical` |
+| Port registers near the mean arrival | 5% of the period (47.1 ps) | passes | fails: 66.1 ps at SS (3 registers), 56.5 ps at TT, 51.3 ps at FF | K2 sign-off `clocks`, in `signoff/pending` |
+| Clock pin misalignment tolerated | stated | \- | `clk_core` early 20.8 ps, late 77.7 ps at SS (15.4 and 40.5 ps at FF) | K2 `make clock-report` (`doc/integration.rst` Section 3) |
+| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985, 1 x 335; shift passes | 15 x 984 or 985, 1 x 337; shift passes | K2 `make scan-shift` |
+| Routing | M2 to M7, no overflow, no DRC | passes | no overflow, 0 router violations; passes | K2 global and detailed route, sign-off `routing` |
+| DRC | no marker beyond a stock block's | passes | passes | K2 sign-off `drc` |
+| LVS | passes | passes | passes | K2 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 1.07%, VDD 1.00% | VDD 0.59% (4.1 mV), VSS 0.36% (2.5 mV) | K2 sign-off `ir` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells | SLVT 0%, RVT 78.6% of cells (56.9% of area) after recovery, 72.0% before | K2 final report |
+| TT leakage | reported before and after recovery | 0.843 and 0.835 mW | 0.843 and 0.837 mW (standard cells 69.9 to 63.6 uW; 0.773 mW SRAM estimate) | K2 final report |
+| `rtl` check | passes | passes | passes (36 of 47,523 compare points on random cycles) | K2 sign-off `rtl` |
+| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes | passes: netlist within 0.01 ps, Liberty within 0.68 ps (10 ps margin) | K2 `make views-check` |
 
 ## RTL freeze
 
@@ -210,6 +184,11 @@ is part of CI. `doc/flow.rst` describes the stages and the checks. Run F5,
 checkout, took 4 h 58 min: 3 h 51 min to the final database (2 h 15 min
 of it in detailed routing, which peaked at 41.6 GB), 9 minutes for the
 views and 59 minutes for the sign-off run with the checks beside it.
+Run K2 of release 1.1 took 1 h 44 min from an empty build to the end of
+the block's detailed routing (1 h 15 min of it in the router, peak 43.2
+GB), 1 h 13 min in the routed repair stage's last start, which routes
+the block again, 13 minutes for recovery and the final views, and about
+30 minutes for the sign-off run with the checks beside it.
 
 ## Tools
 
@@ -241,21 +220,22 @@ flat-timing script.
 
 ## Open items
 
-Release 1.0 passes every check on run F5. For release 1.1,
-`signoff/pending` lists the targets not yet shown. What is still open or
-rests on a limited base:
+Release 1.0 passes every check on run F5. Release 1.1 is not signed
+off, and `signoff/pending` lists what run K2 left open. What is still
+open or rests on a limited base:
 
-- Release 1.1 with its repairs is not signed off. Run K1's routed repair
-  stage stopped on 9 nets that lost their wires (`flow/eco.tcl`, its net
-  check); the cause, read from its log, was mended in `f01e90d`
-  (`runs/repairs_k1.rst`, Section 5). The mended stage's route then
-  stopped on DRT-1231 (a pin without an access point) on a net that no
-  edit touched; since `807621d` the stage takes such nets' wires off and
-  routes again. That has not yet run to its end on K1.
-- The clock pin misalignment that the cross-domain paths tolerate is
-  known only from run C1's global route, 2.0 ps with `clk_core` early at
-  SS (`doc/integration.rst` Section 3). The final database gives the
-  figure that holds.
+- The port skew of three port registers on release 1.1 (66.1 ps at SS
+  against 47.1 ps at the head of scan chain 13, on one slow leaf of the
+  `u_regs` branch of the tree (`runs/signoff_k2.rst`, Section 5). The mend needs a new route.
+- K2's whole sign-off run failed the `faults` check on a stale failing
+  RTL copy. The copy was taken again, and only `--only faults` ran
+  after it. `signoff run --release` has not run on 1.1.
+- The routed repair stage routes the whole block again when an edit took
+  any wire off (69 minutes on K2), since routing only the changed nets on
+  top of the kept wires did not converge there. The misalignment
+  tolerated at the clock pins (`doc/integration.rst` Section 3) is the
+  worst crossing slack of each corner, which assumes one shift for every
+  register of a domain.
 - After an end by `CTRL.ABORT` in data, `eq_rd_ready` stays high for one
   more cycle, so a read can be taken on the edge after the end (the
   interface document's figure of one cycle covers it).
@@ -269,13 +249,8 @@ rests on a limited base:
   other cases it judges the ports only.
 - Lockstep against release 1.0 masks the ports in the windows the
   repairs change, so a fault seen only there rests on the directed cases.
-- Release 1.1 has not been routed, extracted or signed off: slack per
-  mode and corner, electrical, gate-level simulation, `equiv`, `rtl`,
-  power, IR drop, DRC, LVS, the Vt mix and TT leakage after recovery,
-  the clock reports per corner and the hand-off views are all still to
-  come (`runs/gating_h1.rst`, Section 5). The committed LEF abstract and
-  pin-order file are release 1.0's; the outline, pins and grid are
-  unchanged, so they are expected to stay equal.
+- The committed LEF abstract and pin-order file are release 1.0's. K2's
+  sign-off held the built ones equal to them (`rebuilt`).
 - In release 1.1 the tree builder balances gated branches against the
   free-running ones coarsely: run H1 needed 9,894 hold buffers against
   7,130, and its worst path at global route (-4.7 ps) launches 135 ps
@@ -309,6 +284,44 @@ rests on a limited base:
 - The block is about twice the planned 50,000 cells.
 
 ## Release notes
+
+### 1.1 (not signed off)
+
+Version 1.1 of `whipbird_sync` is run K2 (`runs/signoff_k2.rst`), built
+from an empty build by `make signoff NUM_CORES=8` on the flow of commit
+`d63a5cf` (RTL of `a29f345`: clock gating, the five RTL repairs and the
+clock pin buffers). The documents, the figures below and the fixed
+failing case of the reset check are in later commits, which change no
+stage input. Its sign-off run ended `SIGNOFF FAIL whipbird_sync (not
+signed off): 27 passed; failed: clocks, faults`
+(`runs/reports/K2_signoff.txt`), so it is not a signed-off release. The
+`clocks` miss stands in `signoff/pending`, and `faults` passed alone
+once its case was taken again. The project's own checks passed on the
+same database.
+
+The figures against release 1.0 are given below, each with its run.
+
+| Figure | 1.0 | 1.1 | Runs |
+|---|---|---|---|
+| Power on the workload, TT | 51.16 mW | 22.24 mW | F5 and K2 sign-off `power` |
+| Standard cells | 19.24 mW | 5.39 mW | F6 and K2 sign-off `power` |
+| SRAMs (estimate) | 31.93 mW | 16.85 mW | F6 and K2 sign-off `power` |
+| Clock network | 9.18 mW | 2.81 mW | F6 and K2 sign-off `power` |
+| Workload energy | 5,955.8 nJ | 2,588.6 nJ | F6 and K2 sign-off `power` |
+| Cells after synthesis | 117,469 | 109,179 | F5 and K2 sign-off `size` |
+| Cells in the final database | 127,425 | 121,130 | F5 and K2 final report |
+| Utilization | 53.15% | 52.31% | F5 and K2 final report |
+| Setup and hold, worst | +4.7 and +0.4 ps | +10.0 and +1.6 ps | F5 and K2 sign-off `slack` |
+| Port registers from the mean arrival | passes | 66.1 ps at SS (bar 47.1 ps) | F5 and K2 sign-off `clocks` |
+| Static IR drop, VDD and VSS | 1.00% and 1.07% | 0.59% and 0.36% | F5 and K2 sign-off `ir` |
+| TT leakage after recovery | 0.835 mW | 0.837 mW | F5 and K2 final report |
+| Mutants, all and control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | F5 and K2 sign-off `mutants` |
+| Bench | 12 runs of 12 cases | 12 runs of 19 cases | F5 and K2 sign-off `bench` |
+| Wall time of `make signoff` | 4 h 58 min | 5 h 13 min, with two stopped route sessions of the routed repair stage (1 h 23 min) | F5 and K2 |
+
+The hand-off views are written by `make views` as for 1.0, and
+`doc/integration.rst` gives 1.1's clocks, misalignment and power. The
+known limitations are the open items above.
 
 ### 1.0
 
