@@ -40,7 +40,8 @@ FLOOR_FILES    := flow/floorplan.mk scripts/pin_order.tcl flow/macro_place.tcl f
 PLACE_GP_FILES := flow/place.mk flow/scan_stitch.tcl
 PLACE_FILES    := flow/place.mk flow/scan_stitch.tcl flow/post_place.tcl flow/pre_detail_place.tcl flow/gate_place.tcl \
                   flow/port_buffers.tcl
-CTS_FILES      := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_pins.tcl flow/cfg_stage.tcl
+CTS_FILES      := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_pins.tcl flow/cfg_stage.tcl \
+                  flow/port_clock.tcl
 ROUTE_FILES    := flow/route.mk flow/post_grt.tcl flow/cfg_stage.tcl flow/clock_pins.tcl
 ECO_FILES      := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/cfg_stage.tcl flow/clock_pins.tcl flow/extract.tcl flow/extract_session.tcl \
                   flow/port_buffers.tcl flow/same_layout.tcl

@@ -135,6 +135,25 @@ foreach clock $clock_pins::clocks {
 clock_pins::check post_cts
 
 # ------------------------------------------------------------------
+# Port registers near the mean arrival
+# ------------------------------------------------------------------
+
+# Leaves whose port registers arrive far after the mean take their input
+# one stage up the tree (flow/port_clock.tcl). The aim of -7 ps and the
+# limit of 35 ps, at SS on placement parasitics, leave room for the 2 to
+# 12 ps that routing added to port registers' offsets in run K2, within
+# sign-off's 47.1 ps. The clk_cfg stage below is sized after this, on
+# the final clk_core tree.
+source $::env(WS_FLOW_DIR)/port_clock.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+port_clock::report $clock_pins::clocks {slow fast}
+port_clock::lift $clock_pins::clocks slow -7.0 35.0 {estimate_parasitics -placement}
+estimate_parasitics -placement
+port_clock::report $clock_pins::clocks {slow fast}
+
+# ------------------------------------------------------------------
 # clk_cfg delay stage
 # ------------------------------------------------------------------
 
