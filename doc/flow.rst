@@ -36,8 +36,9 @@ Placement       ``flow/place.mk``,                   density, scan chains stitch
                 ``flow/post_place.tcl``
 Clock trees     ``flow/cts.mk``,                     one buffer at each clock pin, SRAM gates
                 ``flow/pre_cts.tcl``,                off the tree and back on the register tree
-                ``flow/post_cts.tcl``,               at x4 size, ``clk_cfg`` delay stage, SDC
-                ``flow/clock_pins.tcl``              read again, setup and hold repair
+                ``flow/post_cts.tcl``,               at x4 size, port registers' leaves lifted,
+                ``flow/clock_pins.tcl``,             ``clk_cfg`` delay stage, SDC read again,
+                ``flow/port_clock.tcl``              setup and hold repair
 Routing         ``flow/route.mk``,                   ``clk_cfg`` chain trimmed on global-route
                 ``flow/post_grt.tcl``,               parasitics, M2 to M7, fill
                 ``flow/cfg_stage.tcl``
@@ -132,7 +133,33 @@ against 86, and the mean ``clk_core`` arrival at SS rose from 469 to
 pin buffer and its input net are then dont_touch, and
 ``flow/clock_pins.tcl`` stops the stage unless each clock port drives its
 own pin buffer alone. That check runs in the tree stage, at every trim and
-at the end of the routed repair stage. ``clk_cfg`` reaches about 320
+at the end of the routed repair stage.
+
+Sign-off holds every register on a port path (data ports, ``scan_in`` and
+``scan_out`` included) within 5% of the period of its clock's mean
+arrival at every corner, 47.1 ps on ``clk_core``. The tree builder
+balances few, far-apart sinks only coarsely: in run K2 three ungated port
+registers hung on leaves behind ``clkbuf_2_1_0_clk_core_regs``, whose net
+spans 40 um and gave the far leaf 157 ps of input slew, and arrived up to
+66.1 ps after the mean at SS once routed. ``flow/port_clock.tcl`` finds
+the port registers by tracing timed paths from and to the data ports and
+works on each that arrives more than 35 ps after an aim of 7 ps before
+the mean at SS on placement parasitics (the routed offsets of K2's port
+registers were 2 to 12 ps later than these). For the leaf buffer and up
+to two buffers above it, it lifts the buffer one stage (the buffer takes
+the input net of the buffer that drives it) or else sizes it to
+``BUFx24``. Each change is timed at once and kept only if the register
+came at least 2 ps earlier and no port register got further from the aim;
+only buffers are skipped or sized, so no register changes its clock gate.
+The step runs before the ``clk_cfg`` chain is sized, and its log lines
+start with ``port_clock:``. In run K3 it lifted four leaves and sized one
+level-2 buffer (``runs/reports/K3_port_clock.txt``), which took the worst
+late port register at SS from +59.8 to +31.2 ps and left the worst early
+one at -39.6 ps on placement parasitics. On the extraction of K3's
+detailed route the port registers lay between -28.8 and +35.9 ps of the
+mean at SS.
+
+``clk_cfg`` reaches about 320
 registers and has a much shorter tree than ``clk_core``, so a chain of
 ``BUFx4`` behind its pin buffer brings its insertion delay at SS, counted
 from the pin buffer's input, to that of ``clk_core``, less the shift that

@@ -6,14 +6,16 @@
 Whipbird-SYNC integration notes
 ================================
 
-Release 1.1 is run K2, built from an empty build with one ``make
-signoff`` (Run record: release 1.1 from a clean build (K2)). It is not
-signed off: three port registers miss the port skew bar of the sign-off
-by up to 19 ps (Section 3), and the sign-off's ``faults`` check needed a
-case taken again. Its figures below are K2's. Release 1.0 is run F4,
-rebuilt by run F5 from a clean checkout and signed off; its figures stay
-beside them under the names of runs F1 to F3, whose clock, drop, power,
-Vt and leakage figures F4 and F5 repeat.
+Release 1.1 is run K3 (Run record: release 1.1 with port registers near
+the mean (K3)), built from the clock tree on by ``make signoff`` on the
+placement that run K2 made from the same files (Run record: release 1.1
+from a clean build (K2)). K2's sign-off failed on three port registers
+far from the mean clock arrival; K3 carries the flow step that mends
+them (Section 4). Its figures below are K3's, with K2's beside them where
+they were given before. Release 1.0 is run F4, rebuilt by run F5 from a
+clean checkout and signed off; its figures stay beside them under the
+names of runs F1 to F3, whose clock, drop, power, Vt and leakage figures
+F4 and F5 repeat.
 
 1 Outline and pins
 ==================
@@ -126,15 +128,15 @@ chip's drop ahead of the bumps adds to it. Run F1 had a 25 um mesh pitch and the
 column is the ``ir`` check of the whole sign-off run on F2's final
 database (``runs/reports/F2_signoff.txt``), and the F3 column that of F3's
 (``runs/reports/F3_signoff.txt``), read from the worst-case drop of each
-rail in the check's logs. K2's column is its sign-off run's ``ir``
-check at release 1.1's lower power. F4's run read the same drops, and its drop
+rail in the check's logs. K3's column is its sign-off run's ``ir``
+check at release 1.1's lower power (K2 read 0.59% and 0.36%). F4's run read the same drops, and its drop
 map (``runs/figures/F4_ir_map.png``) puts the worst point on VSS in the
 south-west corner, beside the sample-buffer SRAMs.
 
 ===========  =====  ===============================  ================  ================  ================
-Figure       Limit  Run F1                           Run F2            Run F3            Run K2 (1.1)
+Figure       Limit  Run F1                           Run F2            Run F3            Run K3 (1.1)
 ===========  =====  ===============================  ================  ================  ================
-VDD drop     2%     3.29% (23 mV)                    0.63% (4.4 mV)    1.00% (7.0 mV)    0.59% (4.1 mV)
+VDD drop     2%     3.29% (23 mV)                    0.63% (4.4 mV)    1.00% (7.0 mV)    0.57% (4.0 mV)
 VSS drop     2%     5.29% (37 mV)                    1.07% (7.5 mV)    1.07% (7.5 mV)    0.36% (2.5 mV)
 Worst place  \-     sample buffer SRAM               same SRAM         \-                \-
                     ``u_acq.u_sbuf0``, south-west
@@ -198,8 +200,9 @@ and its twins. Run F3's (``runs/reports/F3_clocks_SS.txt`` and its twins)
 are those of the recovered final database. The ``clk_core`` skew of F3 is
 larger than F2's (105.5 against 76.4 ps at SS), and was not looked into
 further in this run. Run K2's (``runs/reports/K2_clocks_SS.txt`` and
-its twins) are release 1.1's final database, whose gated branches
-widen the ``clk_core`` skew to 131.4 ps at SS.
+its twins) and run K3's (``runs/reports/K3_clocks_SS.txt`` and its
+twins) are release 1.1's final databases, whose gated branches widen the
+``clk_core`` skew to about 131 ps at SS.
 
 ===  ======  ===================  ===================  ==================  ==================
 Run  Corner  ``clk_core`` mean    ``clk_core`` skew    ``clk_cfg`` mean    ``clk_cfg`` skew
@@ -216,6 +219,9 @@ F3   FF      225.4 ps             71.4 ps              228.9 ps            4.0 p
 K2   SS      434.2 ps             131.4 ps             431.3 ps            16.5 ps
 K2   TT      324.6 ps             95.8 ps              313.2 ps            12.8 ps
 K2   FF      262.2 ps             80.9 ps              244.7 ps            10.5 ps
+K3   SS      435.1 ps             130.4 ps             438.9 ps            16.4 ps
+K3   TT      325.2 ps             95.3 ps              317.4 ps            12.8 ps
+K3   FF      262.8 ps             80.1 ps              247.1 ps            10.6 ps
 ===  ======  ===================  ===================  ==================  ==================
 
 ``clk_cfg`` reaches far fewer registers than ``clk_core`` and has a much
@@ -244,6 +250,8 @@ F3, global route       11       -54.1 ps    -23.9 ps    ``runs/reports/F3_cfg_st
 F3, routed, extracted  11       +1.8 ps     +3.4 ps     ``runs/reports/F3_eco.txt``
 K2, routed, extracted  8        -15.9 ps    -21.5 ps    routed repair stage log
 K2, routed repair      8        -3.5 ps     -17.8 ps    ``runs/reports/K2_eco.txt``
+K3, routed, extracted  8        -16.3 ps    -21.8 ps    routed repair stage log
+K3, routed repair      8        +3.3 ps     -16.0 ps    ``runs/reports/K3_eco.txt``
 =====================  =======  ==========  ==========  =======================================
 
 In run F1 the chain was sized on placement parasitics only, on which the
@@ -264,12 +272,13 @@ takes the difference from the setup slack of the paths from ``clk_cfg`` to
 ``clk_cfg``. A late one takes it from the other two. The misalignment that
 the block tolerates in each direction is therefore the lesser of those two
 slacks at each corner, which ``scripts/report_clocks.tcl`` gives
-(``make clock-report``). The figures below are run K2's final database
-with its extraction, release 1.1 (``runs/reports/K2_clocks_SS.txt`` and
+(``make clock-report``). The figures below are run K3's final database
+with its extraction, release 1.1 (``runs/reports/K3_clocks_SS.txt`` and
 its twins). Each is the worst slack of the crossing paths, so it assumes
 that a shift at the pins moves every register of a domain alike. At SS
-a ``clk_core`` edge up to 20.8 ps ahead of the ``clk_cfg`` edge, or up
-to 77.7 ps behind it, keeps every crossing path met. The clock pins
+a ``clk_core`` edge up to 15.8 ps ahead of the ``clk_cfg`` edge, or up
+to 117.7 ps behind it, keeps every crossing path met (K2: 20.8 and
+77.7 ps). The clock pins
 assume the drive of ``BUFx2_ASAP7_75t_R`` that the port rule of the
 locked limits gives every input, and each pin's load is the one
 ``BUFx4_ASAP7_75t_L`` above.
@@ -277,9 +286,9 @@ locked limits gives every input, and each pin's load is the one
 ======  ==================  ==================
 Corner  ``clk_core`` early  ``clk_core`` late
 ======  ==================  ==================
-SS      20.8 ps             77.7 ps
-TT      18.6 ps             77.8 ps
-FF      15.4 ps             40.5 ps
+SS      15.8 ps             117.7 ps
+TT      16.4 ps             81.5 ps
+FF      14.5 ps             41.0 ps
 ======  ==================  ==================
 
 4 Port budgets
@@ -305,11 +314,14 @@ chip's setup. The minimum delay is 0 ps on every port. The block is thus
 timed for hold with an input that changes at the reference edge, and its
 outputs do not change before that edge plus the hold uncertainty of
 Section 3. Sign-off's ``clocks`` check holds the registers on port paths
-close to the mean at every corner. In run K2 (release 1.1) three port
-registers miss that bar. The worst, ``u_chest1.bypass`` at the head of
-chain 13, is clocked 66.1 ps after the mean at SS against the bar of
-47.1 ps, so the ``scan_in[13]`` path has that much less hold margin and
-more setup margin than the budget assumes. Every input is timed as driven by a
+within 5% of the period of the mean at every corner, 47.1 ps on
+``clk_core``. In run K3 (release 1.1) the farthest is 36.1 ps after the
+mean at SS (``u_acq.acq_detect``), 31.5 ps at TT and 29.2 ps at FF, so
+a port path's register may see up to that much less hold margin or
+setup margin than its budget assumes. Run K2 had missed the bar by up
+to 19 ps on three registers behind one level-2 clock buffer, which the
+flow's step after the tree now lifts up the tree (Whipbird-SYNC flow,
+Section 4). Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output with a 10 fF load.
 
 The budgets of each port group are given below as the SDC files set them.
@@ -500,11 +512,12 @@ LVT share of cell area     \-            \-        46.6%     47.7%         41.0%
 RVT share of cell area     \-            \-        53.4%     52.3%         59.0%
 =========================  ============  ========  ========  ============  ============
 
-Run K2 (release 1.1) gives 22.24 mW on the workload at TT, 0.843 mW of
-TT leakage before recovery and 0.837 mW after (standard cells 69.9 to
-63.6 uW), and shares of 0.0% SLVT, 21.4% LVT and 78.6% RVT of the cells
-(43.1% and 56.9% of the cell area) after recovery
-(``runs/reports/K2_final_report.txt``).
+Run K3 (release 1.1) gives 22.24 mW on the workload at TT, 0.843 mW of
+TT leakage before recovery and 0.837 mW after (standard cells 70.0 to
+63.7 uW), and shares of 0.0% SLVT, 21.4% LVT and 78.6% RVT of the cells
+(43.2% and 56.8% of the cell area) after recovery
+(``runs/reports/K3_final_report.txt``); K2's figures were the same to
+within 0.1 uW and 0.1 points.
 
 Recovery cut the standard cells' TT leakage by 11% and the block's by
 0.9%, since the SRAMs' estimate is 93% of it. The paths that kept LVT
@@ -550,7 +563,7 @@ Total                       51.16      5,955.8 nJ over the 116,408 ns workload
 
 Release 1.1 clocks each register bank only in the cycles that load it,
 and each SRAM only in the cycles that access it (``doc/spec.rst``
-Section 10.5). Its sign-off power on run K2's final database is given
+Section 10.5). Its sign-off power on run K3's final database is given
 below beside release 1.0's, with the targets of release 1.1.
 
 ==========================  =========  =========  ============
@@ -562,7 +575,7 @@ Combinational               1.16       1.04       \-
 Standard cells together     19.24      5.39       at most 12.0
 SRAMs                       31.93      16.85      \-
 Total                       51.16      22.24      at most 36.0
-Workload energy (nJ)        5,955.8    2,588.6    at most 4,191
+Workload energy (nJ)        5,955.8    2,589.1    at most 4,191
 ==========================  =========  =========  ============
 
 The SRAMs' saving rests on the abstract view, which has no internal

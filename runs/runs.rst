@@ -25,8 +25,9 @@ placement runs G0 to G2), and the hand-off views of F2
 with their check in ``views_f2.rst``. Release 1.0 rebuilt for its power
 by part and unit is run F6 (``power_f6.rst``), and release 1.1's first
 runs are T2 and H1 (``gating_h1.rst``); its repairs were laid out in
-runs C1 and K1 (``repairs_k1.rst``), and run K2 rebuilt it from an empty
-build through sign-off (``signoff_k2.rst``).
+runs C1 and K1 (``repairs_k1.rst``), run K2 rebuilt it from an empty
+build through sign-off (``signoff_k2.rst``), and run K3 built it again
+from the clock tree on with the port register step (``signoff_k3.rst``).
 
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================
 Run    RTL and settings      Stage      WNS       TNS          Hold WNS  Overflow  DRC    Cells um2   Util.   Record
@@ -143,5 +144,21 @@ K2     (same run)            routed     +13.3     0            +1.4      \-     
                              routed
                              again
 K2     (same run)            recovered  +10.0     0            +1.6      \-        \-     16,290.6    52.31%  ``signoff_k2.rst``
+                             final
+K3     ``1779bf7``, port     clock      -1.9      \-           +13.9     \-        \-     \-          \-      ``signoff_k3.rst``
+       register step after   tree
+       the tree, on K2's
+       placement
+K3     (same run)            global     +10.2     \-           +15.0     0         \-     \-          \-      ``signoff_k3.rst``
+                             route
+K3     (same run)            detailed   \-        \-           \-        \-        0      \-          \-      ``signoff_k3.rst``
+                             route
+K3     (same run)            routed     +27.7     0            -1.5      \-        \-     \-          \-      ``signoff_k3.rst``
+                             extracted
+K3     (same run)            routed     +22.7     0            +4.4      \-        0      \-          \-      ``signoff_k3.rst``
+                             repair,
+                             routed
+                             again
+K3     (same run)            recovered  +10.2     0            +4.0      \-        \-     16,288.6    52.31%  ``signoff_k3.rst``
                              final
 =====  ====================  =========  ========  ===========  ========  ========  =====  ==========  ======  =======================

@@ -40,61 +40,66 @@ Each RTL repair has a directed case of the testbench that fails on the
 RTL of `db25b71` and passes now, and the cases run inside the twelve
 sign-off runs (`runs/repairs_k1.rst`, Section 2). Run K2
 (`runs/signoff_k2.rst`) built release 1.1 from an empty build with one
-`make signoff NUM_CORES=8` through routing, the routed repair stage,
-leakage recovery, the hand-off views and the whole sign-off run. The
-sign-off passed 27 checks and failed two, so release 1.1 is not signed
-off:
+`make signoff NUM_CORES=8`. Its sign-off failed `clocks`, since three
+registers on port paths arrived up to 66.1 ps after the mean `clk_core`
+arrival at SS against the bar of 47.1 ps, and `faults`, whose failing RTL
+copy predated the repairs and was taken again. A tree step after the
+clock tree (`flow/port_clock.tcl`, `doc/flow.rst` Section 4) now lifts
+the leaves of such registers one stage up the tree, or sizes a tree
+buffer up, and keeps each change only where timing shows it helps. Run
+K3 (`runs/signoff_k3.rst`) is `make signoff NUM_CORES=8` of commit
+`1779bf7` on K2's build: the stamps held synthesis and placement, and
+every stage from the clock tree on ran again, through the whole sign-off
+run. That sign-off passed every check but `clocks`, whose only failed
+item was the stale pending row of K2's port skew: the port registers
+lay within 36.1 ps of the mean at SS. With the rows taken out of
+`signoff/pending` (`66586e1`), the whole `signoff run --record` on K3's
+database ended `SIGNOFF PASS whipbird_sync: 29 passed`, and `signoff run
+--release` beside it `SIGNOFF PASS whipbird_sync: 30 passed`
+(`runs/reports/K3_signoff.txt`). Release 1.1 is signed off on run K3.
 
-- `clocks`: three registers on port paths sit too far from the mean
-  `clk_core` arrival. The worst, `u_chest1.bypass` (head of scan chain
-  13), is 66.1 ps late at SS against the bar of 47.1 ps, on a leaf of
-  the `u_regs` branch that takes 106 ps. The next layout run must mend that leaf.
-- `faults`: the reset check's failing RTL copy predated the repairs and
-  no longer compiled. It was taken again from the repaired file, and the
-  check then passed alone on K2's build.
-
-The targets table below gives K2 beside release 1.0. No ECO or metal
-change of an earlier layout is needed, since K2 builds the block from
-synthesis. Release 1.0, commit `870276a`, stays buildable from that
-commit.
+The targets table below gives K3 beside release 1.0. No ECO or metal
+change of an earlier layout is needed, since K3 builds the block from
+the clock tree on, on K2's placement of the same files. Release 1.0,
+commit `870276a`, stays buildable from that commit.
 
 ## Targets and results
 
 The table gives each target with release 1.0's result (run F5, one
 `make signoff` in a clean checkout of commit `3bef535`, RTL `621842e`,
-`SIGNOFF PASS`, `runs/closure_f5.rst`) and release 1.1's (run K2, one
-`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 12"` from an empty
-build, last started on `d63a5cf`, `runs/signoff_k2.rst`). Timing rests
-on the SRAMs' typical-only views and is an estimate, as is the SRAMs'
-part of the power.
+`SIGNOFF PASS`, `runs/closure_f5.rst`) and release 1.1's (run K3, `make
+signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 12"` of `1779bf7` on K2's
+placement, and the whole sign-off run again on `66586e1`,
+`runs/signoff_k3.rst`). Timing rests on the SRAMs' typical-only views
+and is an estimate, as is the SRAMs' part of the power.
 
-| Target | Limit | 1.0, F5 | 1.1, K2 | Run of 1.1 |
+| Target | Limit | 1.0, F5 | 1.1, K3 | Run of 1.1 |
 |---|---|---|---|---|
-| Lane throughput (`bench_lane_msps`) | at least 320 MS/s | 535 MS/s | 535 MS/s | K2 sign-off `bench`, `test=workload` |
-| Rotator latency | at most 6 cycles | 6 | 6 | K2 sign-off `bench` |
-| Read latency | at most 5 cycles | 5 | 5 | K2 sign-off `bench` |
-| Smoothing after the last training bin | at most 4,500 cycles | 4,112 | 4,112 | K2 sign-off `bench` |
-| Bench, 12 runs | all pass | 12 cases, all pass on RTL, synthesized and final netlists | 12 runs playing 19 cases, all pass on RTL and both netlists | K2 sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | passes | 98.9% and 98.1% | K2 sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | K2 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
-| Power on the workload, TT | at most 36.0 mW in 1.1 | 51.16 mW | 22.24 mW | K2 sign-off `power` |
-| Standard cells' power | at most 12.0 mW in 1.1 | 19.24 mW | 5.39 mW | K2 sign-off `power` (total less `macro_power_mw`) |
-| Workload energy | at most 4,191 nJ in 1.1 | 5,955.8 nJ | 2,588.6 nJ | K2 sign-off `power` |
-| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | 109,179 synthesized, 121,130 final | K2 sign-off `size`, final report |
-| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um, 53.15% | 226.8 x 272.16 um, 52.31% | K2 final report, sign-off `goals` |
-| Setup and hold, every mode and corner | slack at least 0 | setup +4.7 ps, hold +0.4 ps | setup +10.0 ps, hold +1.6 ps | K2 sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | passes | passes | K2 sign-off `electrical` |
-| Port registers near the mean arrival | 5% of the period (47.1 ps) | passes | fails: 66.1 ps at SS (3 registers), 56.5 ps at TT, 51.3 ps at FF | K2 sign-off `clocks`, in `signoff/pending` |
-| Clock pin misalignment tolerated | stated | \- | `clk_core` early 20.8 ps, late 77.7 ps at SS (15.4 and 40.5 ps at FF) | K2 `make clock-report` (`doc/integration.rst` Section 3) |
-| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985, 1 x 335; shift passes | 15 x 984 or 985, 1 x 337; shift passes | K2 `make scan-shift` |
-| Routing | M2 to M7, no overflow, no DRC | passes | no overflow, 0 router violations; passes | K2 global and detailed route, sign-off `routing` |
-| DRC | no marker beyond a stock block's | passes | passes | K2 sign-off `drc` |
-| LVS | passes | passes | passes | K2 sign-off `lvs` |
-| Static IR drop | 2% per rail | VSS 1.07%, VDD 1.00% | VDD 0.59% (4.1 mV), VSS 0.36% (2.5 mV) | K2 sign-off `ir` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells | SLVT 0%, RVT 78.6% of cells (56.9% of area) after recovery, 72.0% before | K2 final report |
-| TT leakage | reported before and after recovery | 0.843 and 0.835 mW | 0.843 and 0.837 mW (standard cells 69.9 to 63.6 uW; 0.773 mW SRAM estimate) | K2 final report |
-| `rtl` check | passes | passes | passes (36 of 47,523 compare points on random cycles) | K2 sign-off `rtl` |
-| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes | passes: netlist within 0.01 ps, Liberty within 0.68 ps (10 ps margin) | K2 `make views-check` |
+| Lane throughput (`bench_lane_msps`) | at least 320 MS/s | 535 MS/s | 535 MS/s | K3 sign-off `bench`, `test=workload` |
+| Rotator latency | at most 6 cycles | 6 | 6 | K3 sign-off `bench` |
+| Read latency | at most 5 cycles | 5 | 5 | K3 sign-off `bench` |
+| Smoothing after the last training bin | at most 4,500 cycles | 4,112 | 4,112 | K3 sign-off `bench` |
+| Bench, 12 runs | all pass | 12 cases, all pass on RTL, synthesized and final netlists | 12 runs playing 19 cases, all pass on RTL and both netlists | K3 sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes | 98.9% and 98.1% | K3 sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | K3 sign-off `mutants` (`tests/cases/README.rst`, Section 5) |
+| Power on the workload, TT | at most 36.0 mW in 1.1 | 51.16 mW | 22.24 mW | K3 sign-off `power` |
+| Standard cells' power | at most 12.0 mW in 1.1 | 19.24 mW | 5.39 mW | K3 sign-off `power` (total less `macro_power_mw`) |
+| Workload energy | at most 4,191 nJ in 1.1 | 5,955.8 nJ | 2,589.1 nJ | K3 sign-off `power` |
+| Size | about 50,000 cells | 117,469 synthesized, 127,425 final (TAPS 3) | 109,179 synthesized, 121,107 final | K3 sign-off `size`, final report |
+| Outline | west edge 1.2 times north, 53%, die at most 61,726 um2 | 226.8 x 272.16 um, 53.15% | 226.8 x 272.16 um, 52.31% | K3 final report, sign-off `goals` |
+| Setup and hold, every mode and corner | slack at least 0 | setup +4.7 ps, hold +0.4 ps | setup +10.2 ps, hold +4.0 ps | K3 sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passes | passes | K3 sign-off `electrical` |
+| Port registers near the mean arrival | 5% of the period (47.1 ps) | passes | 36.1 ps at SS, 31.5 ps at TT, 29.2 ps at FF (K2: 66.1 ps at SS) | K3 sign-off `clocks` |
+| Clock pin misalignment tolerated | stated | \- | `clk_core` early 15.8 ps, late 117.7 ps at SS (14.5 and 41.0 ps at FF) | K3 `make clock-report` (`doc/integration.rst` Section 3) |
+| Scan | 16 chains, per domain, within 10% | 15 x 984 or 985, 1 x 335; shift passes | 15 x 984 or 985, 1 x 337; shift passes | K3 `make scan-shift` |
+| Routing | M2 to M7, no overflow, no DRC | passes | no overflow, 0 router violations; passes | K3 global and detailed route, sign-off `routing` |
+| DRC | no marker beyond a stock block's | passes | passes | K3 sign-off `drc` |
+| LVS | passes | passes | passes | K3 sign-off `lvs` |
+| Static IR drop | 2% per rail | VSS 1.07%, VDD 1.00% | VDD 0.57% (4.0 mV), VSS 0.36% (2.5 mV) | K3 sign-off `ir` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 0%, RVT 80.3% of cells | SLVT 0%, RVT 78.6% of cells (56.8% of area) after recovery, 72.0% before | K3 final report |
+| TT leakage | reported before and after recovery | 0.843 and 0.835 mW | 0.843 and 0.837 mW (standard cells 70.0 to 63.7 uW; 0.773 mW SRAM estimate) | K3 final report |
+| `rtl` check | passes | passes | passes (35 of 47,523 compare points on random cycles) | K3 sign-off `rtl` |
+| Hand-off views | netlist, SPEF, SDC and Liberty agree with the block | passes | passes: netlist within 0.01 ps, Liberty within 0.71 ps (10 ps margin) | K3 `make views-check` |
 
 ## RTL freeze
 
@@ -186,9 +191,12 @@ of it in detailed routing, which peaked at 41.6 GB), 9 minutes for the
 views and 59 minutes for the sign-off run with the checks beside it.
 Run K2 of release 1.1 took 1 h 44 min from an empty build to the end of
 the block's detailed routing (1 h 15 min of it in the router, peak 43.2
-GB), 1 h 13 min in the routed repair stage's last start, which routes
-the block again, 13 minutes for recovery and the final views, and about
-30 minutes for the sign-off run with the checks beside it.
+GB). Run K3 started at the clock tree on K2's placement: 21 minutes for
+the tree stage with its port register step, 11 minutes of global route,
+1 h 18 min of detailed route (peak 43.9 GB), 1 h 26 min in the routed
+repair stage, which routes the block again, about 14 minutes for
+recovery and the final views, and 25 minutes for the sign-off run with
+the checks beside it, 3 h 56 min in all.
 
 ## Tools
 
@@ -220,19 +228,24 @@ flat-timing script.
 
 ## Open items
 
-Release 1.0 passes every check on run F5. Release 1.1 is not signed
-off, and `signoff/pending` lists what run K2 left open. What is still
-open or rests on a limited base:
+Release 1.0 passes every check on run F5, and release 1.1 on run K3,
+with `signoff run --release` too; `signoff/pending` lists nothing. What is still open or rests on a limited base:
 
-- The port skew of three port registers on release 1.1 (66.1 ps at SS
-  against 47.1 ps at the head of scan chain 13, on one slow leaf of the
-  `u_regs` branch of the tree (`runs/signoff_k2.rst`, Section 5). The mend needs a new route.
-- K2's whole sign-off run failed the `faults` check on a stale failing
-  RTL copy. The copy was taken again, and only `--only faults` ran
-  after it. `signoff run --release` has not run on 1.1.
+- K3's layout was built from the clock tree on, on the placement that
+  K2 made from the same files; no single `make signoff` from an empty
+  build has run on `1779bf7` or later. The whole sign-off run that
+  signs 1.1 off ran alone on K3's database after the pending rows were
+  taken out, since the first one inside `make signoff` failed only on
+  them (`runs/signoff_k3.rst`, Section 6).
+- The port register step after the tree (`flow/port_clock.tcl`) judges
+  on placement parasitics with an aim and a limit taken from K2's
+  routed shift (2 to 12 ps). K3's worst port register came out at
+  36.1 ps at SS once routed, 11 ps inside the bar; a tree that routing
+  shifts more could still miss it, and the step does not act on early
+  registers.
 - The routed repair stage routes the whole block again when an edit took
-  any wire off (69 minutes on K2), since routing only the changed nets on
-  top of the kept wires did not converge there. The misalignment
+  any wire off (77 minutes on K3), since routing only the changed nets on
+  top of the kept wires did not converge in K2. The misalignment
   tolerated at the clock pins (`doc/integration.rst` Section 3) is the
   worst crossing slack of each corner, which assumes one shift for every
   register of a domain.
@@ -249,7 +262,7 @@ open or rests on a limited base:
   other cases it judges the ports only.
 - Lockstep against release 1.0 masks the ports in the windows the
   repairs change, so a fault seen only there rests on the directed cases.
-- The committed LEF abstract and pin-order file are release 1.0's. K2's
+- The committed LEF abstract and pin-order file are release 1.0's. K3's
   sign-off held the built ones equal to them (`rebuilt`).
 - In release 1.1 the tree builder balances gated branches against the
   free-running ones coarsely: run H1 needed 9,894 hold buffers against
@@ -285,39 +298,41 @@ open or rests on a limited base:
 
 ## Release notes
 
-### 1.1 (not signed off)
+### 1.1
 
-Version 1.1 of `whipbird_sync` is run K2 (`runs/signoff_k2.rst`), built
-from an empty build by `make signoff NUM_CORES=8` on the flow of commit
-`d63a5cf` (RTL of `a29f345`: clock gating, the five RTL repairs and the
-clock pin buffers). The documents, the figures below and the fixed
-failing case of the reset check are in later commits, which change no
-stage input. Its sign-off run ended `SIGNOFF FAIL whipbird_sync (not
-signed off): 27 passed; failed: clocks, faults`
-(`runs/reports/K2_signoff.txt`), so it is not a signed-off release. The
-`clocks` miss stands in `signoff/pending`, and `faults` passed alone
-once its case was taken again. The project's own checks passed on the
-same database.
+Version 1.1 of `whipbird_sync` is run K3 (`runs/signoff_k3.rst`): RTL
+of `a29f345` (clock gating, the five RTL repairs and the clock pin
+buffers), placed by run K2 from the same files and built from the clock
+tree on by `make signoff NUM_CORES=8` on the flow of commit `1779bf7`,
+which adds the port register step after the tree. Its sign-off run on
+`66586e1` ended `SIGNOFF PASS whipbird_sync: 29 passed`, and `signoff
+run --release` `SIGNOFF PASS whipbird_sync: 30 passed`
+(`runs/reports/K3_signoff.txt`). The project's own checks passed on the
+same database. Run
+K2 (`runs/signoff_k2.rst`), the first build of 1.1, failed sign-off's
+port skew item (66.1 ps at SS against 47.1 ps) and its `faults` check on
+a stale failing case, both mended since.
 
-The figures against release 1.0 are given below, each with its run.
+The figures against release 1.0 are given below, each with its run; K2's
+column is the failed build of 1.1.
 
-| Figure | 1.0 | 1.1 | Runs |
-|---|---|---|---|
-| Power on the workload, TT | 51.16 mW | 22.24 mW | F5 and K2 sign-off `power` |
-| Standard cells | 19.24 mW | 5.39 mW | F6 and K2 sign-off `power` |
-| SRAMs (estimate) | 31.93 mW | 16.85 mW | F6 and K2 sign-off `power` |
-| Clock network | 9.18 mW | 2.81 mW | F6 and K2 sign-off `power` |
-| Workload energy | 5,955.8 nJ | 2,588.6 nJ | F6 and K2 sign-off `power` |
-| Cells after synthesis | 117,469 | 109,179 | F5 and K2 sign-off `size` |
-| Cells in the final database | 127,425 | 121,130 | F5 and K2 final report |
-| Utilization | 53.15% | 52.31% | F5 and K2 final report |
-| Setup and hold, worst | +4.7 and +0.4 ps | +10.0 and +1.6 ps | F5 and K2 sign-off `slack` |
-| Port registers from the mean arrival | passes | 66.1 ps at SS (bar 47.1 ps) | F5 and K2 sign-off `clocks` |
-| Static IR drop, VDD and VSS | 1.00% and 1.07% | 0.59% and 0.36% | F5 and K2 sign-off `ir` |
-| TT leakage after recovery | 0.835 mW | 0.837 mW | F5 and K2 final report |
-| Mutants, all and control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | F5 and K2 sign-off `mutants` |
-| Bench | 12 runs of 12 cases | 12 runs of 19 cases | F5 and K2 sign-off `bench` |
-| Wall time of `make signoff` | 4 h 58 min | 5 h 13 min, with two stopped route sessions of the routed repair stage (1 h 23 min) | F5 and K2 |
+| Figure | 1.0 | 1.1, K2 | 1.1, K3 | Runs |
+|---|---|---|---|---|
+| Power on the workload, TT | 51.16 mW | 22.24 mW | 22.24 mW | F5, K2 and K3 sign-off `power` |
+| Standard cells | 19.24 mW | 5.39 mW | 5.39 mW | F6, K2 and K3 sign-off `power` |
+| SRAMs (estimate) | 31.93 mW | 16.85 mW | 16.85 mW | F6, K2 and K3 sign-off `power` |
+| Clock network | 9.18 mW | 2.81 mW | 2.81 mW | F6, K2 and K3 sign-off `power` |
+| Workload energy | 5,955.8 nJ | 2,588.6 nJ | 2,589.1 nJ | F6, K2 and K3 sign-off `power` |
+| Cells after synthesis | 117,469 | 109,179 | 109,179 | F5, K2 and K3 sign-off `size` |
+| Cells in the final database | 127,425 | 121,130 | 121,107 | F5, K2 and K3 final report |
+| Utilization | 53.15% | 52.31% | 52.31% | F5, K2 and K3 final report |
+| Setup and hold, worst | +4.7 and +0.4 ps | +10.0 and +1.6 ps | +10.2 and +4.0 ps | F5, K2 and K3 sign-off `slack` |
+| Port registers from the mean arrival, func, SS | passes | 66.1 ps (bar 47.1 ps) | 36.1 ps | F5, K2 and K3 sign-off `clocks` |
+| Static IR drop, VDD and VSS | 1.00% and 1.07% | 0.59% and 0.36% | 0.57% and 0.36% | F5, K2 and K3 sign-off `ir` |
+| TT leakage after recovery | 0.835 mW | 0.837 mW | 0.837 mW | F5, K2 and K3 final report |
+| Mutants, all and control | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | F5, K2 and K3 sign-off `mutants` |
+| Bench | 12 runs of 12 cases | 12 runs of 19 cases | 12 runs of 19 cases | F5, K2 and K3 sign-off `bench` |
+| Wall time of `make signoff` | 4 h 58 min | 5 h 13 min, with two stopped route sessions of the routed repair stage (1 h 23 min) | 3 h 56 min from the clock tree on | F5, K2 and K3 |
 
 The hand-off views are written by `make views` as for 1.0, and
 `doc/integration.rst` gives 1.1's clocks, misalignment and power. The
